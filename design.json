@@ -1,0 +1,26 @@
+{
+  "top": "vpu",
+  "files": ["rtl/vpu_pkg.sv", "rtl/lib/*.sv", "rtl/fp/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
+  "inc": ["rtl"],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "vpu_tb",
+    "files": ["tb/*.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/vpu_model.py",
+  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64", "vpu_slice"],
+  "platform": "asap7",
+  "flow": {"config": "flow/vpu/setup.tcl", "sdc": ["sdc/vpu_func.sdc", "sdc/vpu_shift.sdc"]},
+  "goal": {"figure": "fma_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["RVV 1.0 specification", "IEEE 754-2019"]}
+}
