@@ -1,0 +1,827 @@
+==============================
+Paikauhale-VPU specification
+==============================
+
+1. Design
+=========
+
+Paikauhale-VPU is a pool of FP32 fused multiply-add lanes that the eight RISC-V cores
+of a cluster use in common for their vector work. The cores send it a subset of
+RVV 1.0 with 32-bit elements, LMUL of 1 and 1024-bit registers, which gives 32
+elements a register, and no instruction is masked. The vector registers of all eight
+cores (8 x 32 registers) live in the pool, in single-port SRAM banks divided among
+four identical slices. The pool executes element-wise add, multiply and
+multiply-accumulate, a sum reduction, and the register side of unit-stride loads and
+stores. Addresses stay with the cores. The pool only receives load data and returns
+store data.
+
+The block targets ASAP7 at 800 MHz and has two sign-off levels. The top places four
+instances of one hardened slice.
+
+The two levels and their contents are listed below. Cell counts are the planning
+estimates that the floorplan in section 8 is derived from.
+
+=========  ==========  ================================================  ================  ======
+Level      Module      Contents                                          Estimated cells   Macros
+=========  ==========  ================================================  ================  ======
+top        vpu         dispatcher, instruction queue, scoreboard,        16,000            5
+                       issue, load staging, store staging, reduction,
+                       APB registers
+slice      vpu_slice   input queue, sequencer, operand collector, bank   26,000            4
+                       arbiter, two FMA lanes, write buffer, four
+                       accumulators per lane
+=========  ==========  ================================================  ================  ======
+
+The ports, the dispatch word, the register map and every ordering rule visible from
+outside are specified in Paikauhale-VPU interface. This document covers what lies
+behind them.
+
+2. Instruction set and arithmetic
+=================================
+
+2.1 Operations
+--------------
+
+The pool executes the instructions below. The bit encodings and the legality rules
+are given in Paikauhale-VPU interface, section 3. In the table, i runs over the
+elements below vl, and f is the scalar operand carried in the dispatch word.
+
+=========================  ===================================================
+Instruction                Result
+=========================  ===================================================
+vfadd.vv vd,vs2,vs1        vd[i] = vs2[i] + vs1[i]
+vfadd.vf vd,vs2,rs1        vd[i] = vs2[i] + f
+vfmul.vv vd,vs2,vs1        vd[i] = vs2[i] * vs1[i]
+vfmul.vf vd,vs2,rs1        vd[i] = vs2[i] * f
+vfmacc.vv vd,vs1,vs2       vd[i] = vs1[i] * vs2[i] + vd[i], rounded once
+vfmacc.vf vd,rs1,vs2       vd[i] = f * vs2[i] + vd[i], rounded once
+vfredusum.vs vd,vs2,vs1    vd[0] = R (section 4.7), R also sent on the result
+                           port, vd[1] to vd[31] unchanged
+vle32.v vd,(rs1)           vd[i] = element i of the load beats
+vse32.v vs3,(rs1)          store beats carry vs3
+=========================  ===================================================
+
+Elements at or above vl keep their old value in vd (tail undisturbed). An instruction
+with vl = 0 changes nothing and produces no beat and no result. Illegal instructions
+are counted and otherwise have no effect (section 4.3).
+
+2.2 Arithmetic
+--------------
+
+Arithmetic follows IEEE 754 binary32 with round to nearest even. Subnormal inputs and
+outputs are kept, never flushed to zero. No exception flags are raised or stored.
+
+Every NaN that the pool produces is the canonical NaN 0x7FC00000. This holds for
+invalid operations (infinity times zero, infinity minus infinity, and a fused
+operation whose product is invalid) and also when a NaN input propagates, so the sign
+and payload of an input NaN are never visible.
+
+Each lane has one fused multiply-add unit that computes a * b + c with a single
+rounding. Every arithmetic operation is mapped onto it as shown below.
+
+=========  ==================  ==================  ======================
+Operation  a                   b                   c
+=========  ==================  ==================  ======================
+ADD        vs2                 1.0 (0x3F800000)    vs1 or f
+MUL        vs2                 vs1 or f            -0.0 (0x80000000)
+MACC       vs1 or f            vs2                 vd
+=========  ==================  ==================  ======================
+
+The mapping is exact. Multiplying by 1.0 adds no rounding, so ADD returns the
+correctly rounded sum. Adding -0.0 leaves every non-NaN value unchanged, including
++0.0 (+0.0 + -0.0 = +0.0 under round to nearest even), so MUL returns the correctly
+rounded product with the correct sign of zero. The same property makes -0.0 the
+additive identity everywhere in the reduction. Lanes and groups without live elements
+contribute -0.0, and a sum whose inputs are all -0.0 stays -0.0.
+
+3. Register file organisation
+=============================
+
+3.1 Element placement
+---------------------
+
+A register of 32 elements is split over the four slices and, inside a slice, over
+its lanes. With LANES lanes per slice, element i is placed as follows:
+
+* slice (i / LANES) mod 4,
+* lane i mod LANES,
+* element group g = i / (4 x LANES).
+
+An element group is one bank word holding one element of the register for each lane
+of the slice. At the default LANES = 2 a group is 64 bits, element i sits in slice
+(i / 2) mod 4, lane i mod 2, group i / 8, and each slice holds 4 groups of every
+register. Slice s, lane l, group g therefore holds element 8g + 2s + l.
+
+3.2 Banks and rotation
+----------------------
+
+Each slice has BANKS = 8 / LANES single-port banks of 256 words, addressed by
+core x 32 + register. Every core therefore owns 32 registers, and no register belongs
+to two cores. Register r keeps its group g in bank (r + g) mod BANKS.
+
+The rotation spreads every register over all banks. Over the groups of one
+instruction each operand register visits each bank exactly once, whatever the
+register numbers are, so every bank carries the same share of the accesses and no
+choice of registers can pile an instruction's traffic onto one bank. Conflicts remain
+only between different groups in the same cycle, and the operand collector resolves
+them by holding several groups at once (section 4.5).
+
+3.3 Accesses per group
+----------------------
+
+The accesses that each kind of group makes are listed below. The banks have no write
+mask, so tail elements are preserved by reading the old vd word and writing it back
+unchanged in the lanes whose element is at or above vl.
+
+==============  ===================================  ======
+Group           Reads                                Writes
+==============  ===================================  ======
+arithmetic      vs1 (not for .vf), vs2, vd           vd
+load            vd                                   vd
+store           vs3                                  none
+reduction       vs2, plus vs1 and vd in group 0      vd group 0, after write-back
+==============  ===================================  ======
+
+An arithmetic group takes four bank accesses. With four banks per slice the slice can
+therefore start at most one arithmetic group per cycle, which sets the peak of one
+group per slice per cycle (section 4.11).
+
+4. Pipeline
+===========
+
+4.1 Dispatch and instruction queue
+----------------------------------
+
+The dispatch word is captured in the dispatch register at the port. In the next
+cycle it is decoded into a 64-bit micro-op (operation, .vf flag, register numbers, vl,
+scalar and an illegal flag) and appended to its core's queue. One 128x64 1R1W macro
+holds the queues of all eight cores, 16 entries each. In front of each queue sits a
+head register, refilled from the macro. When a core's queue is empty, its micro-op
+bypasses the macro and goes directly into the head register, which is the path
+assumed in the store latency budget of section 4.10.
+
+If the target queue is full, the word remains in the dispatch register, and disp_ready
+stays low until an entry frees up. This is the only case that blocks the port, so
+other cores lose the port to one core only after that core has filled its 16
+entries.
+
+4.2 Scoreboard
+--------------
+
+The scoreboard keeps two things for each of the 256 registers (8 cores x 32):
+
+* a writer count, the number of issued instructions that will write the register and
+  have not yet completed,
+* a reduction flag, set while a reduction with this register as vd is in flight.
+
+A writer count rises when an instruction that writes the register issues. It falls
+when the register's completion token has arrived from all four slices. The slices run
+in lockstep (section 4.4), so the four tokens arrive in the same cycle. Readers and
+writers may issue behind a nonzero count, since the slices order their accesses per
+element group (section 4.5). The count is needed only by the reduction.
+
+A reduction issues only when the writer count of its vd is zero, and it sets the
+flag of vd. Any instruction that names a flagged register, in any operand position,
+waits at issue. The flag clears when the reduction's tokens arrive, which happens
+after its write-back (section 4.7). Readers of vd after a reduction therefore see R
+in element 0, and a second reduction into the same vd waits for the first.
+
+4.3 Issue
+---------
+
+Each cycle the issue stage chooses one core, round robin over the cores, whose head
+register holds a micro-op that can issue, and broadcasts that micro-op to the four
+slices. The per-core enable (APB ENABLE register) acts on this choice and on nothing
+else. A disabled core's dispatch words and load beats continue to be taken, and none
+of them is dropped.
+
+A head can issue when all of the following hold:
+
+* the core is enabled,
+* no register that it names is flagged, and for a reduction the writer count of vd is
+  zero,
+* an issue credit is free,
+* for a load, all of its beats are staged and as many load credits are free,
+* for a store, as many store credits are free as it has beats, and the store
+  reservation (below) does not stop it.
+
+The top holds one counter for each kind of credit. The four slices run in lockstep,
+so one counter stands for all four.
+
+==============  ==========================  ==================================  =================================
+Credit          Count                       Taken                               Returned
+==============  ==========================  ==================================  =================================
+issue           SLICE_QUEUE = 4             one per issued instruction          issue_credit, as the instruction
+                                                                                leaves the slice input queue
+load            LOAD_WORDS = 8              ceil(vl / 8) per load               load_credit, per load word used
+store           STORE_BEATS = 8             ceil(vl / 8) per store              as the beat leaves store_data
+==============  ==========================  ==================================  =================================
+
+Store credits stand for the staging space under the slices. A store cannot issue
+until it holds a credit for each of its beats, so a long stretch of store_ready low
+holds stores back at issue and cannot overflow the staging.
+
+A store of several beats could wait forever if stores of one beat from other cores
+kept taking every credit that returns. The store reservation rule prevents this. When
+a store at the head of an enabled core is held back by missing store credits alone
+and no reservation stands, that store takes the reservation (the first such core in
+round-robin order, if several qualify in one cycle). While a reservation stands, no
+other store issues, and instructions that are not stores continue. The reservation is
+released when the reserving store issues. The wait of any store is then bounded by
+the stores already issued ahead of it.
+
+Some micro-ops retire at issue without being broadcast:
+
+* a legal micro-op with vl = 0 leaves without reading or writing a bank, and it
+  moves no beat and sends no result or token,
+* an illegal micro-op leaves in the same way and increments its core's ILLEGAL
+  counter,
+* a micro-op with the LOAD-FP opcode (0000111) consumes ceil(min(vl, 32) / 8) of its
+  core's staged beats, legal or not. An illegal one therefore stays at issue until
+  that many beats have arrived, then drops them.
+
+Nothing illegal and nothing with vl = 0 reaches a slice. The STALL counter of a core
+counts every cycle in which its head is valid and enabled but does not issue.
+
+4.4 Slices in lockstep
+----------------------
+
+All four slices run an identical schedule of bank accesses, cycle for cycle. The
+schedule is a function of the slice inputs alone. The slice_index strap only chooses
+data values (which lanes hold live elements, the lane that takes a reduction result,
+and the reduction's seed). A reduction's vs1 read and its write-back happen in every
+slice, even though slice 0 is the only one whose data changes. The four slices
+therefore return issue_credit, load_credit, done tokens, store words and partials in
+the same cycle, and the top uses one copy of each control signal. The testbench
+asserts that the four done tokens of an instruction arrive together.
+
+4.5 Sequencer, operand collector and bank arbiter
+-------------------------------------------------
+
+Issued micro-ops wait in the slice's input queue (SLICE_QUEUE entries). The
+sequencer turns the oldest one into element-group operations at one a cycle and
+gives each a collector entry, in program order. A micro-op processes every group
+whose beat index is below ceil(vl / 8). At LANES = 2 these are groups 0 to
+ceil(vl / 8) - 1, and at LANES = 1 groups 0 to 2 x ceil(vl / 8) - 1. Lanes whose
+element is at or above vl keep the old vd value read with the group.
+
+In every cycle the bank arbiter picks, for each bank, no more than one request out of
+the reads waiting in the collector and the writes waiting in the write buffer. The
+grant is registered, and the SRAM address and enable are driven in the cycle in which
+the arbiter sees the collector's ready bits. This loop (collector ready bits, arbiter,
+SRAM address) is one of the two critical paths of the slice. The order in which the
+arbiter serves competing requests is internal and is not visible outside.
+
+Three rules keep the register file consistent while instructions overlap:
+
+* a read of a (register, group) word waits until every older write to that word is
+  done, so a reader can follow a writer closely (chaining),
+* a write waits until every older read of that word is done,
+* writes to one word are done in instruction order.
+
+A collector entry holds the operands of one group. When all of an entry's reads have
+returned, the collector sends the group to the lanes. The number of entries per slice
+is chosen with a cycle-accurate model running the sustained workload of section 4.11.
+The chosen depth is to follow and will be entered here.
+
+4.6 Lanes and write buffer
+--------------------------
+
+Each lane is a fully pipelined FP32 fused multiply-add with a latency of
+FMA_STAGES = 6 cycles and a new operation every cycle. It has no stall input. The
+result word enters the write buffer in front of the arbiter, which writes it back
+under the rules of section 4.5. When the last group of an instruction has been
+written, the slice sends the done token {core, vd} on its north edge. Stores send no
+token.
+
+A load group merges the live elements of the load word into the vd word read from the
+bank and is written through the same write buffer.
+
+4.7 Accumulators and reduction
+------------------------------
+
+Each lane has four accumulators and a fully pipelined FP32 adder with a latency of
+ADD_STAGES = 4 cycles. An accumulator's value goes through the adder and returns in
+four cycles exactly, and this loop is the slice's second critical path. Four
+accumulators let a lane take a new group every cycle while each accumulator is updated
+once every four cycles.
+
+The association order is fixed so that the model, the RTL and the testbench agree to
+the bit. With GROUPS = 8 / LANES groups per register in a slice, the terms are:
+
+* x[s][l][g] = vs2[e] when e < vl and -0.0 otherwise, where
+  e = (4g + s) x LANES + l is the element held by slice s, lane l, group g,
+* accumulator k of lane l starts at -0.0 and adds x[s][l][g] for each group g with
+  g mod 4 = k, in ascending g,
+* lane sum L[l] = (acc[l][0] + acc[l][1]) + (acc[l][2] + acc[l][3]),
+* slice partial P[s] = (L[0] + L[1]) + seed[s], with seed[0] = vs1[0] and
+  seed[1], seed[2], seed[3] = -0.0 (at LANES = 1, L[1] = -0.0),
+* result R = (P[0] + P[1]) + (P[2] + P[3]).
+
+Every + is one FP32 addition rounded to nearest even, with the NaN rule of
+section 2.2. At LANES = 2 each accumulator receives exactly one group, and at
+LANES = 1 it receives groups k and k + 4. Groups that are not processed leave their
+accumulators at -0.0, which gives the same value as adding -0.0.
+
+Each slice sends its partial on partial_data. The reduction unit in the south band
+forms R with one pipelined adder, drives result_data and broadcasts R to the four
+slices on writeback_data. Each slice then rewrites group 0 of vd through its arbiter
+from the vd word it read at the start. Only slice 0, lane 0, replaces its element with
+R, and the other slices write the old word back. A slice holds at most one reduction
+in flight, so the next reduction waits for the previous write-back.
+
+4.8 Load staging
+----------------
+
+Load beats are staged at the top in four 64x64 1R1W macros, one above each slice and
+each holding that slice's 64-bit share of the beats. Every core owns 8 entries of
+every macro, so one core's beats never take another core's space. A beat whose core
+has no free entry waits in the load port register and holds load_ready low.
+
+Since a load is not issued before every one of its beats is staged, the slices
+never stall on memory. Once the load has issued, the top reads its beat words from
+the macros in beat order and passes them to all four slices on load_word_data, no
+more than one a cycle. Words of successive loads keep the order in which the loads
+issued, and other issues may fall between them. An instruction that uses the loaded
+register can issue in the next cycle and reads each group once the load has written
+it.
+
+Each slice buffers arriving words in its load-word FIFO (LOAD_WORDS entries), which
+the load credits protect.
+
+4.9 Store staging
+-----------------
+
+For a store, each group reads vs3 and the slice puts the word on store_word_data at
+its south edge, one word per beat in group order. At LANES = 1 a beat word holds two
+groups (groups 2k and 2k + 1 for beat k). Below each slice, beside its store_data
+pins, a staging register file of STORE_BEATS words takes the word and passes it on to
+the store output register. The centre of the south band deals only with store_valid,
+store_ready, the tag and the staging pointers. A store credit returns when its beat is
+taken on the store port.
+
+4.10 Store latency budget
+-------------------------
+
+Store latency is the number of clk edges from the one that completes the dispatch
+handshake to the first one that finds store_valid high for the store, measured with
+no contention (empty queue
+for the core, free credits, no older access to vs3 in flight, store_ready high). The
+limit is 13 cycles.
+
+The design allocates one register stage per cycle as listed below. The stage
+registered at edge n is counted from the handshake edge (n = 0).
+
+=====  ============================================  ===================
+Edge   Stage                                         Place
+=====  ============================================  ===================
+0      dispatch register                             north band
+1      decode into the head register                 north band
+2      issue broadcast register                      north band
+3      slice input register                          slice, north edge
+4      sequencer, collector entry allocated          slice
+5      arbiter grant, SRAM address driven            slice
+6      SRAM read data                                slice
+7      slice output register (store_word_data)       slice, south edge
+8      store staging register                        south band
+9      store output register (store_valid high)      south band
+10     first edge with store_valid high              south edge
+=====  ============================================  ===================
+
+The design needs 10 cycles. Timing closure may therefore add up to 3 stages before the
+limit is reached. The RTL's figure is measured by the testbench (FIGURE
+store_latency_cycles) and is to follow.
+
+4.11 Performance
+----------------
+
+A slice starts at most one arithmetic group per cycle (section 3.3), and each group
+carries one FMA per lane. The peak is therefore 4 slices x 2 lanes = 8 FMAs per cycle
+at LANES = 2. A vfmacc.vv with vl = 32 keeps each slice busy for 4 cycles at the peak,
+so the issue stage needs only one instruction in 4 cycles, a quarter of its rate.
+
+The sustained figure is taken from the workload run, in which four cores send
+independent 32-element vfmacc.vv. It must reach at least 6 FMAs per cycle, which
+means the banks must be busy at least 75% of the time in spite of conflicts between
+groups. The measured figure (FIGURE fma_per_cycle) is to follow.
+
+5. LANES parameter
+==================
+
+LANES is the only sizing parameter of the slice. It takes the value 2 (the default) or
+1 and is set once, in the package, for the whole design. The design has to elaborate,
+synthesize and pass the directed runs with either value. The changes are listed below.
+
+========================  ===========================  ===========================
+Item                      LANES = 2                    LANES = 1
+========================  ===========================  ===========================
+lanes per slice           2                            1
+banks per slice           4 x fakeram_256x64           8 x fakeram7_256x32
+bank word, group          64 bits, 2 elements          32 bits, 1 element
+groups per register       4                            8
+element i                 slice (i/2) mod 4,           slice i mod 4,
+                          lane i mod 2, group i/8      group i/4
+bank of group g           (r + g) mod 4                (r + g) mod 8
+beat k in a slice         group k                      groups 2k and 2k + 1
+accumulator k takes       group k                      groups k and k + 4
+peak FMAs per cycle       8                            4
+sustained FMAs per cycle  6 or more                    halved
+macros in the block       21                           37
+========================  ===========================  ===========================
+
+The slice ports are the same for both values, since a slice still takes and gives
+64-bit beat words (Paikauhale-VPU interface, section 4). The design is built and
+signed off at LANES = 2. LANES = 1 is kept as a fallback should the cell count not be
+reachable at two lanes.
+
+6. Memories
+===========
+
+The macros come from the ASAP7 kit. The 21 instances of the default design, and the
+banks that replace them at LANES = 1, are listed below with their LEF sizes.
+
+======================  ====================  ==================  =====  ==============
+Use                     Macro                 Organisation        Count  Size (um)
+======================  ====================  ==================  =====  ==============
+slice register banks    fakeram_256x64        256x64 single port  16     16.72 x 42.0
+instruction queue       fakeregfile_128x64    128x64 1R1W         1      8.36 x 33.6
+load staging            fakeregfile_64x64     64x64 1R1W          4      8.36 x 28.0
+banks at LANES = 1      fakeram7_256x32       256x32 single port  32     8.36 x 42.0
+======================  ====================  ==================  =====  ==============
+
+Every macro is reached through a wrapper (vpu_bank, vpu_regfile_128x64,
+vpu_regfile_64x64). Read data is valid in the cycle after the access. A write
+replaces the whole word, and the write mask of the 1R1W macros is tied to all ones.
+Both clock pins of each 1R1W macro are tied to clk.
+
+The macros have typical-corner views only. Their timing arcs carry a 10% derate at
+the sign-off corners, and every figure that depends on them is an estimate.
+
+7. Clocks, resets, modes and test
+=================================
+
+7.1 Clocks
+----------
+
+Two clocks are used, asynchronous to each other.
+
+=========  ===========  ====================================================
+Clock      Frequency    Domain
+=========  ===========  ====================================================
+clk        800 MHz      everything except the APB registers
+apb_clk    100 MHz      APB registers, APB side of the counter handshake
+=========  ===========  ====================================================
+
+Setup and hold are signed off at the SS corner (0.63 V, 100 C) with 5% OCV and an
+uncertainty of 35 ps for setup and 8 ps for hold. Hold is checked at FF as well. The
+two domains meet in three places, and each crossing goes through the synchronizer
+wrapper vpu_sync:
+
+* each ENABLE bit has its own two-flop synchronizer into clk,
+* the counter read uses a request and acknowledge handshake with a hold register
+  whose data stays unchanged while the request and acknowledge cross,
+* each domain sees a synchronized copy of the other domain's reset.
+
+7.2 Resets
+----------
+
+Both resets are active low. rst_n belongs to clk and apb_rst_n to apb_clk, and each
+is synchronous to its clock. No flop uses an asynchronous reset, since none of the
+kit's scan flops offers one. The
+effect of each reset on its own is given below. The visible behaviour at each port is
+in Paikauhale-VPU interface, section 7.
+
+rst_n alone clears all clk-domain state: dispatch register, queues and head
+registers, load staging pointers, scoreboard, credits, store reservation, slice state,
+store staging, reduction unit and the STALL and ILLEGAL counters. Load beats still owed
+for loads accepted before the reset are cancelled, and the crossbar drops them.
+ENABLE keeps its value. The register file contents are undefined afterwards, since the
+SRAM is not cleared. rst_n does not reach the hold register or the clk half of the
+counter handshake. Those take their reset from apb_rst_n, synchronized into clk, and a
+counter value on its way to the APB side is therefore never torn by a clk reset.
+
+apb_rst_n alone returns ENABLE to 0xFF, which enables every core, and resets the APB
+half of the handshake. The clk half is reset by its synchronized copy of apb_rst_n.
+The rest of the clk domain carries on with its traffic.
+
+7.3 Modes
+---------
+
+The block has two modes, which the constraints define by case analysis on scan_en.
+
+=======  =======  ====================================================
+Mode     scan_en  Clocks
+=======  =======  ====================================================
+func     0        clk 800 MHz, apb_clk 100 MHz
+shift    1        clk and apb_clk both 100 MHz
+=======  =======  ====================================================
+
+7.4 Test
+--------
+
+Every flop is on a mux-scan chain. The kit has no working scan insertion for ASAP7,
+so a flow script swaps each flop for the matching SDFH cell and, after global
+placement, links the chains in placement order. Chains stay within one clock domain,
+which makes lockup latches unnecessary. The 20 chains are assigned as listed below.
+
+=========  ============================  ==========
+Chains     Registers                     Clock
+=========  ============================  ==========
+0 to 15    slice s owns chains 4s to     clk
+           4s + 3 (four per slice)
+16 to 18   top, clk domain               clk
+19         top, apb_clk domain           apb_clk
+=========  ============================  ==========
+
+Clock gating uses ICG cells through the wrapper vpu_icg. scan_en drives their test
+enable, so gated flops shift like all others. In the slice, gates sit on the
+collector, the lanes and the accumulators. At the top, every core has gates on its
+scoreboard row, its head register and its counters.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The slices form a single west-to-east row, with a band of top-level logic above them
+and another below. The sizes below are derived from the planning estimates. They are
+design values until RTL freeze, when measured cell area replaces the estimates
+(section 13).
+
+A slice is sized for 52% utilisation, where utilisation counts the banks and the
+padded area of the cells. For 26,000 cells the estimate is 3,720 um2, or 0.143 um2 a
+cell on average, with a site of padding added at both sides of each scan flop and of
+each cell that has five or more signal pins. The derivation is tabulated below.
+
+======================================  ==============  ============================
+Item                                    Value           Derivation
+======================================  ==============  ============================
+standard cells, with padding            3,720 um2       26,000 x 0.143 um2
+banks                                   2,809 um2       4 x 16.72 x 42.0 um
+area needed at 52%                      12,556 um2      (3,720 + 2,809) / 0.52
+outline at 1:1.6                        88.6 x 141.7    width = sqrt(12,556 / 1.6)
+chosen outline                          90 x 145 um     rounded up, 13,050 um2
+utilisation at the estimate             50.0%           6,529 / 13,050
+cell area allowed at 52%                3,977 um2       6.9% above the estimate
+======================================  ==============  ============================
+
+A slice of 84 x 134 um would have reached 58% at the same estimate.
+
+The block outline follows from the slices, the channels and the two bands, as listed
+below.
+
+================  =============  =============================================
+Item              Value          Derivation
+================  =============  =============================================
+channel           6 um           below the 10 um limit, see 8.3
+block width       378 um         4 x 90 + 3 x 6
+north band        38 um          see 8.4
+south band        16 um          see 8.5
+block height      199 um         38 + 145 + 16
+aspect ratio      1.90 : 1       378 / 199
+top area          23,022 um2     378 x 199 minus 4 x 13,050
+================  =============  =============================================
+
+At the estimates the top holds about 2,290 um2 of cells (16,000 x 0.143) and
+1,217 um2 of macros, about 15% of its area. The band heights are set by the queue
+macro and by routing, not by cell area.
+
+8.2 Inside the slice
+--------------------
+
+The banks are placed in two stacks of two, one stack against the west edge and one
+against the east edge. The west stack is mirrored, so the pins of all four banks point
+inwards. The stacks take 84 um of the 145 um height, and the collector and arbiter
+fill the 56.6 um between them, near the address and data pins of every bank. The
+sequencer and input queue are at the top of the slice beside the issue and load
+pins. Below the banks are the lanes and accumulators, beside the pins for store
+words, partials and the write-back.
+
+The slice pins are placed by interface as listed below.
+
+=======  ==========================================================  ======
+Edge     Pins                                                        Count
+=======  ==========================================================  ======
+north    clk, rst_n, slice_index, issue_*, issue_credit,             141
+         load_word_*, load_credit, done_*
+south    store_word_*, partial_*, writeback_*                        155
+west     scan_en, scan_in, scan_out                                  9
+=======  ==========================================================  ======
+
+This split lets every top-level net reach its slice pins from the nearer band, and
+none has to pass over a slice.
+
+8.3 Channels
+------------
+
+The channels between slices are 6 um wide. They carry the scan nets from each slice's
+west edge to the bands, with room for their buffers, and keep the edge banks of
+neighbouring slices apart. Six um leaves 4 um below the 10 um limit for adjustments
+at RTL freeze.
+
+8.4 North band
+--------------
+
+The APB registers occupy the west end of the north band, and the dispatcher with the
+queue macro occupies its centre. Each slice has its load staging macro directly above
+it, below the load_data pins of that slice. The queue macro, 33.6 um tall with about
+2 um kept clear at top and bottom for pin escape and power connections, sets the band
+height at 38 um.
+
+8.5 South band
+--------------
+
+In the south band, the store staging of each slice lies right under that slice and
+above its store_data pins. The reduction unit and the store control are at the centre.
+Along the band run only control, tags and the reduction nets. At the middle of the
+band about 160 nets cross (two partials of 32 bits, the write-back bus, valid, tags
+and staging control). At 16 um the band offers about 520 free horizontal tracks on M4
+(16 / 0.048 = 333) and M6 (16 / 0.064 = 250, of which one in four is reserved), which
+keeps the crossing near 30%. Each slice's staging (8 x 64 staging flops and 64 output
+flops, padded) takes about 230 um2 of the 1,440 um2 below the slice.
+
+8.6 Layers
+----------
+
+Slice signals use M1 to M6 and top signals M1 to M7. M8 and M9 are kept for power.
+Clock trunks, from the root down to the last buffer stage, use M5 and M6 inside a
+slice and M6 and M7 at the top. One M6 track in four over the slices, and one M7
+track in four over the block, belongs to the cluster mesh (section 11).
+
+The slice origins lie on a common multiple of the reserved-track period
+(4 x 0.064 = 0.256 um), so the reserved tracks of the slices and of the top form one
+grid. The slice pitch of 96 um is 375 periods, and the south band height is rounded
+to a whole number of periods. The final origins are fixed with the outline at RTL
+freeze.
+
+9. Clock plan and budgets
+=========================
+
+9.1 Clock tree
+--------------
+
+clk enters at the centre of the north edge. From there the top's trunk follows the
+north band on M6 to the clock pin at the centre of each slice's north edge, and
+crosses over the slices on M7 to reach the south band. Inside each slice a separate
+tree is built, its trunk on M5 and M6. The top's tree is balanced against the slice's
+insertion delay, as given in the slice's timing view, to hold the clk skew across all
+registers of the flattened design within 100 ps. apb_clk enters on the west edge and
+feeds only the APB registers in the west end of the north band.
+
+9.2 Port budgets
+----------------
+
+Every path between the two levels has a register at the slice boundary, since each
+slice input is captured directly by a register and each slice output is driven
+directly by one. On the top's side such a path consists only of a register, the wire
+and perhaps a few buffers. The farthest of these wires runs from the middle of a band
+to the outer slice, about 145 um.
+
+The slice's port budgets follow from this rule. Each slice port is given half of the
+clk period, 625 ps, outside the slice, which leaves the other 625 ps for the slice's
+own pin-to-register or register-to-pin path. The slice's side is a wire and at most
+one buffer, well within its share. The top's side holds clock-to-output, up to 145 um
+of buffered wire and setup, together with any skew between top and slice registers.
+Flat timing across the hierarchy is checked by the project's script, so a shortfall on
+either side is seen directly.
+
+The top's own port budgets are listed in section 12. The top registers each input
+before using it and drives disp_ready, load_ready and all outputs from registers, so
+each of these budgets covers only a wire and one register inside the block.
+
+10. Power grid and IR drop
+==========================
+
+10.1 Grid
+---------
+
+No shape of any kind, power included, may lie on a reserved track. M6 and M7 allow a
+width of 0.032 um (the minimum) and then 0.160 um and up. A 0.160 um wire with its
+0.072 um spacing on each side needs 0.304 um, more than the 0.224 um left between the
+wires of two reserved tracks. Power on M6 and M7 is therefore built from minimum-width
+wires on free tracks.
+
+Inside the slice the grid consists of rails on M1 and M2 and straps on M5. The slice
+exposes its supply as minimum-width M6 wires on free tracks, grouped into pins. At
+the top, straps on M8 and M9 cover the block, and minimum-width M7 wires on free
+tracks connect them down to the slice pins. Supply enters the top at M9 points spaced
+50 um apart in both directions, which model the cluster's bumps. This is an
+assumption, and Paikauhale-VPU integration notes state it.
+
+10.2 IR budget
+--------------
+
+Static IR drop may reach 3% on each rail. Because the drop inside a slice adds to the
+drop in the top grid above it, each level gets half, 1.5%.
+
+The currents that the two analyses must carry are listed below.
+
+========  ===============================================  ============================
+Level     Current drawn from the grid                      Source of the figure
+========  ===============================================  ============================
+slice     4 banks x 3 mW, plus the slice logic             logic from the slice's own
+                                                           power run
+top       5 macros x 2 mW, plus the top logic, plus the    each slice's power from that
+          four slices (4 x 3 mW banks each plus their      slice's own run
+          logic)
+========  ===============================================  ============================
+
+The top's analysis must include the slices' current, since every milliampere a slice
+draws passes through the top's M9, M8 and M7. The sign-off analysis adds each hardened
+slice's own power at its instance, and the M7 wires over each slice are sized with it.
+
+The M7 count follows from the top's share. At 0.63 V, 1.5% is 9.5 mV. A single-cut
+stack from M9 to the slice's M6 pins has about 23 ohm (V8, V7 and V6 of the kit's
+extraction setup), so N stacks per rail carry a slice current I with a drop of
+23 I / N, not counting the short M7 and M8 runs. For the first grid the slice logic
+is assumed to draw as much as its banks, 24 mW in all and 38 mA per slice. Keeping the
+stacks to a third of the top's share then needs about 275 stacks per rail over each
+slice. The slice offers one M6 pin wire per rail every 20 reserved-track periods
+(5.12 um), about 28 over its height, so about 10 M7 wires per rail must cross each
+slice, 20 of the 1,054 free M7 tracks over it. These counts are design values. They
+are replaced by the figure from the slice's power run and confirmed by the static IR
+analysis of both levels.
+
+11. Manufacturability rules
+===========================
+
+The product's rules tighten the stock kit setup and never relax it. At build time a
+flow script writes them into a copy of the kit setup in the build folder.
+
+================================  =================================================
+Rule                              Implementation
+================================  =================================================
+clock trunk layers                root to last buffer stage on M5 and M6 in the
+                                  slice, on M6 and M7 at the top
+padding of pin-dense cells        one site left and right of each cell having five
+                                  or more signal pins, scan flops included
+reserved tracks                   every fourth M6 track over the slices and every
+                                  fourth M7 track over the block, free of every
+                                  shape
+================================  =================================================
+
+Each routed database produces a rule report with three counts: pin-dense cells
+without padding, shapes of any kind on a reserved track, and clock-trunk wiring below
+the trunk layers other than pin access. All three must be zero.
+
+12. Targets
+===========
+
+Each target is listed below with its limit and the check that measures it. The port
+budgets hold in func, taken from the mean arrival of the clock, with a
+BUFx4_ASAP7_75t_R driving each input and 10 fF on each output.
+
+====================================  ===================================  ==========================
+Target                                Limit                                Measured by
+====================================  ===================================  ==========================
+setup, SS with 5% OCV                 no violation, func and shift         sign-off timing, both
+                                                                           levels
+hold, SS and FF                       no violation                         sign-off timing
+input budget, dispatch                560 ps                               sign-off port budgets
+input budget, load                    500 ps                               sign-off port budgets
+output budget, store                  625 ps                               sign-off port budgets
+input budget, store_ready             625 ps                               sign-off port budgets
+output budget, result                 560 ps                               sign-off port budgets
+APB ports                             4.0 ns in and out                    sign-off port budgets
+other ports, func                     50% of their clock                   sign-off port budgets
+all ports, shift                      4.0 ns                               sign-off port budgets
+clk skew over the hierarchy           100 ps                               project script
+store latency                         13 cycles or fewer                   FIGURE store_latency_cycles
+sustained throughput                  6 FMAs per cycle or more             FIGURE fma_per_cycle
+                                                                           (workload run)
+Vt mix                                SLVT at most 25% of cells            project script
+static IR drop                        3% per rail (1.5% slice, 1.5% top)   sign-off IR analysis
+cell count                            32,000 top, 52,000 slice             sign-off
+slice utilisation                     52%                                  project script
+aspect ratio                          slice about 1:1.6, block 1.9:1       project script
+channel width                         10 um at most                        project script
+rule report                           zero in every count                  rule report
+flat timing across the hierarchy      no violation                         project script
+scan shift                            every chain shifts                   scan simulation
+reset                                 no control output unknown            four-state simulation
+====================================  ===================================  ==========================
+
+The ready outputs (disp_ready, load_ready) take the budget of their interface.
+
+13. RTL freeze and measured outlines
+====================================
+
+The outline, the band heights and the channel width above are design values. They are
+fixed at RTL freeze from the measured cell area of the synthesized slice and top, and
+they then join the sign-off limits. The measured values are to follow and will be
+entered in the table below.
+
+==================================  =============  ==============
+Item                                Design value   Measured
+==================================  =============  ==============
+slice cell area, with padding       3,720 um2      to follow
+top cell area, with padding         2,290 um2      to follow
+slice outline                       90 x 145 um    to follow
+block outline                       378 x 199 um   to follow
+north band, south band              38 um, 16 um   to follow
+channel                             6 um           to follow
+collector depth                     to follow      to follow
+store latency                       10 cycles      to follow
+sustained throughput                6 or more      to follow
+==================================  =============  ==============
