@@ -1,0 +1,23 @@
+// -----------------------------------------------------------------------------
+// ICGx1_ASAP7_75t_R.v : simulation model of the ASAP7 clock gate
+// -----------------------------------------------------------------------------
+
+module ICGx1_ASAP7_75t_R (
+  input  CLK,
+  input  ENA,
+  input  SE,
+  output GCLK
+);
+
+  reg enable_latch;
+
+  // Transparent while the clock is low
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
