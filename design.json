@@ -1,26 +1,90 @@
 {
   "top": "vpu",
-  "files": ["rtl/vpu_pkg.sv", "rtl/lib/*.sv", "rtl/fp/*.sv", "rtl/slice/*.sv", "rtl/top/*.sv"],
-  "inc": ["rtl"],
-  "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0}
+  "files": [
+    "rtl/vpu_pkg.sv",
+    "rtl/lib/*.sv",
+    "rtl/fp/*.sv",
+    "rtl/slice/*.sv",
+    "rtl/top/*.sv"
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "apb_rst_n", "active": "low", "sync": true}],
+  "inc": [
+    "rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "vpu_tb",
-    "files": ["tb/*.sv"],
+    "files": [
+      "tb/*.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload +min_fma_per_cycle=6.0",
+      "+test=peak",
+      "+test=latency +max_store_latency=13",
+      "+test=mixed +disp_random +load_random +store_random +seed=11",
+      "+test=reduction +store_random +seed=12",
+      "+test=vledges +load_random +seed=13",
+      "+test=loads +load_slow +expect_disp_stall +seed=14",
+      "+test=stores +store_stretch +seed=15",
+      "+test=enables +load_random +store_random +seed=16",
+      "+test=clkreset +seed=17",
+      "+test=apbreset +seed=18",
+      "+test=apb +seed=19"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vpu_model.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64", "fakeregfile_64x64", "vpu_slice"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "vpu_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vpu/setup.tcl", "sdc": ["sdc/vpu_func.sdc", "sdc/vpu_shift.sdc"]},
-  "goal": {"figure": "fma_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["RVV 1.0 specification", "IEEE 754-2019"]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "sdc/vpu_func.sdc",
+      "sdc/vpu_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "fma_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "RVV 1.0 specification",
+      "IEEE 754-2019"
+    ]
+  }
 }

@@ -76,6 +76,7 @@ module vpu_reduction #(
   logic                  element_valid;
   logic [1:0]            element_accumulator;
   logic                  element_fresh;
+  logic                  element_first;
   logic                  element_bypass;
   logic [STAGES:1]       stage_valid;
   logic [STAGES:1][2:0]  stage_destination;
@@ -128,6 +129,7 @@ module vpu_reduction #(
     if (issue) begin
       element_accumulator <= issue_group[1:0];
       element_fresh       <= (issue_group < 3'd4);
+      element_first       <= (issue_group == '0);
     end
   end
 
@@ -197,7 +199,7 @@ module vpu_reduction #(
 
     always_ff @(posedge accumulator_clk) begin
       for (int k = 0; k < 4; k++) begin
-        if (first_issue) begin
+        if (element_valid && element_first) begin
           accumulator[l][k] <= NEGATIVE_ZERO;
         end else if (stage_valid[STAGES] && (stage_destination[STAGES] == 3'(k))) begin
           accumulator[l][k] <= sum[l];

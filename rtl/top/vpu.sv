@@ -229,6 +229,14 @@ module vpu
     token_tag <= slice_done_tag[0];
   end
 
+  // Lockstep checks: only slice 0's tags are used, so every slice must agree
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (slice_done_valid == '0 || slice_done_valid == '1);
+      assert (slice_done_valid == '0 || slice_done_tag == {SLICES{slice_done_tag[0]}});
+    end
+  end
+
   vpu_scoreboard u_scoreboard (
     .clk              (clk),
     .reset_n          (reset_n),
