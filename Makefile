@@ -1,0 +1,148 @@
+# -----------------------------------------------------------------------------
+# Makefile : synthesis, layout flow and layout checks
+# -----------------------------------------------------------------------------
+
+SHELL        := bash
+.SHELLFLAGS  := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS      := 8
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+OPENROAD     := openroad -exit -no_init -threads $(THREADS)
+YOSYS        := TMPDIR=/tmp yosys
+ABC_SCRIPT   := $(FLOW_HOME)/scripts/abc_speed.script
+
+export PLATFORM_DIR
+
+# ---------------------------------------------------------------- sources ----
+
+PACKAGE      := rtl/vpu_pkg.sv
+SLICE_RTL    := $(PACKAGE) $(wildcard rtl/lib/*.sv) $(wildcard rtl/fp/*.sv) $(wildcard rtl/slice/*.sv)
+TOP_RTL      := $(SLICE_RTL) $(wildcard rtl/top/*.sv)
+
+KIT          := build/kit
+SLICE        := build/vpu_slice
+TOP          := build/vpu
+
+KIT_FILES    := flow/kit.tcl
+FLOW_FILES   := flow/load.tcl $(KIT)/padding.tcl
+REPORT_FILES := flow/path_groups.tcl
+SLICE_SETUP  := flow/vpu_slice/setup.tcl
+SLICE_SDC    := sdc/vpu_slice_func.sdc sdc/vpu_slice_shift.sdc
+
+# Stage with log and wall time
+define stage
+@mkdir -p $(dir $@)
+@start=$$(date +%s); \
+if ! $(1) > $(2) 2>&1; then tail -n 25 $(2); exit 1; fi; \
+echo "$@: $$(( $$(date +%s) - start )) s"
+endef
+
+# Content stamps. A stamp's date moves only when the contents of its files
+# change, so a checkout laid anew with new dates rebuilds nothing whose
+# sources are unchanged. Every stage depends on the stamp of its sources.
+STAMPS       := build/stamps
+
+define content_rule
+$(STAMPS)/$(1).sha: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+stamp = $(STAMPS)/$(1).sha
+
+FORCE:
+
+.PHONY: kit synth synth-slice synth-lanes1 synth-top floorplan place cts groute \
+        image check-floorplan check-floorplan-bad ci-place clean-flow
+
+# -------------------------------------------------------------------- kit ----
+
+kit: $(KIT)/padding.tcl
+
+$(eval $(call content_rule,kit_padding_tcl,$(KIT_FILES)))
+$(KIT)/padding.tcl: $(call stamp,kit_padding_tcl)
+	$(call stage,$(OPENROAD) flow/kit.tcl,$(KIT)/kit.log)
+
+# -------------------------------------------------------------- synthesis ----
+
+synth: synth-slice synth-lanes1 synth-top
+
+synth-slice: $(SLICE)/1_synth.v
+synth-lanes1: $(SLICE)/lanes1/1_synth.v
+synth-top: $(TOP)/1_synth.v
+
+$(eval $(call content_rule,slice_1_synth_v,$(SLICE_RTL) flow/synth.tcl))
+$(SLICE)/1_synth.v: $(KIT)/padding.tcl $(call stamp,slice_1_synth_v)
+	$(call stage,DESIGN=vpu_slice BUILD=$(SLICE) NETLIST=$@ DEFINES= BLACKBOXES= \
+	  FILES="$(SLICE_RTL)" PERIOD=1250 ABC_SCRIPT=$(ABC_SCRIPT) $(YOSYS) -c flow/synth.tcl,$(SLICE)/1_synth.log)
+
+$(eval $(call content_rule,slice_lanes1_1_synth_v,$(SLICE_RTL) flow/synth.tcl))
+$(SLICE)/lanes1/1_synth.v: $(KIT)/padding.tcl $(call stamp,slice_lanes1_1_synth_v)
+	$(call stage,DESIGN=vpu_slice BUILD=$(SLICE)/lanes1 NETLIST=$@ DEFINES=VPU_LANES=1 BLACKBOXES= \
+	  FILES="$(SLICE_RTL)" PERIOD=1250 ABC_SCRIPT=$(ABC_SCRIPT) $(YOSYS) -c flow/synth.tcl,$(SLICE)/lanes1/1_synth.log)
+
+# The slice is hardened on its own, so the top sees it as a black box
+$(eval $(call content_rule,top_1_synth_v,$(TOP_RTL) flow/synth.tcl))
+$(TOP)/1_synth.v: $(KIT)/padding.tcl $(call stamp,top_1_synth_v)
+	$(call stage,DESIGN=vpu BUILD=$(TOP) NETLIST=$@ DEFINES= BLACKBOXES=vpu_slice \
+	  FILES="$(TOP_RTL)" PERIOD=1250 ABC_SCRIPT=$(ABC_SCRIPT) $(YOSYS) -c flow/synth.tcl,$(TOP)/1_synth.log)
+
+# ----------------------------------------------------------- slice layout ----
+
+floorplan: $(SLICE)/2_floorplan.odb
+place: $(SLICE)/3_place.odb
+cts: $(SLICE)/4_cts.odb
+groute: $(SLICE)/5_groute.odb
+
+$(eval $(call content_rule,slice_2_floorplan_odb,flow/load.tcl $(SLICE_SETUP) flow/scan_swap.tcl flow/vpu_slice/floorplan.tcl flow/vpu_slice/pins.tcl flow/vpu_slice/pdn.tcl))
+$(SLICE)/2_floorplan.odb: $(SLICE)/1_synth.v $(KIT)/padding.tcl $(call stamp,slice_2_floorplan_odb)
+	$(call stage,DESIGN=vpu_slice $(OPENROAD) flow/vpu_slice/floorplan.tcl,$(SLICE)/2_floorplan.log)
+
+$(eval $(call content_rule,slice_3_1_global_odb,flow/load.tcl $(SLICE_SETUP) $(SLICE_SDC) flow/global_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/vpu_slice/pins.tcl))
+$(SLICE)/3_1_global.odb: $(SLICE)/2_floorplan.odb $(KIT)/padding.tcl $(call stamp,slice_3_1_global_odb)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< $(OPENROAD) flow/global_place.tcl,$(SLICE)/3_1_global.log)
+
+$(eval $(call content_rule,slice_3_place_odb,flow/load.tcl $(SLICE_SETUP) $(SLICE_SDC) $(REPORT_FILES) flow/place.tcl))
+$(SLICE)/3_place.odb: $(SLICE)/3_1_global.odb $(KIT)/padding.tcl $(call stamp,slice_3_place_odb)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< $(OPENROAD) flow/place.tcl,$(SLICE)/3_place.log)
+
+$(eval $(call content_rule,slice_4_cts_odb,flow/load.tcl $(SLICE_SETUP) $(SLICE_SDC) $(REPORT_FILES) flow/cts.tcl))
+$(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(KIT)/padding.tcl $(call stamp,slice_4_cts_odb)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< $(OPENROAD) flow/cts.tcl,$(SLICE)/4_cts.log)
+
+$(eval $(call content_rule,slice_5_groute_odb,flow/load.tcl $(SLICE_SETUP) $(SLICE_SDC) $(REPORT_FILES) flow/global_route.tcl))
+$(SLICE)/5_groute.odb: $(SLICE)/4_cts.odb $(KIT)/padding.tcl $(call stamp,slice_5_groute_odb)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< $(OPENROAD) flow/global_route.tcl,$(SLICE)/5_groute.log)
+
+image: $(SLICE)/3_place.png
+
+$(eval $(call content_rule,slice_3_place_png,flow/image.py))
+$(SLICE)/3_place.png: $(SLICE)/3_place.odb $(call stamp,slice_3_place_png)
+	$(call stage,DEF=$(SLICE)/3_place.def PNG=$@ klayout -zz -r flow/image.py,$(SLICE)/3_place_image.log)
+
+# ---------------------------------------------------------- layout checks ----
+
+check-floorplan: $(SLICE)/3_place.odb
+	$(call stage,DESIGN=vpu_slice DATABASE=$< FLOORPLAN=$(SLICE)/2_floorplan.odb \
+	  $(OPENROAD) flow/check_floorplan.tcl,$(SLICE)/check_floorplan.log)
+	@grep '^check_floorplan' $(SLICE)/check_floorplan.log
+
+# The check must reject a placed slice whose west bank has been turned to
+# face the edge
+check-floorplan-bad: $(SLICE)/3_place.odb
+	@mkdir -p $(SLICE)/bad
+	@DESIGN=vpu_slice DATABASE=$< BAD=$(SLICE)/bad/3_place.odb \
+	  $(OPENROAD) flow/flip_bank.tcl > $(SLICE)/bad/flip_bank.log 2>&1
+	@if DESIGN=vpu_slice DATABASE=$(SLICE)/bad/3_place.odb FLOORPLAN=$(SLICE)/2_floorplan.odb \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(SLICE)/bad/check_floorplan.log 2>&1; then \
+	  echo "check-floorplan-bad: the flipped bank was accepted"; exit 1; fi
+	@grep -q 'FAIL orientation' $(SLICE)/bad/check_floorplan.log
+	@echo "check-floorplan-bad: rejected as expected"
+	@grep 'FAIL' $(SLICE)/bad/check_floorplan.log
+
+ci-place: $(SLICE)/3_place.odb check-floorplan check-floorplan-bad
+
+clean-flow:
+	rm -rf $(KIT) $(SLICE) $(TOP)
