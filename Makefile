@@ -30,6 +30,9 @@ REPORT_FILES := flow/path_groups.tcl
 SLICE_SETUP  := flow/vpu_slice/setup.tcl
 SLICE_SDC    := sdc/vpu_slice_func.sdc sdc/vpu_slice_shift.sdc
 
+# Repair from the tree on sees the slow and the fast corner together
+SLICE_CORNERS := ss ff
+
 # Stage with log and wall time
 define stage
 @mkdir -p $(dir $@)
@@ -110,11 +113,11 @@ $(SLICE)/3_place.odb: $(SLICE)/3_1_global.odb $(KIT)/padding.tcl $(call stamp,sl
 
 $(eval $(call content_rule,slice_4_cts_odb,flow/load.tcl $(SLICE_SETUP) $(SLICE_SDC) $(REPORT_FILES) flow/cts.tcl))
 $(SLICE)/4_cts.odb: $(SLICE)/3_place.odb $(KIT)/padding.tcl $(call stamp,slice_4_cts_odb)
-	$(call stage,DESIGN=vpu_slice DATABASE=$< $(OPENROAD) flow/cts.tcl,$(SLICE)/4_cts.log)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/cts.tcl,$(SLICE)/4_cts.log)
 
 $(eval $(call content_rule,slice_5_groute_odb,flow/load.tcl $(SLICE_SETUP) $(SLICE_SDC) $(REPORT_FILES) flow/global_route.tcl))
 $(SLICE)/5_groute.odb: $(SLICE)/4_cts.odb $(KIT)/padding.tcl $(call stamp,slice_5_groute_odb)
-	$(call stage,DESIGN=vpu_slice DATABASE=$< $(OPENROAD) flow/global_route.tcl,$(SLICE)/5_groute.log)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/global_route.tcl,$(SLICE)/5_groute.log)
 
 image: $(SLICE)/3_place.png
 
@@ -146,3 +149,50 @@ ci-place: $(SLICE)/3_place.odb check-floorplan check-floorplan-bad
 
 clean-flow:
 	rm -rf $(KIT) $(SLICE) $(TOP)
+
+# -----------------------------------------------------------------------------
+# Tests and continuous integration
+# -----------------------------------------------------------------------------
+
+SIGNOFF_CORES := 4
+
+.PHONY: test bench bench-lanes1 fp-test cases-check ci ci-function-vpu ci-function-slice \
+        ci-early-slice ci-early-vpu
+
+# Vector cases equal what their generator writes
+cases-check:
+	python3 model/check_cases.py
+
+# FP32 units against the rational reference model
+fp-test:
+	python3 model/fp32.py
+	bash tests/fp/run.sh
+
+# Top-level bench, both lane counts, outside sign-off
+bench:
+	BENCH_BUILD=build/bench bash tests/tb/run_bench.sh
+
+bench-lanes1:
+	BENCH_LANES=1 BENCH_BUILD=build/bench_lanes1 bash tests/tb/run_bench.sh
+
+test: cases-check fp-test bench
+
+# Sign-off groups that need only the sources
+ci-function-vpu:
+	signoff run signoff/vpu.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_vpu
+
+ci-function-slice:
+	signoff run signoff/vpu_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_vpu_slice
+
+# Constraints and taps on the placed slice and on the top's netlist
+ci-early-slice: ci-place
+	signoff run signoff/vpu_slice.toml --early $(SLICE)/3_place.odb -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_vpu_slice_early
+
+ci-early-vpu: $(TOP)/1_synth.v
+	signoff run signoff/vpu.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_CORES) \
+	  --out build/signoff/ci_vpu_early
+
+ci: cases-check fp-test ci-function-vpu ci-function-slice ci-place ci-early-slice ci-early-vpu

@@ -72,8 +72,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "sdc/vpu_func.sdc",
-      "sdc/vpu_shift.sdc"
+      "sdc/vpu_func.sdc"
     ]
   },
   "goal": {

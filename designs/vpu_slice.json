@@ -2,7 +2,9 @@
   "top": "vpu_slice",
   "files": [
     "rtl/vpu_pkg.sv",
-    "rtl/lib/*.sv",
+    "rtl/lib/vpu_bank.sv",
+    "rtl/lib/vpu_icg.sv",
+    "rtl/lib/vpu_sync.sv",
     "rtl/fp/*.sv",
     "rtl/slice/*.sv"
   ],
@@ -24,6 +26,8 @@
   "bench": {
     "top": "vpu_tb",
     "files": [
+      "rtl/lib/vpu_regfile_128x64.sv",
+      "rtl/lib/vpu_regfile_64x64.sv",
       "rtl/top/*.sv",
       "tb/*.sv"
     ],
@@ -58,8 +62,7 @@
   "flow": {
     "config": "flow/vpu_slice/setup.tcl",
     "sdc": [
-      "sdc/vpu_slice_func.sdc",
-      "sdc/vpu_slice_shift.sdc"
+      "sdc/vpu_slice_func.sdc"
     ]
   },
   "goal": {

@@ -51,6 +51,15 @@ model = ["rtl/lib/macros/fakeram_256x64.v"]
 name  = "fakeram7_256x32"
 model = ["rtl/lib/macros/fakeram7_256x32.v"]
 
+# The top's register files, needed only by the bench around the slice
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/lib/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["rtl/lib/macros/fakeregfile_64x64.v"]
+
 # ------------------------------------------------------------------ scan ----
 
 [[inserted]]
