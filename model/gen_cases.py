@@ -254,22 +254,29 @@ EVERY_OPERATION   = VECTOR_OPERATIONS + ["load", "store"]
 
 
 def illegal_kinds(rng):
-    """One dispatch of every kind of illegal encoding, as (instruction, vl, reserved)."""
+    """Illegal dispatches as (instruction, vl, reserved), each legal form with each common fault first."""
     vl = rng.randint(1, 32)
     vd, vs1, vs2 = rng.sample(range(32), 3)
     load = vm.OPCODE_LOAD
     store = vm.OPCODE_STORE
-    return [
-        (vm.encode_vector(vm.FUNCT6_MACC, vm.FUNCT3_VV, vd, vs1, vs2, vm=0), vl, 0),
-        (vm.encode_vector(vm.FUNCT6_ADD, vm.FUNCT3_VF, vd, vs1, vs2, vm=0), vl, 0),
-        (vm.encode_memory(load, vd, vm=0), vl, 0),
-        (vm.encode_memory(store, vd, vm=0), vl, 0),
+    legal_forms = [
+        vm.vfadd_vv(vd, vs2, vs1),
+        vm.vfadd_vf(vd, vs2, vs1),
+        vm.vfmul_vv(vd, vs2, vs1),
+        vm.vfmul_vf(vd, vs2, vs1),
+        vm.vfmacc_vv(vd, vs1, vs2),
+        vm.vfmacc_vf(vd, vs2, vs1),
+        vm.vfredusum_vs(vd, vs2, vs1),
+        vm.vle32(vd, vs1),
+        vm.vse32(vd, vs1),
+    ]
+    kinds = []
+    for instruction in legal_forms:
+        kinds.append((instruction & ~(1 << 25), vl, 0))
+        kinds.append((instruction, vl, 1 << rng.randrange(7)))
+        kinds.append((instruction, rng.randint(33, 63), 0))
+    return kinds + [
         (vm.vfmul_vv(vd, vs2, vs1), vl, rng.randint(1, 127)),
-        (vm.vle32(vd), vl, 1 << rng.randrange(7)),
-        (vm.vse32(vd), vl, 0x40),
-        (vm.vfadd_vv(vd, vs2, vs1), rng.randint(33, 63), 0),
-        (vm.vle32(vd), rng.randint(33, 63), 0),
-        (vm.vse32(vd), rng.randint(33, 63), 0),
         (vm.encode_vector(0b000100, vm.FUNCT3_VV, vd, vs1, vs2), vl, 0),
         (vm.encode_vector(vm.FUNCT6_REDSUM, vm.FUNCT3_VF, vd, vs1, vs2), vl, 0),
         (vm.encode_vector(0b101000, vm.FUNCT3_VF, vd, vs1, vs2), vl, 0),
@@ -342,6 +349,136 @@ def random_mix(case, core, count, illegal_share=0.0, gaps=False):
 
 
 # -----------------------------------------------------------------------------
+# FMA corner values
+# -----------------------------------------------------------------------------
+
+def cancelling_significands(rng, bits, residual_negative):
+    """Significands where first * second - (addend << shift) loses `bits` leading bits (None: exact zero)."""
+    while True:
+        if bits is None or bits > 24:
+            # Near-one significands keep the product's top 24 bits exact, and x*y is the residual
+            size = 0 if bits is None else 47 - bits
+            x_bits = rng.randint(1, max(1, size // 2)) if size else 0
+            y_bits = max(0, size - x_bits + rng.randint(0, 1))
+            x = (1 << (x_bits - 1)) | rng.getrandbits(x_bits - 1) if x_bits else 0
+            if y_bits:
+                y = (1 << (y_bits - 1)) | rng.getrandbits(y_bits - 1)
+            else:
+                y = 0 if size else rng.getrandbits(20)
+            first = (1 << 23) + x
+            second = (1 << 24) - y if residual_negative else (1 << 23) + y
+            if not (1 << 23) <= second < (1 << 24):
+                continue
+            product = first * second
+            shift = product.bit_length() - 24
+            addend = (product + (1 << (shift - 1))) >> shift
+        else:
+            first = (1 << 23) | rng.getrandbits(23)
+            second = (1 << 23) | rng.getrandbits(23)
+            product = first * second
+            length = product.bit_length()
+            shift = length - 24
+            residual = (1 << (length - bits - 1)) | rng.getrandbits(length - bits - 1)
+            target = product + residual if residual_negative else product - residual
+            addend = (target + (1 << (shift - 1))) >> shift
+        if addend.bit_length() != 24:
+            continue
+        residual = product - (addend << shift)
+        if bits is None:
+            return first, second, addend, shift
+        if residual != 0 and (residual < 0) == residual_negative \
+                and product.bit_length() - abs(residual).bit_length() == bits:
+            return first, second, addend, shift
+
+
+def cancelling_macc(rng, bits, residual_negative, subnormal_result):
+    """(vs1, vs2, vd) of one vfmacc.vv element whose sum cancels the product's leading bits."""
+    first, second, addend, shift = cancelling_significands(rng, bits, residual_negative)
+    if rng.getrandbits(1):
+        first, second = second, first
+
+    # Exponent fields, the sum landing about `bits` binades below the addend
+    if subnormal_result:
+        addend_field = rng.randint(max(1, bits - 22), bits - 1)
+    else:
+        addend_field = rng.randint(min((bits or 0) + 2, 200), 250)
+    total = addend_field + 150 - shift
+    first_field = rng.randint(max(1, total - 254), min(254, total - 1))
+    second_field = total - first_field
+
+    first_sign = rng.getrandbits(1)
+    second_sign = rng.getrandbits(1)
+    addend_sign = 1 ^ first_sign ^ second_sign
+    return ((first_sign << 31) | (first_field << 23) | (first & 0x7FFFFF),
+            (second_sign << 31) | (second_field << 23) | (second & 0x7FFFFF),
+            (addend_sign << 31) | (addend_field << 23) | (addend & 0x7FFFFF))
+
+
+CANCELLATION = [None] + list(range(1, 45))
+
+
+def cancellation_columns(rng, count):
+    """Sources of vfmacc.vv words, every element position getting each depth with both signs."""
+    columns = []
+    for n in range(count):
+        first, second, addend = [], [], []
+        for e in range(32):
+            turn = n + 7 * e
+            bits = CANCELLATION[turn % len(CANCELLATION)]
+            residual_negative = (turn // len(CANCELLATION) + e) % 2 == 1
+            subnormal_result = bits is not None and bits >= 2 and (n + 3 * e) % 5 == 0
+            a, b, c = cancelling_macc(rng, bits, residual_negative, subnormal_result)
+            first.append(a)
+            second.append(b)
+            addend.append(c)
+        columns.append((first, second, addend))
+    return columns
+
+
+def cancellation_block(case, core, columns):
+    for n, (first, second, addend) in enumerate(columns):
+        vs1, vs2, vd = 3 * (n % 8) + 1, 3 * (n % 8) + 2, 3 * (n % 8) + 3
+        case.load(core, vs1, values=first)
+        case.load(core, vs2, values=second)
+        case.load(core, vd, values=addend)
+        case.arithmetic(core, "macc.vv", vd, vs1, vs2)
+        case.store(core, vd)
+
+
+def invalid_product_block(case, core):
+    """inf x 0 and 0 x inf in every element of vfmul and vfmacc, .vv and .vf."""
+    rng = case.rng
+
+    def infinity():
+        return rng.choice([POSITIVE_INF, NEGATIVE_INF])
+
+    def zero():
+        return rng.choice([0, NEGATIVE_ZERO])
+
+    case.load(core, 1, values=[infinity() if e % 2 == 0 else zero() for e in range(32)])
+    case.load(core, 2, values=[zero() if e % 2 == 0 else infinity() for e in range(32)])
+    case.load(core, 3, values=[infinity() for _ in range(32)])
+    case.load(core, 4, values=[zero() for _ in range(32)])
+
+    operations = [
+        ("mul.vv",  1, 2, None),
+        ("mul.vv",  2, 1, None),
+        ("mul.vf",  3, 0, zero()),
+        ("mul.vf",  4, 0, infinity()),
+        ("macc.vv", 1, 2, None),
+        ("macc.vv", 2, 1, None),
+        ("macc.vf", 0, 4, infinity()),
+        ("macc.vf", 0, 3, zero()),
+    ]
+    for n, (name, first, second, scalar) in enumerate(operations):
+        vd = 10 + n
+        if name.startswith("macc"):
+            case.load(core, vd, values=[normal(rng) for _ in range(32)])
+        case.arithmetic(core, name, vd, first, second, scalar=scalar)
+        case.store(core, vd)
+
+
+# -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
 
@@ -379,12 +516,17 @@ def case_mixed():
     case = Case("mixed", 104, range(8), order="random")
     case.values = mostly_normal
     kinds = illegal_kinds(case.rng)
+    columns = cancellation_columns(case.rng, 96)
     for core in case.cores:
         zero_length_of_every_operation(case, core)
         for instruction, vl, reserved in kinds[core::8]:
             random_mix(case, core, case.rng.randint(5, 15), gaps=True)
             case.emit(core, instruction, vl, case.values(case.rng), reserved)
         random_mix(case, core, 10, gaps=True)
+        if core in (2, 5):
+            invalid_product_block(case, core)
+        cancellation_block(case, core, columns[core::8])
+        random_mix(case, core, 5, gaps=True)
     return case
 
 
@@ -410,9 +552,36 @@ def reduction_patterns(rng):
     }
 
 
+def infinity_meetings(rng):
+    """Sources where two infinities meet in one adder of one slice, every other element finite."""
+    # Element placement with two lanes per slice
+    def element(s, lane, g):
+        return 8 * g + 2 * s + lane
+
+    signs = [(POSITIVE_INF, NEGATIVE_INF), (NEGATIVE_INF, POSITIVE_INF),
+             (POSITIVE_INF, POSITIVE_INF), (NEGATIVE_INF, NEGATIVE_INF)]
+    # Pair sums, lane sums, then the two lanes of one slice
+    places = []
+    for s in range(4):
+        for lane in range(2):
+            for first, second in ((0, 1), (2, 3), (0, 2), (1, 3)):
+                places.append((element(s, lane, first), element(s, lane, second)))
+        places.append((element(s, 0, rng.randrange(4)), element(s, 1, rng.randrange(4))))
+
+    sources = []
+    for first, second in places:
+        for first_value, second_value in signs:
+            values = [normal(rng) for _ in range(32)]
+            values[first] = first_value
+            values[second] = second_value
+            sources.append(values)
+    return sources
+
+
 def case_reduction():
     case = Case("reduction", 105, [0, 2, 5, 7], order="random")
-    for core in case.cores:
+    meetings = infinity_meetings(case.rng)
+    for index, core in enumerate(case.cores):
         rng = case.rng
         patterns = reduction_patterns(rng)
         names = list(patterns)
@@ -440,6 +609,12 @@ def case_reduction():
                     case.arithmetic(core, "mul.vf", target, source["random"], 0, rng.choice((1, 16, 32)))
                 elif action == 4:
                     case.load(core, target, rng.choice((1, 8, 32)))
+
+        # Infinities of both signs inside one slice
+        for n, values in enumerate(meetings[index::len(case.cores)]):
+            register = 21 + n % 8
+            case.load(core, register, values=values)
+            case.arithmetic(core, "redsum", target, register, seed_register)
     return case
 
 

@@ -360,6 +360,13 @@ module vpu_tb;
     dispatch.running = 1;
   endtask
 
+  function automatic logic [7:0] cores_of(input string name);
+    logic [31:0] info [0:15];
+    info[1] = '0;
+    $readmemh({cases, "/", name, "/info.hex"}, info);
+    return info[1][7:0];
+  endfunction
+
   task automatic wait_case();
     while (!(dispatch.done() && load.done() && store.outstanding() == 0 && result.outstanding() == 0))
       @(posedge strobe);
@@ -562,6 +569,7 @@ module vpu_tb;
     logic [7:0]  used;
     logic [7:0]  enables;
     store.mode = READY_RANDOM;
+    used = cores_of("small");
     start_case("mixed");
     while (dispatch.accepted < dispatch.count / 3 && !dispatch.done())
       @(posedge strobe);
@@ -592,15 +600,25 @@ module vpu_tb;
         end
       end
       begin
+        int waited;
         strobes(150);
+
+        // rst_n falls a quarter period ahead of an edge that takes a load beat
+        // of a core of case small, so the reset finds that beat in the port register.
+        waited = 0;
         @(posedge strobe);
+        while (!(load_valid && load_ready && used[load_tag[7:5]]) && waited < 4000) begin
+          @(posedge strobe);
+          waited++;
+        end
+        if (waited >= 4000)
+          fail("no load beat of a core of case small reached the port before the reset");
+        rst_n = 0;
         dispatch.abort = 1;
         load.abort = 1;
         store.clear();
         result.clear();
         ignore = 1;
-        @(negedge clk);
-        rst_n = 0;
         in_reset = 1;
         reset_time = $realtime;
         strobes(240);
@@ -613,7 +631,6 @@ module vpu_tb;
     // ENABLE belongs to apb_clk and keeps a value written during the clk reset.
     // The cleared bit is a core that the next case leaves unused.
     dispatch.load_case({cases, "/small"});
-    used = dispatch.cores_used();
     enables = 8'hFF;
     for (int c = 7; c >= 0; c--)
       if (!used[c] && enables == 8'hFF)
@@ -833,8 +850,60 @@ module vpu_tb;
     strobes(300);
     wait_idle(8'hFF, 20);
     for (int c = 0; c < 8; c++)
+      fill_queue(c);
+    for (int c = 0; c < 8; c++)
       apb.read_expect(ILLEGAL + 12'(4 * c), 32'(expected_illegal[c]), 0);
     pass("");
+  endtask
+
+  // A disabled core takes back-to-back stores until its head, its 16 queue
+  // entries and the dispatch register are full. A word lost or taken twice at
+  // the full mark shows up as a wrong store beat once the core is enabled
+  // again. Queue space is kept per core, so every core takes a turn.
+  task automatic fill_queue(input int core);
+    logic [255:0] contents [20][4];
+    logic [7:0]   tag;
+    logic [31:0]  data;
+    int           accepted_before;
+
+    // Twenty registers with known contents
+    for (int r = 0; r < 20; r++) begin
+      tag = {3'(core), 5'(r)};
+      dispatch.send(make_word(core, 32, vle32(r, 1)));
+      for (int k = 0; k < 4; k++) begin
+        contents[r][k] = {8{$urandom}};
+        load.push(tag, contents[r][k]);
+      end
+    end
+    while (!(dispatch.done() && load.done()))
+      @(posedge strobe);
+    wait_idle(8'hFF, 20);
+
+    // Stores held back by ENABLE
+    apb.write_expect(ENABLE, {24'h0, ~8'(1 << core)}, 4'h1, 0);
+    quiet[core] = 1;
+    strobes(10);
+    accepted_before = dispatch.accepted;
+    for (int r = 0; r < 20; r++) begin
+      tag = {3'(core), 5'(r)};
+      dispatch.send(make_word(core, 32, vse32(r)));
+      for (int k = 0; k < 4; k++)
+        store.expect_beat(tag, contents[r][k]);
+    end
+    strobes(100);
+    if (dispatch.accepted - accepted_before != 18 || disp_ready !== 0 || disp_valid !== 1)
+      fail($sformatf("core %0d took %0d words with its queue full, disp_ready %b", core,
+                     dispatch.accepted - accepted_before, disp_ready));
+    read_value(IDLE, data);
+    if (data[core] !== 0)
+      fail($sformatf("IDLE %h shows core %0d idle with a word waiting in the dispatch register", data, core));
+
+    quiet[core] = 0;
+    apb.write_expect(ENABLE, 32'hFF, 4'h1, 0);
+    while (!(dispatch.done() && store.outstanding() == 0))
+      @(posedge strobe);
+    strobes(100);
+    wait_idle(8'hFF, 20);
   endtask
 
   // ---------------------------------------------------------------------------

@@ -115,14 +115,6 @@ module vpu_tb_dispatch (
     return next > count && !have && direct.size() == 0;
   endfunction
 
-  function automatic logic [7:0] cores_used();
-    logic [7:0] mask;
-    mask = '0;
-    for (int i = 1; i <= count; i++)
-      mask[words[i][66:64]] = 1;
-    return mask;
-  endfunction
-
   function automatic int words_left();
     return count - next + 1;
   endfunction

@@ -94,6 +94,16 @@ module vpu_issue
   logic [CORES-1:0] reserve_grant;
   logic [2:0]       reserve_grant_core;
 
+  // Load reservation
+  // A load whose beats are staged but which finds too few load credits
+  // reserves the slices' load FIFOs the same way, so one-beat loads of other
+  // cores cannot keep a four-beat load waiting.
+  logic             load_reserve_valid;
+  logic [2:0]       load_reserve_core;
+  logic [CORES-1:0] load_starved;
+  logic [CORES-1:0] load_reserve_grant;
+  logic [2:0]       load_reserve_grant_core;
+
   // ---------------------------------------------------------------------------
   // Eligibility
   // ---------------------------------------------------------------------------
@@ -119,7 +129,8 @@ module vpu_issue
     assign is_load      = head_op[c] == OP_LOAD;
     assign is_store     = head_op[c] == OP_STORE;
 
-    assign load_ok  = !is_load || (!pending_load && beats_staged && job_space && load_credits >= 4'(head_beats[c]));
+    assign load_ok  = !is_load || (!pending_load && beats_staged && job_space && load_credits >= 4'(head_beats[c])
+                                   && (!load_reserve_valid || load_reserve_core == 3'(c)));
     assign store_ok = !is_store || (!pending_store && store_credits >= 4'(head_beats[c]) && (!reserve_valid || reserve_core == 3'(c)));
     assign slice_ok = issue_ok && clear[c] && load_ok && store_ok;
 
@@ -128,6 +139,7 @@ module vpu_issue
 
     assign eligible[c] = present[c] && (head_retire[c] ? retire_ok : slice_ok);
     assign starved[c]  = present[c] && !head_retire[c] && is_store && store_credits < 4'(head_beats[c]);
+    assign load_starved[c] = present[c] && !head_retire[c] && is_load && beats_staged && load_credits < 4'(head_beats[c]);
     assign to_slice[c] = !head_retire[c];
     assign to_load[c]  = !head_retire[c] && is_load;
     assign to_store[c] = !head_retire[c] && is_store;
@@ -156,6 +168,24 @@ module vpu_issue
     for (int c = 0; c < CORES; c++) begin
       if (reserve_grant[c]) begin
         reserve_grant_core = reserve_grant_core | 3'(c);
+      end
+    end
+  end
+
+  vpu_round_robin #(
+    .WIDTH (CORES)
+  ) u_load_reserve_arbiter (
+    .clk     (clk),
+    .reset_n (reset_n),
+    .request (load_reserve_valid ? '0 : load_starved),
+    .grant   (load_reserve_grant)
+  );
+
+  always_comb begin
+    load_reserve_grant_core = '0;
+    for (int c = 0; c < CORES; c++) begin
+      if (load_reserve_grant[c]) begin
+        load_reserve_grant_core = load_reserve_grant_core | 3'(c);
       end
     end
   end
@@ -269,6 +299,20 @@ module vpu_issue
     end else if (reserve_grant != '0) begin
       reserve_valid <= 1'b1;
       reserve_core  <= reserve_grant_core;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      load_reserve_valid <= 1'b0;
+      load_reserve_core  <= '0;
+    end else if (load_reserve_valid) begin
+      if (granted[load_reserve_core] || !core_enable[load_reserve_core]) begin
+        load_reserve_valid <= 1'b0;
+      end
+    end else if (load_reserve_grant != '0) begin
+      load_reserve_valid <= 1'b1;
+      load_reserve_core  <= load_reserve_grant_core;
     end
   end
 
