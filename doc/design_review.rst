@@ -9,8 +9,8 @@ Before design work started, the architecture was examined by walking concrete ca
 through it. The cases covered area and pin counts on the floorplan, timing budgets at
 the level boundaries and corners, the clock and power plans, and the hazards of the
 pipeline itself. Every finding below comes with a case that fails. Rows 1 to 10 are
-from that examination, and rows 11 to 14 are cases found while the specification was
-refined. The fixes are part of Paikauhale-VPU specification and Paikauhale-VPU
+from that examination, rows 11 to 14 are cases found while the specification was
+refined, and row 15 was found in the RTL. The fixes are part of Paikauhale-VPU specification and Paikauhale-VPU
 interface, and no requirement was relaxed to reach them.
 
 Each finding is listed below with its severity, its fix and the check that covers it.
@@ -111,15 +111,15 @@ Testbench runs are given by name.
      - Whether 6 FMAs per cycle can be sustained depends on the operand collector
        depth, and no depth was chosen.
      - medium
-     - A cycle-accurate run of the sustained workload fixes the depth, and the
-       specification records it.
+     - A cycle-accurate run of the sustained workload fixes the depth at 8, and the
+       specification records the study.
      - run ``workload`` (FIGURE fma_per_cycle) and run ``peak``
    * - 11
      - A four-beat store needs four free store credits, but one-beat stores from other
        cores take each credit as soon as it returns. The four-beat store never issues.
      - high
-     - Store reservation. A store that lacks only store credits reserves the staging,
-       and other stores wait until it has issued.
+     - Store reservation. A store short of store credits reserves the staging, and
+       stores of other cores wait until it has been granted.
      - run ``stores``
    * - 12
      - The top's static IR analysis sees only the top's own cells and macros. The
@@ -144,3 +144,11 @@ Testbench runs are given by name.
      - -0.0 is the identity of every addition in the reduction and the value of every
        lane or group that holds no live element.
      - run ``reduction``, in which all inputs of -0.0 give 0x80000000
+   * - 15
+     - A four-beat load has all its beats staged but needs four free load credits.
+       One-beat loads of other cores take each load credit as soon as it returns, and
+       the four-beat load never issues.
+     - high
+     - Load reservation, the same scheme as for stores. A load short of load credits
+       reserves them, and loads of other cores wait until it has been granted.
+     - run ``loads``

@@ -21,7 +21,9 @@ APB             enables, idle status and counters           west   apb_clk
 scan            scan enable and chains                      west   both
 ==============  ==========================================  =====  ========
 
-The pool captures each input in a port register before acting on it. disp_ready,
+The pool captures each data and control input in a port register before acting on it.
+Two inputs also act directly: store_ready enables the clock gates of the store output
+registers, and scan_en drives the test enables of every clock gate. disp_ready,
 load_ready and all outputs come directly from flops.
 
 2. Top-level ports
@@ -157,7 +159,8 @@ instructions are defined in Paikauhale-VPU specification, section 2.
 
 A tag is {core[2:0], register[4:0]}. The load tag names the core and vd of the load,
 the store tag the core and vs3 of the store, and the result tag the core and vd of
-the reduction. The pool steers a load beat by its core bits.
+the reduction. The pool steers a load beat by the core bits of load_tag alone, and
+the register bits are not checked.
 
 4.2 Beats
 ---------
@@ -205,10 +208,14 @@ the crossbar must take it in that cycle.
 ------------
 
 The pool takes at most one dispatch word per cycle. The words of one core must arrive
-in that core's program order. disp_ready is low while the dispatch register holds a
-word whose core's queue is full, and during reset. Each core has 16 queue entries and
-a head register, so one core holds the port for the others only when its own queue is
-full.
+in that core's program order. Each core has 16 queue entries and a head register.
+
+disp_ready follows one rule. While it is high, it stays high only if every core will
+still have a free entry once the word in the dispatch register is placed. While it is
+low, it rises when the dispatch register is empty or its word fits. A word whose
+core's queue is full therefore waits in the dispatch register and holds disp_ready low
+until an entry frees up, and while any core's queue is full the port takes at most
+one word every other cycle. disp_ready is also low during reset.
 
 5.3 Load beats
 --------------
@@ -226,8 +233,11 @@ The crossbar must keep the following rules for load beats:
   by the crossbar, including a beat waiting at the port when the reset began.
 
 Beats of different cores may be interleaved in any way. Each core owns 8 beats of
-staging. A beat of a core whose staging is full waits in the port register and holds
-load_ready low until that core's oldest staged load issues. Because every staged beat
+staging. load_ready follows the rule of disp_ready (section 5.2). A beat of a core
+whose staging is full waits in the port register and holds load_ready low until an
+entry of that core frees, which happens as the words of its oldest staged load pass
+to the slices, or are dropped, after that load has issued. While any core's staging
+is full, the port takes at most one beat every other cycle. Because every staged beat
 belongs to a load that has already been accepted, an enabled core's staging always
 drains. A beat sent against these rules gives undefined results and can stop the load
 port.
@@ -237,14 +247,16 @@ port.
 
 Every legal store with vl of 1 or more produces ceil(vl / 8) beats, in beat order,
 tagged {core, vs3}. A store with vl = 0 and an illegal store produce none. store_valid,
-store_data and store_tag stay unchanged until the crossbar takes the beat.
+store_data and store_tag stay unchanged until the crossbar takes the beat. Beats leave
+in the order in which the stores issued, and the beats of one store follow one
+another with no beat of another store between them.
 
 Without contention the first beat of a store is presented within 13 cycles of its
 dispatch. It is counted in clk edges, from the edge of the dispatch transfer to the
 first edge that finds store_valid high for the store. No contention means an empty
 queue for the core, free credits, no older instruction still accessing vs3, and
-store_ready high. The design value is 10 cycles (Paikauhale-VPU specification, section
-4.10), and the measured value is to follow.
+store_ready high. The bench's latency run measures 11 cycles, and 12 at LANES = 1
+(Paikauhale-VPU specification, section 4.10).
 
 5.5 Results
 -----------
@@ -252,7 +264,9 @@ store_ready high. The design value is 10 cycles (Paikauhale-VPU specification, s
 Every legal vfredusum.vs with vl of 1 or more produces exactly one result, R, tagged
 {core, vd}. A reduction with vl = 0 and an illegal reduction produce none, so a core
 must not wait for a result in those cases. The interface sets no latency limit for a
-result. The uncontended latency is to follow from measurement on the RTL.
+result. Without contention result_valid rises 13 cycles after the slices' partials,
+and each partial leaves its slice 26 cycles after the reduction's last group has
+entered the accumulators (Paikauhale-VPU specification, section 4.7).
 
 6. APB registers
 ================
@@ -271,7 +285,7 @@ Offset         Name         Access      Reset        Description
                                                      instruction, none staged for issue and none
                                                      issued and not yet complete (bits 7:0)
 0x040 + 4c     STALL[c]     RO (clk)    0x00000000   count of cycles with core c's head valid
-                                                     and enabled but not issued
+                                                     and enabled but not granted
 0x080 + 4c     ILLEGAL[c]   RO (clk)    0x00000000   count of core c's illegal instructions, taken
                                                      when they retire at issue
 =============  ===========  ==========  ===========  ===============================================
@@ -280,43 +294,61 @@ Here c runs from 0 to 7, so STALL occupies 0x040 to 0x05C and ILLEGAL 0x080 to 0
 ENABLE is held in the apb_clk domain and reset by apb_rst_n. The RO (clk) registers
 live in the clk domain and are reset by rst_n.
 
+IDLE is registered in the clk domain. Bit c is 0 while any of the following holds:
+
+* the dispatch register holds a word of core c,
+* core c's head register is valid or its refill is pending,
+* core c's queue is not empty,
+* core c's instruction is in the grant register or the issue register,
+* a writer count of one of core c's registers is nonzero (reductions included),
+* core c still owes store beats.
+
+Staged load beats do not count.
+
 6.2 Access rules
 ----------------
 
-The outcome of each kind of access is listed below. Bits 1:0 of apb_paddr and the
-whole of apb_pprot are ignored.
+The port registers the APB inputs before it decodes them, so every access takes at
+least one wait state. The outcome of each kind of access is listed below. Bits 1:0 of
+apb_paddr and the whole of apb_pprot are ignored.
 
-================================================  =========================  =================================
-Access                                            Completion                 Result
-================================================  =========================  =================================
-read of ENABLE                                    first access cycle         ENABLE value
-write of ENABLE, apb_pstrb[0] = 1                 first access cycle         bits 7:0 written
-write of ENABLE, apb_pstrb[0] = 0                 first access cycle         no effect, no error
-read of an RO (clk) register                      after the value has        value, apb_pslverr = 0
-                                                  crossed (several cycles)
-read of an RO (clk) register during clk reset     first access cycle         prdata 0, apb_pslverr = 1
-write of an RO register                           first access cycle         no effect, apb_pslverr = 1
-read or write of an unmapped address              first access cycle         prdata 0, apb_pslverr = 1
-================================================  =========================  =================================
+================================================  ===========  =================================
+Access                                            Wait states  Result
+================================================  ===========  =================================
+read of ENABLE                                    1            ENABLE value
+write of ENABLE, apb_pstrb[0] = 1                 1            bits 7:0 written
+write of ENABLE, apb_pstrb[0] = 0                 1            no effect, no error
+read of an RO (clk) register                      4 to 5       value, apb_pslverr = 0
+read of an RO (clk) register during clk reset     1            prdata 0, apb_pslverr = 1
+write of an RO register                           1            no effect, apb_pslverr = 1
+read or write of an unmapped address              1            prdata 0, apb_pslverr = 1
+================================================  ===========  =================================
 
 A read of an RO (clk) register sends a request to the clk domain, which copies the
 register into a hold register and acknowledges. The hold register stays unchanged
 until the APB side has taken it, and apb_pready is held low in the meantime. The
-design value is 3 to 4 wait states, to be confirmed on the RTL, and a bus master must
-accept any number.
+request leaves at the end of the first access cycle and crosses a two-flop
+synchronizer into clk, where the acknowledge register answers, 3 to 4 clk cycles in
+all. The acknowledge then crosses a two-flop synchronizer into apb_clk, and one more
+cycle loads apb_prdata. The read therefore takes 4 wait states when the clk side has
+answered before the next apb_clk edge, as it always does with clk at 800 MHz and
+apb_clk at 100 MHz, and 5 otherwise. A bus master must accept any number.
 
 A synchronized copy of rst_n is kept on the APB side. While it is low, reads of RO
-(clk) registers are answered immediately with zero data and an error, and no request
-is sent.
+(clk) registers are answered with zero data and an error after the one wait state,
+and no request is sent.
 
 6.3 Enables
 -----------
 
-ENABLE reaches the clk domain through two-flop synchronizers, one per bit. A change
-reaches the issue stage no more than four clk cycles after the apb_clk edge that ends
-the write, and an instruction may still issue in between. Issue is the only thing an
-enable controls. A disabled core's dispatch words and load beats keep being accepted,
-and whatever it has already issued runs to completion.
+ENABLE reaches the clk domain through two-flop synchronizers, one per bit. The
+register is written at the apb_clk edge that ends the first access cycle, one cycle
+before the write completes. The new value reaches the issue stage no more than four
+clk cycles after that edge, which with the nominal clocks is before the write
+completes. An instruction granted before then still issues. Clearing the enable of a
+core that holds the store or load reservation releases the reservation. Issue is the
+only thing an enable controls. A disabled core's dispatch words and load beats keep
+being accepted, and whatever it has already issued runs to completion.
 
 Software clears an enable only while the core's IDLE bit is set and sends no further
 work for that core until the enable is set again. A disabled core that keeps sending
@@ -349,7 +381,9 @@ ENABLE               keeps its value                        0x000000FF
 The ready outputs and the valid outputs are low from the first clk edge at which rst_n
 is sampled low. A word or beat transferred at that edge is discarded with the rest of
 the clk-domain state. rst_n must stay low for at least 8 clk cycles, and apb_rst_n for
-at least 2 apb_clk cycles.
+at least 2 apb_clk cycles. The clk-domain logic itself resets at a single edge, and
+the 8 cycles, one apb_clk period, let the APB side's synchronized copy of rst_n see
+the reset.
 
 7.2 Reset of clk alone
 ----------------------
@@ -377,15 +411,18 @@ apb_rst_n. Traffic on the clk ports continues unaffected apart from the enables.
 7.4 First access after a reset
 ------------------------------
 
-After rst_n rises, disp_ready and load_ready rise within a few clk cycles (design
-value 1 cycle). A word or beat presented in the first cycle after the reset is held by
-the crossbar until ready is high and is then taken normally. An APB read of an RO
-(clk) register in the first cycles after rst_n rises can still be answered with an
-error while the APB side's copy of rst_n is low. Once that copy is high the read
-returns the counter, which starts from zero.
+disp_ready and load_ready rise at the second clk edge at which rst_n is sampled high,
+so the first transfer can take place at the third. A word or beat presented earlier
+is held by the crossbar until ready is high and is then taken normally. An APB read
+of an RO (clk) register in the first cycles after rst_n rises can still be answered
+with an error while the APB side's copy of rst_n is low. Once that copy is high the
+read returns the counter, which starts from zero.
 
 After apb_rst_n rises, the first APB access is served normally and ENABLE reads
-0x000000FF.
+0x000000FF. Until the state of rst_n has crossed again, the APB side treats the clk
+domain as running. A read of an RO (clk) register that starts right after apb_rst_n
+rises is therefore sent through the handshake even while rst_n is low, and it returns
+the register's reset value without an error.
 
 8. Issue rules
 ==============
@@ -404,12 +441,17 @@ LOAD-FP opcode, legal or illegal    takes ceil(min(vl, 32) / 8) beats of its cor
 ==================================  =========================================================
 
 A store issues only when the store staging has room for all its beats. A store that
-waits for staging space takes a reservation, and no store of any other core issues
-until it has issued. A store therefore never waits behind a stream of later short
-stores. Instructions other than stores are not held by the reservation.
+finds too little room takes the store reservation, and no store of another core
+issues until it has been granted or its core's enable has been cleared. A load whose
+beats are all staged but which finds too few load credits takes the load reservation
+in the same way, and loads of other cores wait. A store or a load therefore never
+waits behind a stream of later short ones from other cores. Other instructions are
+not held by either reservation.
 
-Issue chooses among the enabled cores round robin. A core's STALL counter counts the
-cycles in which its head is valid and enabled but does not issue, for any reason.
+Issue grants one core per cycle, round robin, to the first eligible core above the
+core granted last, wrapping around. A fourth outstanding writer of one register waits
+at issue until one of the three before it has completed. A core's STALL counter counts
+the cycles in which its head is valid and enabled but not granted, for any reason.
 
 9. Ordering
 ===========
@@ -457,17 +499,18 @@ the four banks of a slice              The arbitration order is internal, and no
                                        depends on it.
 issue among cores                      Issue is round robin among the cores whose head can
                                        issue. The order between cores is free.
-store port                             One core's beats leave in its store order and beat
-                                       order. Beats of different cores interleave freely,
-                                       also within a store.
+store port                             Beats leave in the order in which the stores issued,
+                                       each store's beats one after another. The order
+                                       between cores follows issue.
 result port                            One core's results leave in its dispatch order. The
                                        order between cores is free.
 store port against result port         The two ports are independent, and their relative
                                        order is free.
 APB read against a counter             The read returns a value that the counter held at some
                                        clk cycle during the access.
-ENABLE write against issue             The change applies within four clk cycles, and only
-                                       issue is gated.
+ENABLE write against issue             The change applies within four clk cycles of the
+                                       apb_clk edge that writes ENABLE, and only issue is
+                                       gated.
 =====================================  =========================================================
 
 10. Slice ports
@@ -476,8 +519,9 @@ ENABLE write against issue             The change applies within four clk cycles
 10.1 Ports
 ----------
 
-The slice ports are listed below. Every input goes straight into a register and every
-output comes straight from a register.
+The slice ports are listed below. Every functional input goes straight into a register
+and every output comes straight from a register. scan_en is the exception, since it
+drives the test enables of the slice's clock gates directly.
 
 =================  ===  =====  =====  ===========================================================
 Port               Dir  Width  Edge   Description
@@ -509,12 +553,16 @@ partial_tag        out  8      south  {core, vd}
 writeback_valid    in   1      south  result R, broadcast to every slice
 writeback_data     in   32     south  R
 writeback_tag      in   8      south  {core, vd}
-scan_en            in   1      west   scan enable and clock-gate test enable
+scan_en            in   1      west   scan enable, drives the clock-gate test enables
 scan_in            in   4      west   chain inputs, unused in RTL
 scan_out           out  4      west   chain outputs, tied to zero in RTL
 =================  ===  =====  =====  ===========================================================
 
-The top never sends an illegal instruction or one with vl = 0 to a slice.
+scan_en is not registered. It drives the test enables of the slice's clock gates
+directly, since a registered copy would be changed by the shift itself. rst_n and
+slice_index are registered on entry, so the slice resets one clk edge after its rst_n
+input is sampled low. The top never sends an illegal instruction or one with vl = 0 to
+a slice.
 
 10.2 Credits
 ------------
@@ -531,7 +579,8 @@ store    8       ceil(vl / 8) per store                       when the beat is t
 =======  ======  ===========================================  ======================================
 
 Once a load has issued, each slice receives the load's ceil(vl / 8) beat words on
-load_word_valid and load_word_data, in beat order and no faster than one a cycle.
+load_word_valid and load_word_data, in beat order and no faster than one a cycle. The
+first word comes one cycle after the load on issue_valid at the earliest.
 Words keep the issue order of their loads, and later issues may arrive in between.
 
 10.3 Slice behaviour
@@ -547,11 +596,16 @@ the slice ports and are checked at that level.
 * A (register, group) word is read only after all older writes to it are done and
   written only after all older reads of it are done. Writes to the same word are done
   in program order.
-* done_valid pulses after the last group write of an instruction, and for a reduction
-  after its write-back. A store returns no token.
+* done_valid pulses in the cycle after the last group write of an instruction, and for
+  a reduction after its write-back. A store returns no token.
 * A store's words come out one per beat, in group order, each carrying the store's
   tag.
 * A slice holds one reduction at a time. It reads vs2 for every processed group and
   vs1 and vd for group 0, sends P[s] (Paikauhale-VPU specification, section 4.7), and
   writes group 0 of vd when writeback_valid arrives. Only slice 0, lane 0, changes its
   element. The next reduction waits for that write-back.
+
+The reduction's write-back is the one write that the slice does not order against
+later instructions. The top sends no instruction that names a reduction's vd between
+the reduction and its token, and a bench that drives a slice on its own must keep the
+same rule.

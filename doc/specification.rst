@@ -18,19 +18,25 @@ store data.
 The block targets ASAP7 at 800 MHz and has two sign-off levels. The top places four
 instances of one hardened slice.
 
-The two levels and their contents are listed below. Cell counts are the planning
-estimates that the floorplan in section 8 is derived from.
+The two levels and their contents are listed below, with the planning estimate of
+cells, from which the floorplan of section 8 was first derived, and the count from
+synthesis.
 
-=========  ==========  ================================================  ================  ======
-Level      Module      Contents                                          Estimated cells   Macros
-=========  ==========  ================================================  ================  ======
-top        vpu         dispatcher, instruction queue, scoreboard,        16,000            5
-                       issue, load staging, store staging, reduction,
-                       APB registers
-slice      vpu_slice   input queue, sequencer, operand collector, bank   26,000            4
-                       arbiter, two FMA lanes, write buffer, four
-                       accumulators per lane
-=========  ==========  ================================================  ================  ======
+=========  ==========  ============================================  =========  ===========  ======
+Level      Module      Contents                                      Estimated  Synthesised  Macros
+=========  ==========  ============================================  =========  ===========  ======
+top        vpu         dispatcher, instruction queue, scoreboard,    16,000     26,056       5
+                       issue, load staging, store staging,
+                       reduction, APB registers
+slice      vpu_slice   input queue, sequencer, operand collector,    26,000     40,867       4
+                       bank arbiter, two FMA lanes, write buffer,
+                       four accumulators per lane
+=========  ==========  ============================================  =========  ===========  ======
+
+The synthesised counts come from the flow's synthesis with delay mapping, the top's
+with the slice as a black box. At LANES = 1 the slice synthesises to 30,208 cells.
+The slice came out about 57% above its estimate, and section 8.1 gives the outline
+that follows from it.
 
 The ports, the dispatch word, the register map and every ordering rule visible from
 outside are specified in Paikauhale-VPU interface. This document covers what lies
@@ -153,60 +159,100 @@ group per slice per cycle (section 4.11).
 ----------------------------------
 
 The dispatch word is captured in the dispatch register at the port. In the next
-cycle it is decoded into a 64-bit micro-op (operation, .vf flag, register numbers, vl,
-scalar and an illegal flag) and appended to its core's queue. One 128x64 1R1W macro
-holds the queues of all eight cores, 16 entries each. In front of each queue sits a
-head register, refilled from the macro. When a core's queue is empty, its micro-op
-bypasses the macro and goes directly into the head register, which is the path
-assumed in the store latency budget of section 4.10.
+cycle it is decoded into a 64-bit micro-op and written into its core's head register
+or appended to its core's queue. One 128x64 1R1W macro holds the queues of all eight
+cores, 16 entries each. A word goes directly into the head register when the head is
+empty, no refill is pending and the core's queue is empty. This is the path assumed
+in the store latency of section 4.10.
 
-If the target queue is full, the word remains in the dispatch register, and disp_ready
-stays low until an entry frees up. This is the only case that blocks the port, so
-other cores lose the port to one core only after that core has filled its 16
-entries.
+The fields of the micro-op are listed below.
+
+=======  ========  ===========================================================
+Bits     Field     Meaning
+=======  ========  ===========================================================
+63       uses_vs2  vs2 is read, for the scoreboard check
+62       uses_vs1  vs1 is read, for the scoreboard check
+61       retire    illegal or vl = 0, retired at issue
+60:58    beats     load or store beats, ceil(min(vl, 32) / 8)
+57       illegal   counted in ILLEGAL when retired
+56       vf        .vf form, the scalar replaces vs1
+55:53    op        op_t
+52:47    vl        vector length
+46:42    vs2       register number
+41:37    vs1       register number
+36:32    vd        vd, or vs3 of a store
+31:0     scalar    f of the .vf forms
+=======  ========  ===========================================================
+
+Every word with the LOAD-FP opcode gets op = LOAD and its beat count, legal or not.
+An illegal store has no beats.
+
+A head is refilled from the macro after it has been granted. At most one core is
+granted per cycle, and only the core granted in the previous cycle reads the macro.
+One core can therefore issue every second cycle while its words go directly into its
+head, and every third cycle while its head is refilled from the queue.
+
+disp_ready follows one rule. While it is high, it stays high only if every core will
+still have a free queue entry once the word in the dispatch register is placed, since
+the next word may belong to any core. While it is low, it rises when the dispatch
+register is empty or its word fits. A word whose core's queue is full therefore waits
+in the dispatch register and holds disp_ready low until an entry frees up. While any
+core's queue is full, the port takes at most one word every other cycle.
 
 4.2 Scoreboard
 --------------
 
 The scoreboard keeps two things for each of the 256 registers (8 cores x 32):
 
-* a writer count, the number of issued instructions that will write the register and
-  have not yet completed,
+* a 2-bit writer count, the number of issued instructions that will write the
+  register and have not yet completed,
 * a reduction flag, set while a reduction with this register as vd is in flight.
 
-A writer count rises when an instruction that writes the register issues. It falls
-when the register's completion token has arrived from all four slices. The slices run
-in lockstep (section 4.4), so the four tokens arrive in the same cycle. Readers and
-writers may issue behind a nonzero count, since the slices order their accesses per
-element group (section 4.5). The count is needed only by the reduction.
+Loads, arithmetic instructions and reductions are writers, and stores are not. A
+writer count rises when a writer of the register issues, and it falls when the
+register's completion token arrives. The slices run in lockstep (section 4.4), so one
+token stands for all four. Readers and writers may issue behind a nonzero count, since
+the slices order their accesses per element group (section 4.5). The count can hold
+three writers, so a fourth writer of the same register waits at issue.
 
 A reduction issues only when the writer count of its vd is zero, and it sets the
 flag of vd. Any instruction that names a flagged register, in any operand position,
-waits at issue. The flag clears when the reduction's tokens arrive, which happens
-after its write-back (section 4.7). Readers of vd after a reduction therefore see R
-in element 0, and a second reduction into the same vd waits for the first.
+waits at issue. The flag clears with the reduction's token, which follows its
+write-back (section 4.7). Readers of vd after a reduction therefore see R in
+element 0, and a second reduction into the same vd waits for the first.
+
+The check is registered one cycle ahead of the cycle in which the head may be
+granted. A writer in the grant register has not been counted yet, so a head that
+names a register written by its own core's instruction in the grant register waits
+one cycle more.
 
 4.3 Issue
 ---------
 
-Each cycle the issue stage chooses one core, round robin over the cores, whose head
-register holds a micro-op that can issue, and broadcasts that micro-op to the four
-slices. The per-core enable (APB ENABLE register) acts on this choice and on nothing
-else. A disabled core's dispatch words and load beats continue to be taken, and none
-of them is dropped.
+Each cycle the issue stage grants one core whose head can issue. The grant is round
+robin, to the first eligible core above the core granted last, wrapping around, and
+the pointer moves only on a grant. The granted micro-op passes through the grant
+register and the issue register, from which it is broadcast to the four slices. The
+per-core enable (APB ENABLE register) acts on this choice and on nothing else. A
+disabled core's dispatch words and load beats continue to be taken, and none of them
+is dropped.
 
-A head can issue when all of the following hold:
+A head that goes to the slices can be granted when all of the following hold:
 
 * the core is enabled,
-* no register that it names is flagged, and for a reduction the writer count of vd is
-  zero,
-* an issue credit is free,
-* for a load, all of its beats are staged and as many load credits are free,
-* for a store, as many store credits are free as it has beats, and the store
-  reservation (below) does not stop it.
+* the scoreboard check of section 4.2 is clear,
+* an issue credit is free, or two while another slice instruction is in the grant
+  register,
+* for a load, all of its beats are staged, as many load credits are free, no load of
+  another core holds the load reservation, no other load is in the grant register and
+  the staging's queue of read jobs (4 entries) has room,
+* for a store, as many store credits are free as it has beats, no store of another
+  core holds the store reservation and no other store is in the grant register.
 
-The top holds one counter for each kind of credit. The four slices run in lockstep,
-so one counter stands for all four.
+Credits are taken as the instruction leaves the grant register, which is why an
+instruction still in that register counts against the next grant. The top holds one
+counter for each kind of credit. The four slices run in lockstep, so one counter
+stands for all four.
 
 ==============  ==========================  ==================================  =================================
 Credit          Count                       Taken                               Returned
@@ -214,7 +260,8 @@ Credit          Count                       Taken                               
 issue           SLICE_QUEUE = 4             one per issued instruction          issue_credit, as the instruction
                                                                                 leaves the slice input queue
 load            LOAD_WORDS = 8              ceil(vl / 8) per load               load_credit, per load word used
-store           STORE_BEATS = 8             ceil(vl / 8) per store              as the beat leaves store_data
+store           STORE_BEATS = 8             ceil(vl / 8) per store              two clk edges after the beat
+                                                                                leaves store_data
 ==============  ==========================  ==================================  =================================
 
 Store credits stand for the staging space under the slices. A store cannot issue
@@ -222,13 +269,18 @@ until it holds a credit for each of its beats, so a long stretch of store_ready 
 holds stores back at issue and cannot overflow the staging.
 
 A store of several beats could wait forever if stores of one beat from other cores
-kept taking every credit that returns. The store reservation rule prevents this. When
-a store at the head of an enabled core is held back by missing store credits alone
-and no reservation stands, that store takes the reservation (the first such core in
-round-robin order, if several qualify in one cycle). While a reservation stands, no
-other store issues, and instructions that are not stores continue. The reservation is
-released when the reserving store issues. The wait of any store is then bounded by
-the stores already issued ahead of it.
+kept taking every credit that returns. The store reservation prevents this. An
+enabled legal store at the head of its core whose beats exceed the free store credits
+requests the reservation, and a round robin of its own picks one core when several
+request in the same cycle. While the reservation stands, no store of another core
+issues, and instructions that are not stores continue. It is released in the cycle
+after the reserving core is granted, or when that core's enable drops.
+
+The load reservation works in the same way on load credits, since one-beat loads of
+other cores could otherwise keep a four-beat load waiting. A load whose beats are all
+staged but which finds fewer free load credits than it has beats requests it, and
+while it stands the loads of other cores wait. The wait of any load or store is then
+bounded by the loads or stores already issued ahead of it.
 
 Some micro-ops retire at issue without being broadcast:
 
@@ -238,10 +290,11 @@ Some micro-ops retire at issue without being broadcast:
   counter,
 * a micro-op with the LOAD-FP opcode (0000111) consumes ceil(min(vl, 32) / 8) of its
   core's staged beats, legal or not. An illegal one therefore stays at issue until
-  that many beats have arrived, then drops them.
+  that many beats have arrived and the queue of read jobs has room, then drops them.
 
 Nothing illegal and nothing with vl = 0 reaches a slice. The STALL counter of a core
-counts every cycle in which its head is valid and enabled but does not issue.
+counts every cycle in which its head is valid and enabled but is not granted,
+whatever the reason.
 
 4.4 Slices in lockstep
 ----------------------
@@ -252,8 +305,9 @@ data values (which lanes hold live elements, the lane that takes a reduction res
 and the reduction's seed). A reduction's vs1 read and its write-back happen in every
 slice, even though slice 0 is the only one whose data changes. The four slices
 therefore return issue_credit, load_credit, done tokens, store words and partials in
-the same cycle, and the top uses one copy of each control signal. The testbench
-asserts that the four done tokens of an instruction arrive together.
+the same cycle. The top ANDs the four slices' valids and credits and takes every tag
+from slice 0. An assertion in vpu checks in every cycle that the four done tokens
+agree in valid and tag.
 
 4.5 Sequencer, operand collector and bank arbiter
 -------------------------------------------------
@@ -280,9 +334,30 @@ Three rules keep the register file consistent while instructions overlap:
 * writes to one word are done in instruction order.
 
 A collector entry holds the operands of one group. When all of an entry's reads have
-returned, the collector sends the group to the lanes. The number of entries per slice
-is chosen with a cycle-accurate model running the sustained workload of section 4.11.
-The chosen depth is to follow and will be entered here.
+returned, the collector sends the group to the lanes, or to the store output for a
+store. Entries leave in order, so older writes always reach the banks first. The
+collector has 8 entries (COLLECTOR_DEPTH).
+
+The depth was chosen with the sustained workload of section 4.11. The cycle model of
+the collector and arbiter (model/bank_schedule.py, 4,000 independent vfmacc.vv from
+four cores) and the slice's unit bench (400 random vfmacc.vv from four cores) give the
+figures below. The model counts FMAs per cycle for the whole block at LANES = 2, and
+the bench counts groups per cycle in one slice.
+
+=====  ==================  ======================  ======================
+Depth  Model, FMAs/cycle   Bench, groups/cycle     Bench, groups/cycle
+                           at LANES = 2            at LANES = 1
+=====  ==================  ======================  ======================
+2      3.21                not run                 not run
+4      5.94                0.823                   0.951
+6      7.41                0.941                   not run
+8      7.94                0.985                   0.995
+12     8.00                not run                 not run
+=====  ==================  ======================  ======================
+
+Depth 4 stays below 6 FMAs per cycle in the model. Depth 8 is the smallest depth that
+comes within 1% of the peak in the model, and it is the depth built. With it the top
+level reaches 7.96 FMAs per cycle in the bench's workload run (section 4.11).
 
 4.6 Lanes and write buffer
 --------------------------
@@ -290,12 +365,27 @@ The chosen depth is to follow and will be entered here.
 Each lane is a fully pipelined FP32 fused multiply-add with a latency of
 FMA_STAGES = 6 cycles and a new operation every cycle. It has no stall input. The
 result word enters the write buffer in front of the arbiter, which writes it back
-under the rules of section 4.5. When the last group of an instruction has been
-written, the slice sends the done token {core, vd} on its north edge. Stores send no
-token.
+under the rules of section 4.5. Writes always win their bank against reads.
+
+The timing of one group, counted from the edge I at which it enters the lane input
+registers, is listed below.
+
+=========  ====================================================
+Edge       Event
+=========  ====================================================
+I          lane input registers loaded
+I + 6      FMA result ready
+I + 7      write register loaded
+I + 8      bank written
+I + 9      earliest grant of a dependent read of the same word
+=========  ====================================================
+
+done_valid is high in the cycle after the last group of an instruction has been
+written, carrying the token {core, vd}. Stores send no token.
 
 A load group merges the live elements of the load word into the vd word read from the
-bank and is written through the same write buffer.
+bank. The merged word passes the lane through a delay line of the FMA's latency and is
+written through the same write buffer.
 
 4.7 Accumulators and reduction
 ------------------------------
@@ -330,21 +420,34 @@ from the vd word it read at the start. Only slice 0, lane 0, replaces its elemen
 R, and the other slices write the old word back. A slice holds at most one reduction
 in flight, so the next reduction waits for the previous write-back.
 
+Each slice's partial leaves 26 cycles after its last group enters the accumulators.
+result_valid and writeback_valid rise together 13 cycles after the partials. The
+write-back has no chaining check in the slice, and writeback_tag serves as write
+address and token tag without being compared. It relies on the scoreboard, which
+holds every later instruction that names vd at issue until the reduction's token
+(section 14). A write-back yields to a lane write on its bank and to any write that
+ends an instruction, so a slice returns at most one token per cycle.
+
 4.8 Load staging
 ----------------
 
 Load beats are staged at the top in four 64x64 1R1W macros, one above each slice and
 each holding that slice's 64-bit share of the beats. Every core owns 8 entries of
-every macro, so one core's beats never take another core's space. A beat whose core
-has no free entry waits in the load port register and holds load_ready low.
+every macro, so one core's beats never take another core's space. A beat is steered
+by the core bits of load_tag alone. load_ready follows the rule of disp_ready
+(section 4.1). A beat whose core has no free entry waits in the load port register
+and holds load_ready low, and while any core's staging is full the port takes at most
+one beat every other cycle.
 
 Since a load is not issued before every one of its beats is staged, the slices
 never stall on memory. Once the load has issued, the top reads its beat words from
 the macros in beat order and passes them to all four slices on load_word_data, no
-more than one a cycle. Words of successive loads keep the order in which the loads
-issued, and other issues may fall between them. An instruction that uses the loaded
-register can issue in the next cycle and reads each group once the load has written
-it.
+more than one a cycle. The first word reaches the slices one cycle after the load
+itself. load_word_data is driven by the macros' read data without a further
+register. Words of successive loads keep the order in which the loads issued, and
+other issues may fall between them. An entry frees as its word is read. An
+instruction that uses the loaded register does not wait for the load to complete,
+and it reads each group once the load has written it.
 
 Each slice buffers arriving words in its load-word FIFO (LOAD_WORDS entries), which
 the load credits protect.
@@ -355,42 +458,48 @@ the load credits protect.
 For a store, each group reads vs3 and the slice puts the word on store_word_data at
 its south edge, one word per beat in group order. At LANES = 1 a beat word holds two
 groups (groups 2k and 2k + 1 for beat k). Below each slice, beside its store_data
-pins, a staging register file of STORE_BEATS words takes the word and passes it on to
-the store output register. The centre of the south band deals only with store_valid,
-store_ready, the tag and the staging pointers. A store credit returns when its beat is
-taken on the store port.
+pins, STORE_BEATS staging registers of 64 bits and the store output register take the
+words. The pointers and the tags of the staging are kept once, in the store control at
+the centre of the south band, so all cores share one staging order.
 
-4.10 Store latency budget
--------------------------
+A word that meets an empty staging and a free output register goes straight into the
+store output register. store_ready drives the clock-gate enables of the output
+registers directly, so that a beat can leave in every cycle while store_valid still
+comes from a register. A store credit returns two clk edges after its beat leaves.
+Beats leave in the order in which the slices produced them, which is the order in
+which the stores issued, and the beats of one store follow one another.
+
+4.10 Store latency
+------------------
 
 Store latency is the number of clk edges from the one that completes the dispatch
 handshake to the first one that finds store_valid high for the store, measured with
-no contention (empty queue
-for the core, free credits, no older access to vs3 in flight, store_ready high). The
-limit is 13 cycles.
+no contention (empty queue for the core, free credits, no older access to vs3 in
+flight, store_ready high). The limit is 13 cycles.
 
-The design allocates one register stage per cycle as listed below. The stage
-registered at edge n is counted from the handshake edge (n = 0).
+The path as built is listed below. The stage registered at edge n is counted from the
+handshake edge (n = 0).
 
-=====  ============================================  ===================
-Edge   Stage                                         Place
-=====  ============================================  ===================
-0      dispatch register                             north band
-1      decode into the head register                 north band
-2      issue broadcast register                      north band
-3      slice input register                          slice, north edge
-4      sequencer, collector entry allocated          slice
-5      arbiter grant, SRAM address driven            slice
-6      SRAM read data                                slice
-7      slice output register (store_word_data)       slice, south edge
-8      store staging register                        south band
-9      store output register (store_valid high)      south band
-10     first edge with store_valid high              south edge
-=====  ============================================  ===================
+=====  ======================================================  ===================
+Edge   Stage                                                   Place
+=====  ======================================================  ===================
+0      dispatch register                                       north band
+1      head register, written directly                         north band
+2      grant register                                          north band
+3      issue register                                          north band
+4      slice input register                                    slice, north edge
+5      sequencer register (group micro-op)                     slice
+6      collector entry, then arbiter grant and SRAM address    slice
+7      SRAM read                                               slice
+8      bank data register, group complete                      slice
+9      store word register (store_word_valid)                  slice, south edge
+10     store output register (store_valid high)                south band
+11     first edge with store_valid high                        south edge
+=====  ======================================================  ===================
 
-The design needs 10 cycles. Timing closure may therefore add up to 3 stages before the
-limit is reached. The RTL's figure is measured by the testbench (FIGURE
-store_latency_cycles) and is to follow.
+The bench's latency run measures 11 cycles (FIGURE store_latency_cycles) at
+LANES = 2. At LANES = 1 a beat word holds two groups, the store word register waits
+for the second, and the run measures 12 cycles.
 
 4.11 Performance
 ----------------
@@ -398,12 +507,21 @@ store_latency_cycles) and is to follow.
 A slice starts at most one arithmetic group per cycle (section 3.3), and each group
 carries one FMA per lane. The peak is therefore 4 slices x 2 lanes = 8 FMAs per cycle
 at LANES = 2. A vfmacc.vv with vl = 32 keeps each slice busy for 4 cycles at the peak,
-so the issue stage needs only one instruction in 4 cycles, a quarter of its rate.
+so the issue stage needs only one instruction in 4 cycles.
 
 The sustained figure is taken from the workload run, in which four cores send
 independent 32-element vfmacc.vv. It must reach at least 6 FMAs per cycle, which
 means the banks must be busy at least 75% of the time in spite of conflicts between
-groups. The measured figure (FIGURE fma_per_cycle) is to follow.
+groups. The measured figures are listed below.
+
+================  =====================================  ===============
+Run               Stream                                 FMAs per cycle
+================  =====================================  ===============
+workload          independent vfmacc.vv, four cores      7.96
+peak              vfmacc.vv free of bank conflicts       8.00
+================  =====================================  ===============
+
+The workload figure is FIGURE fma_per_cycle.
 
 5. LANES parameter
 ==================
@@ -425,13 +543,16 @@ bank of group g           (r + g) mod 4                (r + g) mod 8
 beat k in a slice         group k                      groups 2k and 2k + 1
 accumulator k takes       group k                      groups k and k + 4
 peak FMAs per cycle       8                            4
-sustained FMAs per cycle  6 or more                    halved
+sustained FMAs per cycle  6 or more, measured 7.96     measured 4.00
+store latency, measured   11 cycles                    12 cycles
+slice cells, synthesised  40,867                       30,208
 macros in the block       21                           37
 ========================  ===========================  ===========================
 
 The slice ports are the same for both values, since a slice still takes and gives
-64-bit beat words (Paikauhale-VPU interface, section 4). The design is built and
-signed off at LANES = 2. LANES = 1 is kept as a fallback should the cell count not be
+64-bit beat words (Paikauhale-VPU interface, section 4). The measured figures at
+LANES = 1 come from the same bench runs. The design is built and signed off at
+LANES = 2. LANES = 1 is kept as a fallback should the cell count not be
 reachable at two lanes.
 
 6. Memories
@@ -487,12 +608,11 @@ wrapper vpu_sync:
 
 Both resets are active low. rst_n belongs to clk and apb_rst_n to apb_clk, and each
 is synchronous to its clock. No flop uses an asynchronous reset, since none of the
-kit's scan flops offers one. The
-effect of each reset on its own is given below. The visible behaviour at each port is
+kit's scan flops offers one. The effect of each reset on its own is given below. The visible behaviour at each port is
 in Paikauhale-VPU interface, section 7.
 
 rst_n alone clears all clk-domain state: dispatch register, queues and head
-registers, load staging pointers, scoreboard, credits, store reservation, slice state,
+registers, load staging pointers, scoreboard, credits, reservations, slice state,
 store staging, reduction unit and the STALL and ILLEGAL counters. Load beats still owed
 for loads accepted before the reset are cancelled, and the crossbar drops them.
 ENABLE keeps its value. The register file contents are undefined afterwards, since the
@@ -500,9 +620,18 @@ SRAM is not cleared. rst_n does not reach the hold register or the clk half of t
 counter handshake. Those take their reset from apb_rst_n, synchronized into clk, and a
 counter value on its way to the APB side is therefore never torn by a clk reset.
 
+rst_n acts in three steps. The registers behind disp_ready, load_ready, store_valid
+and result_valid take rst_n directly and are low from the first edge at which rst_n
+is sampled low. A registered copy of rst_n resets the rest of the top one edge later.
+Each slice registers its rst_n input once more, together with slice_index, and so
+resets one edge after the top. After rst_n rises, disp_ready and load_ready rise at
+the second edge at which rst_n is sampled high. Only control flops take a reset, and
+data flops have none.
+
 apb_rst_n alone returns ENABLE to 0xFF, which enables every core, and resets the APB
 half of the handshake. The clk half is reset by its synchronized copy of apb_rst_n.
-The rest of the clk domain carries on with its traffic.
+The rest of the clk domain carries on with its traffic. Until the state of rst_n has
+crossed again, the APB side treats the clk domain as running.
 
 7.3 Modes
 ---------
@@ -533,10 +662,24 @@ Chains     Registers                     Clock
 19         top, apb_clk domain           apb_clk
 =========  ============================  ==========
 
+Each slice has four chains of 1,661 or 1,662 flops, all on clk. The kit's SDFH scan
+flops have only an inverted output, so every stage of a chain inverts the data.
+
 Clock gating uses ICG cells through the wrapper vpu_icg. scan_en drives their test
-enable, so gated flops shift like all others. In the slice, gates sit on the
-collector, the lanes and the accumulators. At the top, every core has gates on its
-scoreboard row, its head register and its counters.
+enables directly, not through a register, since a registered copy would be changed
+by the shift itself. Gated flops therefore shift like all others. The gated registers
+are listed below.
+
+=====  =====================================================================
+Level  Registers behind a clock gate
+=====  =====================================================================
+slice  bank read-data registers, collector operand slots, lane input
+       registers, lane delay lines, reduction accumulators
+top    dispatch register, load port register, head register of each core,
+       issue register, scoreboard row of each core, STALL and ILLEGAL
+       counters of each core, store staging entries, store output
+       registers, reduction registers
+=====  =====================================================================
 
 8. Floorplan
 ============
@@ -568,8 +711,26 @@ cell area allowed at 52%                3,977 um2       6.9% above the estimate
 
 A slice of 84 x 134 um would have reached 58% at the same estimate.
 
-The block outline follows from the slices, the channels and the two bands, as listed
-below.
+The synthesised slice has 40,867 cells, about 57% more than the 26,000 estimated, and
+their padded area is 6,578 um2 rather than 3,720 um2. The slice outline was therefore
+sized again from the measured area, at the same utilisation and aspect ratio, as
+listed below.
+
+======================================  ==================  ============================
+Item                                    Value               Derivation
+======================================  ==================  ============================
+standard cells, with padding            6,578 um2           measured after synthesis
+banks                                   2,809 um2           unchanged
+area needed at 52%                      18,051 um2          (6,578 + 2,809) / 0.52
+core                                    106.2 x 170.1 um    1:1.60
+die                                     108.4 x 172.3 um    core and its margin
+utilisation at the start                52.3%               padded, floorplan check
+======================================  ==================  ============================
+
+The block outline follows from the slices, the channels and the two bands. The values
+below were derived from the planning outline of 90 x 145 um and remain design values.
+With the measured slice the block grows, and the top floorplan fixes its outline and
+the band heights.
 
 ================  =============  =============================================
 Item              Value          Derivation
@@ -592,8 +753,9 @@ macro and by routing, not by cell area.
 
 The banks are placed in two stacks of two, one stack against the west edge and one
 against the east edge. The west stack is mirrored, so the pins of all four banks point
-inwards. The stacks take 84 um of the 145 um height, and the collector and arbiter
-fill the 56.6 um between them, near the address and data pins of every bank. The
+inwards. Each bank has a 2 um halo. The stacks take 84 um of the 170.1 um core
+height, and the collector and arbiter fill the 72.8 um between them, near the address
+and data pins of every bank. The
 sequencer and input queue are at the top of the slice beside the issue and load
 pins. Below the banks are the lanes and accumulators, beside the pins for store
 words, partials and the write-back.
@@ -639,7 +801,7 @@ band about 160 nets cross (two partials of 32 bits, the write-back bus, valid, t
 and staging control). At 16 um the band offers about 520 free horizontal tracks on M4
 (16 / 0.048 = 333) and M6 (16 / 0.064 = 250, of which one in four is reserved), which
 keeps the crossing near 30%. Each slice's staging (8 x 64 staging flops and 64 output
-flops, padded) takes about 230 um2 of the 1,440 um2 below the slice.
+flops, padded) takes about 230 um2 of the 1,734 um2 below the slice.
 
 8.6 Layers
 ----------
@@ -651,9 +813,9 @@ track in four over the block, belongs to the cluster mesh (section 11).
 
 The slice origins lie on a common multiple of the reserved-track period
 (4 x 0.064 = 0.256 um), so the reserved tracks of the slices and of the top form one
-grid. The slice pitch of 96 um is 375 periods, and the south band height is rounded
-to a whole number of periods. The final origins are fixed with the outline at RTL
-freeze.
+grid. The slice pitch and the south band height are whole numbers of periods, and
+the top floorplan fixes them with the origins. Inside the slice each of its 673
+reserved M6 tracks is covered by an obstruction in the slice's abstract.
 
 9. Clock plan and budgets
 =========================
@@ -676,19 +838,23 @@ Every path between the two levels has a register at the slice boundary, since ea
 slice input is captured directly by a register and each slice output is driven
 directly by one. On the top's side such a path consists only of a register, the wire
 and perhaps a few buffers. The farthest of these wires runs from the middle of a band
-to the outer slice, about 145 um.
+to the outer slice.
 
-The slice's port budgets follow from this rule. Each slice port is given half of the
-clk period, 625 ps, outside the slice, which leaves the other 625 ps for the slice's
-own pin-to-register or register-to-pin path. The slice's side is a wire and at most
-one buffer, well within its share. The top's side holds clock-to-output, up to 145 um
-of buffered wire and setup, together with any skew between top and slice registers.
-Flat timing across the hierarchy is checked by the project's script, so a shortfall on
-either side is seen directly.
+The slice's port budgets follow from this rule. The slice's constraints give the top
+450 ps of the 1,250 ps cycle at every slice port: about 60 ps from clock to output,
+about 250 ps for a repeated wire of up to 200 um along a band, one gate and margin.
+The slice keeps the other 765 ps, after the 35 ps uncertainty, for its own
+pin-to-register and register-to-pin wires, so its boundary registers need not sit at
+the pins. Flat timing across the hierarchy is checked by the project's script, so a
+shortfall on either side is seen directly.
 
 The top's own port budgets are listed in section 12. The top registers each input
 before using it and drives disp_ready, load_ready and all outputs from registers, so
-each of these budgets covers only a wire and one register inside the block.
+each of these budgets covers only a wire and one register inside the block. Two
+exceptions are timed as such: store_ready also enables the store output clock gates
+(a gating check within the 625 ps budget), and the load words reach the slices from
+the staging macros' outputs without a register, so the macro's clock-to-output counts
+against the slice's 450 ps input share.
 
 10. Power grid and IR drop
 ==========================
@@ -702,8 +868,9 @@ width of 0.032 um (the minimum) and then 0.160 um and up. A 0.160 um wire with i
 wires of two reserved tracks. Power on M6 and M7 is therefore built from minimum-width
 wires on free tracks.
 
-Inside the slice the grid consists of rails on M1 and M2 and straps on M5. The slice
-exposes its supply as minimum-width M6 wires on free tracks, grouped into pins. At
+Inside the slice the grid consists of rails on M1 and M2 and straps on M5 at a pitch
+of 2.7 um. The slice exposes its supply as 33 pairs of minimum-width M6 wires on free
+tracks, grouped into pins. At
 the top, straps on M8 and M9 cover the block, and minimum-width M7 wires on free
 tracks connect them down to the slice pins. Supply enters the top at M9 points spaced
 50 um apart in both directions, which model the cluster's bumps. This is an
@@ -738,8 +905,8 @@ extraction setup), so N stacks per rail carry a slice current I with a drop of
 is assumed to draw as much as its banks, 24 mW in all and 38 mA per slice. Keeping the
 stacks to a third of the top's share then needs about 275 stacks per rail over each
 slice. The slice offers one M6 pin wire per rail every 20 reserved-track periods
-(5.12 um), about 28 over its height, so about 10 M7 wires per rail must cross each
-slice, 20 of the 1,054 free M7 tracks over it. These counts are design values. They
+(5.12 um), 33 over its height, so about 9 M7 wires per rail must cross each slice,
+18 of the about 1,270 free M7 tracks over it. These counts are design values. They
 are replaced by the figure from the slice's power run and confirmed by the static IR
 analysis of both levels.
 
@@ -809,19 +976,46 @@ The ready outputs (disp_ready, load_ready) take the budget of their interface.
 
 The outline, the band heights and the channel width above are design values. They are
 fixed at RTL freeze from the measured cell area of the synthesized slice and top, and
-they then join the sign-off limits. The measured values are to follow and will be
-entered in the table below.
+they then join the sign-off limits. The values known so far are listed below with the
+run or step that gave them.
 
-==================================  =============  ==============
-Item                                Design value   Measured
-==================================  =============  ==============
-slice cell area, with padding       3,720 um2      to follow
-top cell area, with padding         2,290 um2      to follow
-slice outline                       90 x 145 um    to follow
-block outline                       378 x 199 um   to follow
-north band, south band              38 um, 16 um   to follow
-channel                             6 um           to follow
-collector depth                     to follow      to follow
-store latency                       10 cycles      to follow
-sustained throughput                6 or more      to follow
-==================================  =============  ==============
+==============================  ===============  ==========================  ===========================
+Item                            Design value     Measured                    Source
+==============================  ===============  ==========================  ===========================
+slice cells                     26,000           40,867                      flow synthesis
+top cells, slice as black box   16,000           26,056                      flow synthesis
+slice cell area, with padding   3,720 um2        6,578 um2                   slice floorplan
+top cell area, with padding     2,290 um2        not yet measured            top floorplan
+slice core                      90 x 145 um      106.2 x 170.1 um            slice floorplan
+slice die                       none             108.4 x 172.3 um            slice floorplan
+slice utilisation               52%              52.3% padded                floorplan check
+block outline                   378 x 199 um     set by the top floorplan
+north band, south band          38 um, 16 um     set by the top floorplan
+channel                         6 um             set by the top floorplan
+collector depth                 none             8                           section 4.5
+store latency                   10 cycles        11 cycles                   latency run
+sustained throughput            6 or more        7.96 FMAs per cycle         workload run
+peak throughput                 8                8.00 FMAs per cycle         peak run
+==============================  ===============  ==========================  ===========================
+
+14. Known weaknesses
+====================
+
+The weaknesses known in the design as built are listed below.
+
+* The slice is about 57% larger than estimated (40,867 cells against 26,000). Its
+  outline grew from 90 x 145 um to a die of 108.4 x 172.3 um, and the block outline
+  grows with it.
+* A reduction's write-back into vd has no chaining check in the slice. It relies on
+  the scoreboard, which holds every later instruction that names vd at issue until the
+  reduction's token. A slice driven on its own needs the same guarantee from its
+  driver.
+* Only slice 0's tags are used (done, store word and partial tags). The assertion in
+  vpu compares the four slices' done tokens in every cycle. The store word and partial
+  tags of slices 1 to 3 are not compared.
+* The order in which the store reservation picks among the short stores of several
+  cores cannot be seen at the ports. A mutant that only changes that order cannot be
+  caught by any run.
+* The enable of the STALL and ILLEGAL counters' clock gates serves power only. A
+  counter adds its event bits, which are zero whenever the gate would be closed, so an
+  enable stuck at one changes no result and no run can see it.
