@@ -46,10 +46,10 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +min_fma_per_cycle=6.0",
-      "+test=peak",
+      "+test=peak +min_lane_use=0.97",
       "+test=latency +max_store_latency=13",
       "+test=mixed +disp_random +load_random +store_random +seed=11",
-      "+test=reduction +store_random +seed=12",
+      "+test=reduction +store_random +seed=12 +writeback_core=1 +max_writeback_lag=300",
       "+test=vledges +load_random +seed=13",
       "+test=loads +load_slow +expect_disp_stall +seed=14",
       "+test=stores +store_stretch +seed=15",

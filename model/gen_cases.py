@@ -112,6 +112,7 @@ class Case:
         self.cores = list(cores)
         self.order = order
         self.body = {core: [] for core in self.cores}
+        self.phases = []
         self.values = normal
         self.beat_gap = lambda rng: 0
         self.initial_loads = True
@@ -151,11 +152,21 @@ class Case:
             instruction |= self.rng.randrange(32) << 15
         return self.emit(core, instruction, vl, scalar if name.endswith(".vf") else 0, gap=gap)
 
+    # A new phase is dispatched after every word of the earlier ones
+    def begin_phase(self, order):
+        self.phases.append((self.body, self.order))
+        self.body = {core: [] for core in self.cores}
+        self.order = order
+
+    def bodies(self):
+        return self.phases + [(self.body, self.order)]
+
     # Registers read and written by the body
     def register_use(self, core):
         read = set()
         written = set()
-        for entry in self.body[core]:
+        entries = [entry for body, _ in self.bodies() for entry in body[core]]
+        for entry in entries:
             decoded = vm.decode(entry.word)
             if not decoded.legal:
                 continue
@@ -207,9 +218,10 @@ class Case:
             if self.final_stores:
                 for register in sorted(written):
                     final[core].append(Entry(vm.dispatch_word(vm.vse32(register), 0, core, 32)))
-        return (self.interleave(initial, "round_robin")
-                + self.interleave(self.body, self.order)
-                + self.interleave(final, "round_robin"))
+        words = self.interleave(initial, "round_robin")
+        for body, order in self.bodies():
+            words += self.interleave(body, order)
+        return words + self.interleave(final, "round_robin")
 
     # Expected outputs from the model
     def run(self):
@@ -479,6 +491,74 @@ def invalid_product_block(case, core):
 
 
 # -----------------------------------------------------------------------------
+# FMA alignment saturation
+# -----------------------------------------------------------------------------
+
+def tie_significands(rng):
+    """Significands whose exact product holds a round bit of one and nothing below it."""
+    while True:
+        low = rng.randint(0, 22)
+        high = rng.randint(22, 23) - low
+        first = ((1 << (23 - low)) | rng.getrandbits(23 - low) | 1) << low
+        second = ((1 << (23 - high)) | rng.getrandbits(23 - high) | 1) << high
+        product = first * second
+        shift = product.bit_length() - 24
+        if product & ((1 << shift) - 1) == 1 << (shift - 1):
+            return first, second
+
+
+# Product exponent minus addend exponent. Above 76 the addend only feeds the
+# sticky bit, and just past it the alignment shifter drops the addend's low bits.
+SATURATION_EDGE = [77, 78]
+SATURATION_FAR  = [-79, -77, -76, -75, 74, 75, 76, 79, 80, 92, 100, 101, 102, 108, 127, 128, 140, 204]
+
+
+def sticky_macc(rng, difference, tiny_addend):
+    """(vs1, vs2, vd) of one vfmacc.vv element whose rounding turns on the addend's sticky bit."""
+    first, second = tie_significands(rng)
+    if rng.getrandbits(1):
+        first, second = second, first
+    if tiny_addend:
+        addend_field = 0
+        addend = rng.randint(1, 3)
+        total = difference + 101
+    else:
+        low = max(1, 2 - difference)
+        high = min(254, 280 - difference)
+        addend_field = rng.randint(low, high)
+        addend = rng.getrandbits(23)
+        total = difference + 100 + addend_field
+    first_field = rng.randint(max(1, total - 254), min(254, total - 1))
+    second_field = total - first_field
+    return ((rng.getrandbits(1) << 31) | (first_field << 23) | (first & 0x7FFFFF),
+            (rng.getrandbits(1) << 31) | (second_field << 23) | (second & 0x7FFFFF),
+            (rng.getrandbits(1) << 31) | (addend_field << 23) | addend)
+
+
+def saturation_block(case, core, count):
+    rng = case.rng
+    for n in range(count):
+        first, second, addend = [], [], []
+        for e in range(32):
+            if (n + e) % 2 == 0:
+                difference = SATURATION_EDGE[(n + e // 2) % 2]
+                tiny_addend = True
+            else:
+                difference = SATURATION_FAR[(7 * n + e) % len(SATURATION_FAR)]
+                tiny_addend = difference > 76 and (n + e // 2) % 3 == 0
+            a, b, c = sticky_macc(rng, difference, tiny_addend)
+            first.append(a)
+            second.append(b)
+            addend.append(c)
+        vs1, vs2, vd = 26, 27, 28 + n % 4
+        case.load(core, vs1, values=first)
+        case.load(core, vs2, values=second)
+        case.load(core, vd, values=addend)
+        case.arithmetic(core, "macc.vv", vd, vs1, vs2)
+        case.store(core, vd)
+
+
+# -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
 
@@ -525,6 +605,8 @@ def case_mixed():
         random_mix(case, core, 10, gaps=True)
         if core in (2, 5):
             invalid_product_block(case, core)
+        if core in (1, 6):
+            saturation_block(case, core, 6)
         cancellation_block(case, core, columns[core::8])
         random_mix(case, core, 5, gaps=True)
     return case
@@ -578,10 +660,26 @@ def infinity_meetings(rng):
     return sources
 
 
+def writeback_block(case, reducing_core, streaming_cores, episodes):
+    """A reduction and a store of its destination, each followed by FMA streams that write every cycle."""
+    recent = {core: [] for core in streaming_cores}
+    for n in range(episodes):
+        case.begin_phase("round_robin")
+        target = 1 + n % 4
+        case.arithmetic(reducing_core, "redsum", target, 10 + n % 6, 20, 32)
+        case.store(reducing_core, target, 8)
+        for _ in range(32):
+            for core in streaming_cores:
+                vd, vs1, vs2 = conflict_free_registers(case.rng, recent[core])
+                recent[core] = (recent[core] + [vd])[-3:]
+                case.arithmetic(core, "macc.vv", vd, vs1, vs2)
+
+
 def case_reduction():
-    case = Case("reduction", 105, [0, 2, 5, 7], order="random")
+    reducing = [0, 2, 5, 7]
+    case = Case("reduction", 105, range(8), order="random")
     meetings = infinity_meetings(case.rng)
-    for index, core in enumerate(case.cores):
+    for index, core in enumerate(reducing):
         rng = case.rng
         patterns = reduction_patterns(rng)
         names = list(patterns)
@@ -611,10 +709,11 @@ def case_reduction():
                     case.load(core, target, rng.choice((1, 8, 32)))
 
         # Infinities of both signs inside one slice
-        for n, values in enumerate(meetings[index::len(case.cores)]):
+        for n, values in enumerate(meetings[index::len(reducing)]):
             register = 21 + n % 8
             case.load(core, register, values=values)
             case.arithmetic(core, "redsum", target, register, seed_register)
+    writeback_block(case, 1, [3, 4, 5, 6], 6)
     return case
 
 
@@ -646,21 +745,40 @@ def case_loads():
     return case
 
 
+def load_credit_block(case, long_core, short_cores, busy_core, count):
+    """Four-beat loads of one core among one-beat loads of others, beats without gaps."""
+    case.begin_phase("round_robin")
+    gap = case.beat_gap
+    case.beat_gap = lambda rng: 0
+    recent = []
+
+    # Every load has a register of its own, checked by the final stores
+    for register in range(1, count + 1):
+        case.load(long_core, register)
+        for core in short_cores:
+            case.load(core, register, vl=8)
+        vd, vs1, vs2 = independent_registers(case.rng, recent)
+        recent = (recent + [vd])[-3:]
+        case.arithmetic(busy_core, "macc.vv", vd, vs1, vs2)
+    case.beat_gap = gap
+
+
 def case_stores():
-    case = Case("stores", 108, [0, 1, 2], order="random")
+    case = Case("stores", 108, range(8), order="random")
     rng = case.rng
     for _ in range(24):
         case.store(0, rng.randrange(32), 32)
     for core in (1, 2):
         for _ in range(80):
             case.store(core, rng.randrange(32), 8)
-    for core in case.cores:
+    for core in (0, 1, 2):
         for n in range(20):
             case.store(core, rng.randrange(32), rng.randint(0, 32))
             if n % 5 == 4:
                 vd, first, second = rng.sample(range(32), 3)
                 case.arithmetic(core, "macc.vv", vd, first, second)
                 case.store(core, vd, rng.randint(1, 32))
+    load_credit_block(case, 3, [4, 5, 6], 7, 24)
     return case
 
 

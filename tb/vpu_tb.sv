@@ -202,23 +202,23 @@ module vpu_tb;
   );
 
   vpu_tb_monitor monitor (
-    .clk          (clk),
-    .strobe       (strobe),
-    .rst_n        (rst_n),
-    .apb_clk      (apb_clk),
-    .apb_strobe   (apb_strobe),
-    .apb_rst_n    (apb_rst_n),
-    .disp_ready   (disp_ready),
-    .load_ready   (load_ready),
-    .store_valid  (store_valid),
-    .store_data   (store_data),
-    .store_tag    (store_tag),
-    .result_valid (result_valid),
-    .result_data  (result_data),
-    .result_tag   (result_tag),
-    .apb_pready   (apb_pready),
-    .apb_pslverr  (apb_pslverr),
-    .apb_prdata   (apb_prdata)
+    .clk           (clk),
+    .strobe        (strobe),
+    .rst_n         (rst_n),
+    .apb_clk       (apb_clk),
+    .apb_strobe    (apb_strobe),
+    .apb_rst_n     (apb_rst_n),
+    .disp_ready    (disp_ready),
+    .load_ready    (load_ready),
+    .store_valid   (store_valid),
+    .store_data    (store_data),
+    .store_tag     (store_tag),
+    .result_valid  (result_valid),
+    .result_data   (result_data),
+    .result_tag    (result_tag),
+    .apb_pready    (apb_pready),
+    .apb_pslverr   (apb_pslverr),
+    .apb_prdata    (apb_prdata)
   );
 
   // ---------------------------------------------------------------------------
@@ -250,10 +250,30 @@ module vpu_tb;
   int     latency_count;
   int     latency_max;
 
+  // Reduction write-back lag, for one-beat stores of one core's destinations
+  int     writeback_core;
+  int     max_writeback_lag;
+  int     writeback_lag;
+  int     writeback_lag_max;
+  longint reduction_sent [32];
+  longint reduction_seen [32];
+  longint store_sent [32];
+
+  bit     failed;
+
+  // $finish lets the rest of the time step run, so the failing process stops
+  // here and pass checks every unit's flag before it reports.
   task automatic fail(input string message);
     $display("BENCH FAIL: %s", message);
+    failed = 1;
     $finish;
+    wait (!failed);
   endtask
+
+  function automatic bit any_failed();
+    return failed || dispatch.failed || load.failed || store.failed || result.failed || apb.failed
+        || monitor.failed;
+  endfunction
 
   function automatic int beats_of(input logic [79:0] word);
     int vl;
@@ -275,13 +295,10 @@ module vpu_tb;
       $display("  load beats left %0d, owed per core %p, load_valid %b load_ready %b tag %h",
                load.left(), load.owed, load_valid, load_ready, load_tag);
       $display("  store beats owed %0d, results owed %0d", store.outstanding(), result.outstanding());
-      $display("BENCH FAIL: no progress for %0d cycles at cycle %0d", stall_limit, cycle);
-      $finish;
+      fail($sformatf("no progress for %0d cycles at cycle %0d", stall_limit, cycle));
     end
-    if (cycle > max_cycles) begin
-      $display("BENCH FAIL: cycle limit %0d reached", max_cycles);
-      $finish;
-    end
+    if (cycle > max_cycles)
+      fail($sformatf("cycle limit %0d reached", max_cycles));
 
     if (trace) begin
       if (disp_valid && disp_ready)
@@ -303,6 +320,36 @@ module vpu_tb;
       if (disp_data[6:0] == 7'b1010111 && disp_data[31:26] == 6'b000001) begin
         reductions_sent++;
         outputs_sent[disp_data[66:64]]++;
+      end
+    end
+
+    // A store behind a reduction waits for the slices' write-back of the
+    // result, which must not starve behind lane writes.
+    if (writeback_core >= 0) begin
+      if (disp_valid && disp_ready && disp_data[66:64] == 3'(writeback_core) && dispatch.legal(disp_data)) begin
+        if (disp_data[6:0] == 7'b1010111 && disp_data[31:26] == 6'b000001 && disp_data[72:67] != 0)
+          reduction_sent[disp_data[11:7]] = cycle;
+        if (dispatch.is_store(disp_data) && beats_of(disp_data) == 1)
+          store_sent[disp_data[11:7]] = cycle;
+      end
+      if (result_valid && result_tag[7:5] == 3'(writeback_core))
+        reduction_seen[result_tag[4:0]] = cycle;
+      if (store_valid && store_ready && store_tag[7:5] == 3'(writeback_core)) begin
+        int target;
+        target = int'(store_tag[4:0]);
+        if (reduction_sent[target] >= 0 && store_sent[target] > reduction_sent[target]
+            && reduction_seen[target] > reduction_sent[target]) begin
+          writeback_lag = int'(cycle - (store_sent[target] > reduction_seen[target]
+                                        ? store_sent[target] : reduction_seen[target]));
+          if (trace)
+            $display("%0d writeback lag %0d register %0d", cycle, writeback_lag, target);
+          if (writeback_lag > writeback_lag_max)
+            writeback_lag_max = writeback_lag;
+          if (writeback_lag > max_writeback_lag)
+            fail($sformatf("store of register %0d of core %0d left %0d cycles after its reduction result",
+                           target, writeback_core, writeback_lag));
+          reduction_sent[target] = -1;
+        end
       end
     end
 
@@ -406,6 +453,8 @@ module vpu_tb;
   endtask
 
   task automatic pass(input string extra);
+    if (any_failed())
+      wait (0);
     $display("SUMMARY test=%s words=%0d load_beats=%0d store_beats=%0d results=%0d illegal=%0d apb=%0d cycles=%0d%s",
              test, dispatch.accepted, load.accepted, store.received, result.received,
              dispatch.illegal_total, apb.transfers, cycle, extra);
@@ -457,6 +506,7 @@ module vpu_tb;
     int  elements;
     real rate;
     real floor;
+    real share;
     store.mode = READY_ALWAYS;
     start_case(test);
     finish_case();
@@ -475,6 +525,10 @@ module vpu_tb;
       $display("peak fma_per_cycle %0.2f", rate);
     if ($value$plusargs("min_fma_per_cycle=%f", floor) && rate < floor)
       fail($sformatf("fma_per_cycle %0.2f below %0.2f", rate, floor));
+
+    // Share of the 4 * lanes FMA units kept busy, for cases built to fill them
+    if ($value$plusargs("min_lane_use=%f", share) && rate < share * 4.0 * real'(lanes))
+      fail($sformatf("fma_per_cycle %0.2f below %0.2f of %0d FMA units", rate, share, 4 * lanes));
     pass($sformatf(" vfmacc=%0d window=%0d..%0d", total, first, last));
   endtask
 
@@ -513,6 +567,8 @@ module vpu_tb;
       fail("disp_ready never dropped under the slow load beats");
     if (store.mode == READY_STRETCH && store.longest_low < 20)
       fail("store_ready was never held low for 20 cycles");
+    if (writeback_core >= 0)
+      $display("SUMMARY writeback_lag_max=%0d for core %0d", writeback_lag_max, writeback_core);
     pass($sformatf(" disp_stall_cycles=%0d longest_store_ready_low=%0d", dispatch.stalled, store.longest_low));
   endtask
 
@@ -927,10 +983,17 @@ module vpu_tb;
       void'($urandom(seed));
     if (!$value$plusargs("stall_limit=%d", stall_limit))
       stall_limit = 5000;
+    lanes = 2;
     if ($value$plusargs("lanes=%d", lanes)) begin
       store.lanes = lanes;
       result.lanes = lanes;
     end
+    if (!$value$plusargs("writeback_core=%d", writeback_core))
+      writeback_core = -1;
+    if (!$value$plusargs("max_writeback_lag=%d", max_writeback_lag))
+      max_writeback_lag = 1000000;
+    for (int r = 0; r < 32; r++)
+      reduction_sent[r] = -1;
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 400000;
     trace = $test$plusargs("trace");

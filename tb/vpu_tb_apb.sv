@@ -17,6 +17,21 @@ module vpu_tb_apb (
   input  logic        apb_pslverr
 );
 
+  // ---------------------------------------------------------------------------
+  // Failure
+  // ---------------------------------------------------------------------------
+
+  // $finish lets the rest of the time step run, so the failing process stops
+  // here and the run task checks the flag before it reports a pass.
+  bit failed;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s", message);
+    failed = 1;
+    $finish;
+    wait (!failed);
+  endtask
+
   localparam int WAIT_LIMIT = 400;
 
   bit    busy;
@@ -66,8 +81,7 @@ module vpu_tb_apb (
         break;
       waits++;
       if (waits > WAIT_LIMIT) begin
-        $display("BENCH FAIL: apb_pready stuck low, address %h write %b", address, write);
-        $finish;
+        fail($sformatf("apb_pready stuck low, address %h write %b", address, write));
       end
     end
     read_data = apb_prdata;
@@ -113,8 +127,7 @@ module vpu_tb_apb (
     repeat (cycles) begin
       @(posedge apb_strobe);
       if (apb_pready !== 0) begin
-        $display("BENCH FAIL: apb_pready %b during APB reset", apb_pready);
-        $finish;
+        fail($sformatf("apb_pready %b during APB reset", apb_pready));
       end
     end
     @(negedge apb_clk);
@@ -132,9 +145,8 @@ module vpu_tb_apb (
     logic        error;
     read(address, data, error);
     if (data !== value || error !== error_expected) begin
-      $display("BENCH FAIL: APB read %h gave %h pslverr %b, expected %h pslverr %b",
-               address, data, error, value, error_expected);
-      $finish;
+      fail($sformatf("APB read %h gave %h pslverr %b, expected %h pslverr %b",
+                     address, data, error, value, error_expected));
     end
   endtask
 
@@ -143,8 +155,7 @@ module vpu_tb_apb (
     logic error;
     write(address, value, strobes, error);
     if (error !== error_expected) begin
-      $display("BENCH FAIL: APB write %h of %h gave pslverr %b, expected %b", address, value, error, error_expected);
-      $finish;
+      fail($sformatf("APB write %h of %h gave pslverr %b, expected %b", address, value, error, error_expected));
     end
   endtask
 

@@ -11,6 +11,21 @@ module vpu_tb_dispatch (
   output logic [79:0] disp_data
 );
 
+  // ---------------------------------------------------------------------------
+  // Failure
+  // ---------------------------------------------------------------------------
+
+  // $finish lets the rest of the time step run, so the failing process stops
+  // here and the run task checks the flag before it reports a pass.
+  bit failed;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s", message);
+    failed = 1;
+    $finish;
+    wait (!failed);
+  endtask
+
   localparam int DEPTH = 65536;
 
   // Case words, entry 0 holds the count
@@ -90,16 +105,14 @@ module vpu_tb_dispatch (
     path = {directory, "/disp.hex"};
     handle = $fopen(path, "r");
     if (handle == 0) begin
-      $display("BENCH FAIL: cannot open %s", path);
-      $finish;
+      fail($sformatf("cannot open %s", path));
     end
     $fclose(handle);
     words[0] = '0;
     $readmemh(path, words);
     count = int'(words[0]);
     if (count < 1 || count > DEPTH) begin
-      $display("BENCH FAIL: %s holds %0d words, the bench takes 1 to %0d", path, count, DEPTH);
-      $finish;
+      fail($sformatf("%s holds %0d words, the bench takes 1 to %0d", path, count, DEPTH));
     end
     next = 1;
   endtask

@@ -14,6 +14,21 @@ module vpu_tb_load (
   output logic [7:0]   load_tag
 );
 
+  // ---------------------------------------------------------------------------
+  // Failure
+  // ---------------------------------------------------------------------------
+
+  // $finish lets the rest of the time step run, so the failing process stops
+  // here and the run task checks the flag before it reports a pass.
+  bit failed;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s", message);
+    failed = 1;
+    $finish;
+    wait (!failed);
+  endtask
+
   localparam int DEPTH = 65536;
 
   // Case beats, entry 0 holds the count
@@ -56,16 +71,14 @@ module vpu_tb_load (
     path = {directory, "/load.hex"};
     handle = $fopen(path, "r");
     if (handle == 0) begin
-      $display("BENCH FAIL: cannot open %s", path);
-      $finish;
+      fail($sformatf("cannot open %s", path));
     end
     $fclose(handle);
     beats[0] = '0;
     $readmemh(path, beats);
     count = int'(beats[0]);
     if (count < 0 || count > DEPTH) begin
-      $display("BENCH FAIL: %s holds %0d beats, the bench takes up to %0d", path, count, DEPTH);
-      $finish;
+      fail($sformatf("%s holds %0d beats, the bench takes up to %0d", path, count, DEPTH));
     end
     for (int i = 1; i <= count; i++) begin
       pending[beats[i][263:261]].push_back(beats[i]);

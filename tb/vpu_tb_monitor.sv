@@ -22,6 +22,21 @@ module vpu_tb_monitor (
   input  logic [31:0]  apb_prdata
 );
 
+  // ---------------------------------------------------------------------------
+  // Failure
+  // ---------------------------------------------------------------------------
+
+  // $finish lets the rest of the time step run, so the failing process stops
+  // here and the run task checks the flag before it reports a pass.
+  bit failed;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s", message);
+    failed = 1;
+    $finish;
+    wait (!failed);
+  endtask
+
   // Edges at which each reset was seen low, in a row
   int low_edges;
   int apb_low_edges;
@@ -50,39 +65,32 @@ module vpu_tb_monitor (
   // starts with the second edge that saw it low.
   always @(posedge strobe) begin
     if (low_edges >= 2 && (disp_ready !== 0 || load_ready !== 0 || store_valid !== 0 || result_valid !== 0)) begin
-      $display("BENCH FAIL: clk domain in reset but disp_ready %b load_ready %b store_valid %b result_valid %b",
-               disp_ready, load_ready, store_valid, result_valid);
-      $finish;
+      fail($sformatf("clk domain in reset but disp_ready %b load_ready %b store_valid %b result_valid %b",
+                     disp_ready, load_ready, store_valid, result_valid));
     end
     if (reset_seen) begin
       if ($isunknown({disp_ready, load_ready, store_valid, result_valid})) begin
-        $display("BENCH FAIL: unknown control output disp_ready %b load_ready %b store_valid %b result_valid %b",
-                 disp_ready, load_ready, store_valid, result_valid);
-        $finish;
+        fail($sformatf("unknown control output disp_ready %b load_ready %b store_valid %b result_valid %b",
+                       disp_ready, load_ready, store_valid, result_valid));
       end
       if (store_valid && $isunknown({store_tag, store_data})) begin
-        $display("BENCH FAIL: unknown store beat tag %h data %h", store_tag, store_data);
-        $finish;
+        fail($sformatf("unknown store beat tag %h data %h", store_tag, store_data));
       end
       if (result_valid && $isunknown({result_tag, result_data})) begin
-        $display("BENCH FAIL: unknown result tag %h data %h", result_tag, result_data);
-        $finish;
+        fail($sformatf("unknown result tag %h data %h", result_tag, result_data));
       end
     end
   end
 
   always @(posedge apb_strobe) begin
     if (apb_low_edges >= 2 && apb_pready !== 0) begin
-      $display("BENCH FAIL: apb_pready %b while apb_rst_n is low", apb_pready);
-      $finish;
+      fail($sformatf("apb_pready %b while apb_rst_n is low", apb_pready));
     end
     if (apb_reset_seen && $isunknown(apb_pready)) begin
-      $display("BENCH FAIL: unknown apb_pready");
-      $finish;
+      fail("unknown apb_pready");
     end
     if (apb_reset_seen && apb_pready && $isunknown({apb_pslverr, apb_prdata})) begin
-      $display("BENCH FAIL: unknown apb_pslverr %b or apb_prdata %h", apb_pslverr, apb_prdata);
-      $finish;
+      fail($sformatf("unknown apb_pslverr %b or apb_prdata %h", apb_pslverr, apb_prdata));
     end
   end
 

@@ -12,6 +12,21 @@ module vpu_tb_result (
   input  logic [7:0]  result_tag
 );
 
+  // ---------------------------------------------------------------------------
+  // Failure
+  // ---------------------------------------------------------------------------
+
+  // $finish lets the rest of the time step run, so the failing process stops
+  // here and the run task checks the flag before it reports a pass.
+  bit failed;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s", message);
+    failed = 1;
+    $finish;
+    wait (!failed);
+  endtask
+
   localparam int DEPTH = 65536;
 
   // Reduction order, and so the expected values, depend on the lanes per slice
@@ -33,16 +48,14 @@ module vpu_tb_result (
     path = {directory, lanes == 1 ? "/result_lanes1.hex" : "/result.hex"};
     handle = $fopen(path, "r");
     if (handle == 0) begin
-      $display("BENCH FAIL: cannot open %s", path);
-      $finish;
+      fail($sformatf("cannot open %s", path));
     end
     $fclose(handle);
     entries[0] = '0;
     $readmemh(path, entries);
     count = int'(entries[0]);
     if (count < 0 || count > DEPTH) begin
-      $display("BENCH FAIL: %s holds %0d results, the bench takes up to %0d", path, count, DEPTH);
-      $finish;
+      fail($sformatf("%s holds %0d results, the bench takes up to %0d", path, count, DEPTH));
     end
     for (int i = 1; i <= count; i++)
       expected[entries[i][39:37]].push_back(entries[i]);
@@ -71,18 +84,15 @@ module vpu_tb_result (
     if (result_valid && rst_n && !ignore) begin
       core = int'(result_tag[7:5]);
       if (quiet[core]) begin
-        $display("BENCH FAIL: result tag %h from disabled core %0d", result_tag, core);
-        $finish;
+        fail($sformatf("result tag %h from disabled core %0d", result_tag, core));
       end
       if (expected[core].size() == 0) begin
-        $display("BENCH FAIL: unexpected result tag %h data %h", result_tag, result_data);
-        $finish;
+        fail($sformatf("unexpected result tag %h data %h", result_tag, result_data));
       end
       want = expected[core].pop_front();
       if (result_tag !== want[39:32] || result_data !== want[31:0]) begin
-        $display("BENCH FAIL: result %0d of core %0d differs: tag got %h expected %h, data got %h expected %h",
-                 checked[core], core, result_tag, want[39:32], result_data, want[31:0]);
-        $finish;
+        fail($sformatf("result %0d of core %0d differs: tag got %h expected %h, data got %h expected %h",
+                       checked[core], core, result_tag, want[39:32], result_data, want[31:0]));
       end
       checked[core]++;
       received++;

@@ -14,6 +14,21 @@ module vpu_tb_store (
   input  logic [7:0]   store_tag
 );
 
+  // ---------------------------------------------------------------------------
+  // Failure
+  // ---------------------------------------------------------------------------
+
+  // $finish lets the rest of the time step run, so the failing process stops
+  // here and the run task checks the flag before it reports a pass.
+  bit failed;
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL: %s", message);
+    failed = 1;
+    $finish;
+    wait (!failed);
+  endtask
+
   localparam int DEPTH = 65536;
 
   // Reduction order, and so the expected values, depend on the lanes per slice
@@ -56,16 +71,14 @@ module vpu_tb_store (
     path = {directory, lanes == 1 ? "/store_lanes1.hex" : "/store.hex"};
     handle = $fopen(path, "r");
     if (handle == 0) begin
-      $display("BENCH FAIL: cannot open %s", path);
-      $finish;
+      fail($sformatf("cannot open %s", path));
     end
     $fclose(handle);
     entries[0] = '0;
     $readmemh(path, entries);
     count = int'(entries[0]);
     if (count < 0 || count > DEPTH) begin
-      $display("BENCH FAIL: %s holds %0d beats, the bench takes up to %0d", path, count, DEPTH);
-      $finish;
+      fail($sformatf("%s holds %0d beats, the bench takes up to %0d", path, count, DEPTH));
     end
     for (int i = 1; i <= count; i++)
       expected[entries[i][263:261]].push_back(entries[i]);
@@ -123,8 +136,8 @@ module vpu_tb_store (
     // Data and tag stay put while the beat waits
     if (held && rst_n && !ignore) begin
       if (!store_valid || store_data !== held_data || store_tag !== held_tag) begin
-        $display("BENCH FAIL: store beat changed while store_ready was low: tag %h -> %h valid %b", held_tag, store_tag, store_valid);
-        $finish;
+        fail($sformatf("store beat changed while store_ready was low: tag %h -> %h valid %b",
+                       held_tag, store_tag, store_valid));
       end
     end
     held = store_valid && !store_ready && rst_n;
@@ -141,18 +154,15 @@ module vpu_tb_store (
     if (store_valid && store_ready && rst_n && !ignore) begin
       core = int'(store_tag[7:5]);
       if (quiet[core]) begin
-        $display("BENCH FAIL: store beat tag %h from disabled core %0d", store_tag, core);
-        $finish;
+        fail($sformatf("store beat tag %h from disabled core %0d", store_tag, core));
       end
       if (expected[core].size() == 0) begin
-        $display("BENCH FAIL: unexpected store beat tag %h data %h", store_tag, store_data);
-        $finish;
+        fail($sformatf("unexpected store beat tag %h data %h", store_tag, store_data));
       end
       want = expected[core].pop_front();
       if (store_tag !== want[263:256] || store_data !== want[255:0]) begin
-        $display("BENCH FAIL: store beat %0d of core %0d differs: tag got %h expected %h, data got %h expected %h",
-                 checked[core], core, store_tag, want[263:256], store_data, want[255:0]);
-        $finish;
+        fail($sformatf("store beat %0d of core %0d differs: tag got %h expected %h, data got %h expected %h",
+                       checked[core], core, store_tag, want[263:256], store_data, want[255:0]));
       end
       checked[core]++;
       received++;
