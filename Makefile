@@ -58,7 +58,7 @@ stamp = $(STAMPS)/$(1).sha
 FORCE:
 
 .PHONY: kit synth synth-slice synth-lanes1 synth-top floorplan place cts groute \
-        image check-floorplan check-floorplan-bad ci-place clean-flow
+        route final views slice image check-floorplan check-floorplan-bad ci-place clean-flow
 
 # -------------------------------------------------------------------- kit ----
 
@@ -119,6 +119,59 @@ $(eval $(call content_rule,slice_5_groute_odb,flow/load.tcl $(SLICE_SETUP) $(SLI
 $(SLICE)/5_groute.odb: $(SLICE)/4_cts.odb $(KIT)/padding.tcl $(call stamp,slice_5_groute_odb)
 	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/global_route.tcl,$(SLICE)/5_groute.log)
 
+# ------------------------------------------------------------ route, eco ----
+
+route: $(SLICE)/6_route.odb
+
+ROUTED_TIMING := flow/load.tcl $(SLICE_SETUP) $(SLICE_SDC) flow/routed_timing.tcl
+
+$(eval $(call content_rule,slice_6_route_odb,$(ROUTED_TIMING) flow/route.tcl))
+$(SLICE)/6_route.odb: $(SLICE)/5_groute.odb $(KIT)/padding.tcl $(call stamp,slice_6_route_odb)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/route.tcl,$(SLICE)/6_route.log)
+
+# The routed slice passes through unchanged when it meets timing
+$(eval $(call content_rule,slice_7_eco_odb,$(ROUTED_TIMING) flow/vpu_slice/eco.tcl))
+$(SLICE)/7_eco.odb: $(SLICE)/6_route.odb $(KIT)/padding.tcl $(call stamp,slice_7_eco_odb)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/vpu_slice/eco.tcl,$(SLICE)/7_eco.log)
+
+# ------------------------------------------------------------------ final ----
+
+final: $(SLICE)/6_final.gds $(SLICE)/6_final.png
+
+$(eval $(call content_rule,slice_6_final_odb,$(ROUTED_TIMING) flow/final.tcl))
+$(SLICE)/6_final.odb: $(SLICE)/7_eco.odb $(KIT)/padding.tcl $(call stamp,slice_6_final_odb)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/final.tcl,$(SLICE)/6_final.log)
+
+$(SLICE)/6_final.def $(SLICE)/6_final.v: $(SLICE)/6_final.odb ;
+
+# The kit has no layout for the banks, which stay empty cells
+$(eval $(call content_rule,slice_6_final_gds,flow/stream.py))
+$(SLICE)/6_final.gds: $(SLICE)/6_final.def $(KIT)/padding.tcl $(call stamp,slice_6_final_gds)
+	$(call stage,DESIGN=vpu_slice DEF=$< GDS=$@ GDS_ALLOW_EMPTY='fakeram.*' \
+	  klayout -zz -r flow/stream.py,$(SLICE)/6_final_gds.log)
+
+$(eval $(call content_rule,slice_6_final_png,flow/image.py))
+$(SLICE)/6_final.png: $(SLICE)/6_final.def $(call stamp,slice_6_final_png)
+	$(call stage,DEF=$< PNG=$@ klayout -zz -r flow/image.py,$(SLICE)/6_final_image.log)
+
+# ------------------------------------------------------------------ views ----
+
+# One corner a session; the abstract and netlist come with the slow view
+VIEWS := $(SLICE)/views
+
+views: $(VIEWS)/vpu_slice_ss.lib $(VIEWS)/vpu_slice_tt.lib $(VIEWS)/vpu_slice_ff.lib
+
+$(eval $(call content_rule,slice_views,flow/load.tcl $(SLICE_SETUP) sdc/vpu_slice_views.sdc \
+  flow/routed_timing.tcl flow/views.tcl flow/vpu/slice_obstruction.tcl))
+$(VIEWS)/vpu_slice_%.lib: $(SLICE)/6_final.odb $(KIT)/padding.tcl $(call stamp,slice_views)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS=$* $(OPENROAD) flow/views.tcl,$(VIEWS)/$*.log)
+
+$(VIEWS)/vpu_slice.lef $(VIEWS)/vpu_slice.v: $(VIEWS)/vpu_slice_ss.lib ;
+
+slice: final views
+
+# ---------------------------------------------------------------- picture ----
+
 image: $(SLICE)/3_place.png
 
 $(eval $(call content_rule,slice_3_place_png,flow/image.py))
@@ -157,7 +210,7 @@ clean-flow:
 SIGNOFF_CORES := 4
 
 .PHONY: test bench bench-lanes1 fp-test cases-check ci ci-function-vpu ci-function-slice \
-        ci-early-slice ci-early-vpu
+        ci-early-slice ci-early-vpu ci-checks
 
 # Vector cases equal what their generator writes
 cases-check:
@@ -195,4 +248,15 @@ ci-early-vpu: $(TOP)/1_synth.v
 	signoff run signoff/vpu.toml --early $(TOP)/1_synth.v -j $(SIGNOFF_CORES) \
 	  --out build/signoff/ci_vpu_early
 
-ci: cases-check fp-test ci-function-vpu ci-function-slice ci-place ci-early-slice ci-early-vpu
+# Own checks that need no layout beyond placement: four-state simulation and
+# the Vt mix, each with its bad-input case
+ci-checks: ci-place ci-early-vpu
+	$(MAKE) --no-print-directory check-fourstate check-fourstate-bad check-vt check-vt-bad
+
+ci: cases-check fp-test ci-function-vpu ci-function-slice ci-place ci-early-slice ci-early-vpu ci-checks
+
+# -----------------------------------------------------------------------------
+# Project checks beyond the sign-off command
+# -----------------------------------------------------------------------------
+
+include scripts/checks.mk

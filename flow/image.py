@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# image.py : KLayout picture of a placed DEF
+# image.py : KLayout picture of a placed or routed DEF
 # -----------------------------------------------------------------------------
 
 import glob
@@ -15,16 +15,19 @@ lefs += sorted(glob.glob(kit + "/fake*.lef"))
 
 options = kdb.LoadLayoutOptions()
 options.lefdef_config.lef_files = [os.path.abspath(lef) for lef in lefs]
+options.lefdef_config.special_routing_suffix = ".SPECIAL"
+options.lefdef_config.special_routing_datatype = 50
 source = kdb.Layout()
 source.read(os.environ["DEF"], options)
 top = source.top_cell()
 
-# Picture layers: die, cells, taps, banks, M5 straps, M6 pins, signal pins
+# Picture layers: die, cells, banks, M5 straps, M6 pins, signal pins, and
+# routed wires
 picture = kdb.Layout()
 picture.dbu = source.dbu
 cell = picture.create_cell(top.name)
 layers = {name: picture.layer(number, 0) for number, name in enumerate(
-    ["die", "cells", "banks", "straps", "pins", "ports"], start=1)}
+    ["die", "cells", "banks", "straps", "pins", "ports", "wires"], start=1)}
 
 # Bank abstracts carry no outline shape, so their boxes come from the LEF size
 sizes = {}
@@ -46,7 +49,9 @@ for instance in top.each_inst():
     else:
         cell.shapes(layers["cells"]).insert(instance.bbox())
 
-for layer, kind in [("M5", "straps"), ("M6", "pins"), ("M4.PIN", "ports"), ("M5.PIN", "ports")]:
+drawn = [("M2", "wires"), ("M3", "wires"), ("M4", "wires"), ("M5", "wires"), ("M6", "wires"),
+         ("M5.SPECIAL", "straps"), ("M6.SPECIAL", "pins"), ("M4.PIN", "ports"), ("M5.PIN", "ports")]
+for layer, kind in drawn:
     for index in source.layer_indexes():
         if source.get_info(index).name == layer:
             cell.shapes(layers[kind]).insert(top.shapes(index))
@@ -62,6 +67,7 @@ styles = [
     ("4/0", 0xe0a040, 0xe0a040, 0),
     ("5/0", 0x30a030, 0x30a030, 0),
     ("6/0", 0xd02020, 0xd02020, 0),
+    ("7/0", 0x7090c0, 0x7090c0, 0),
 ]
 view = lay.LayoutView()
 view.load_layout(path, True)

@@ -16,16 +16,27 @@ foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x
   read_lef $kit/lef/$macro.lef
 }
 
-# Slow corner, all three Vt flavours. The kit's output-pin timing groups
-# are skipped by OpenSTA with one warning each, so that message is muted.
+# Slow corner alone, or each corner that CORNERS names (ss, tt, ff), all
+# three Vt flavours. The macros have one typical view, read into every
+# corner. The kit's output-pin timing groups are skipped by OpenSTA with one
+# warning each, so that message is muted.
 suppress_message STA 1212
-foreach vt {LVT RVT SLVT} {
-  foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [glob $kit/lib/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib]
-  }
+set corners {}
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+  define_corners {*}$corners
 }
-foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64} {
-  read_liberty $kit/lib/$macro.lib
+foreach corner [expr {[llength $corners] ? $corners : "ss"}] {
+  set scope  [expr {[llength $corners] ? [list -corner $corner] : {}}]
+  set suffix [string toupper $corner]
+  foreach vt {LVT RVT SLVT} {
+    foreach group {INVBUF SIMPLE AO OA SEQ} {
+      read_liberty {*}$scope [glob $kit/lib/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib]
+    }
+  }
+  foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_64x64} {
+    read_liberty {*}$scope $kit/lib/$macro.lib
+  }
 }
 
 if {[info exists ::env(DATABASE)]} {

@@ -8,10 +8,33 @@ source flow/$design/setup.tcl
 set block [ord::get_db_block]
 read_constraints $sdc_func
 
+# ----------------------------------------------------------- port buffers ----
+
+# Only where the design's settings ask for them. An input held by case
+# analysis is passed over by buffer_ports, so it gets its buffer here.
+set held {}
+if {[info exists port_buffers] && $port_buffers} {
+  buffer_ports -inputs -outputs
+  foreach port $port_buffers_held {
+    set net [[$block findBTerm $port] getNet]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_held_cell \
+      -buffer_name ${port}_buffer -net_name ${port}_buffered
+    lappend held $port
+  }
+}
+
 # ---------------------------------------------------- repair and legalise ----
 
+# repair_design also passes over nets held constant, so the held ports are
+# released for it and the constraints read again after
 estimate_parasitics -placement
+foreach port $held {
+  unset_case_analysis [get_ports $port]
+}
 repair_design
+if {[llength $held]} {
+  read_constraints $sdc_func
+}
 global_connect
 
 detailed_placement

@@ -16,6 +16,12 @@ set bank_north_band       0.12
 
 set place_density         0.65
 
+# Every switching port meets a buffer. scan_en is held by case analysis in
+# both modes, yet drives every scan flop and clock gate.
+set port_buffers          1
+set port_buffers_held     {scan_en}
+set port_buffer_held_cell BUFx4_ASAP7_75t_R
+
 # ------------------------------------------------------------------- scan ----
 
 # Chains by clock domain, named by their clock port
@@ -36,3 +42,19 @@ set sdc_shift sdc/vpu_slice_shift.sdc
 set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin     20
+
+# ------------------------------------------------------------------ route ----
+
+# Wires stay on M2 to M6 as in global routing. M1 carries only pin access.
+set route_bottom_layer    M2
+set route_top_layer       M6
+set route_iterations      32
+set filler_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# -------------------------------------------------------------------- eco ----
+
+set eco_setup_margin      0
+
+# ------------------------------------------------------------------ views ----
+
+set sdc_views             sdc/vpu_slice_views.sdc

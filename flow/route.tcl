@@ -1,0 +1,114 @@
+# -----------------------------------------------------------------------------
+# route.tcl : fill, detailed route and routed timing
+# -----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/$design/setup.tcl
+source flow/routed_timing.tcl
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints $sdc_func
+
+# ------------------------------------------------------------ entry check ----
+
+# The last congestion table of the global route must show no overflow
+set source [open $build/5_groute.log r]
+set tables [regexp -all -line -inline {^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} [read $source]]
+close $source
+if {![llength $tables]} {
+  error "5_groute.log holds no congestion table"
+}
+set overflow [tcl::mathop::+ {*}[lrange $tables end-2 end]]
+if {$overflow} {
+  error "global route ends with an overflow of $overflow"
+}
+
+estimate_parasitics -global_routing
+set slacks [corner_slacks]
+dict for {corner checks} $slacks {
+  set setup [lindex [dict get $checks setup] 0]
+  puts [format "route: %s setup %.1f ps, hold %.1f ps on global routes" \
+    $corner $setup [lindex [dict get $checks hold] 0]]
+  if {$setup < 0} {
+    error "setup is not met at $corner before detailed routing"
+  }
+}
+
+# ------------------------------------------------------------------- fill ----
+
+# Fill goes in ahead of routing, so the router sees it. Each gap takes
+# fill of its neighbours' Vt implant, so every flavour is offered.
+set fillers {}
+foreach master $filler_masters {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_[A-Z]+$} $master _$vt]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------ route ----
+
+set_routing_layers -signal $route_bottom_layer-$route_top_layer
+set drc_report $build/6_route_drc.rpt
+utl::teeStringBegin
+detailed_route \
+  -droute_end_iter      $route_iterations \
+  -output_drc           $drc_report \
+  -verbose 1
+set route_log [utl::teeStringEnd]
+set vias [lindex [regexp -all -inline {Total number of vias = (\d+)} $route_log] end]
+
+# Router markers, antenna violations and nets left without wires
+set markers 0
+if {[file exists $drc_report]} {
+  set source  [open $drc_report r]
+  set markers [regexp -all -line {^\s*violation type:} [read $source]]
+  close $source
+}
+
+# The kit's technology LEF carries no antenna rules, so this finds nothing
+set antennas [check_antennas -report_file $build/6_route_antenna.rpt]
+
+set unrouted 0
+set wire_length 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+    }
+    continue
+  }
+  incr wire_length [$wire getLength]
+}
+set dbu [$block getDbUnitsPerMicron]
+
+set summary $build/6_route_summary.txt
+set out [open $summary w]
+puts $out [format "%-22s %d"   "router markers"       $markers]
+puts $out [format "%-22s %d"   "antenna violations"   $antennas]
+puts $out [format "%-22s %d"   "unrouted nets"        $unrouted]
+puts $out [format "%-22s %.0f" "signal wire um"       [expr {double($wire_length) / $dbu}]]
+puts $out [format "%-22s %s"   "vias"                 $vias]
+close $out
+
+# An unfinished route is kept for inspection under another name
+if {$markers || $unrouted} {
+  write_db $build/6_route_unfinished.odb
+  error "detailed route left $markers markers and $unrouted unrouted nets"
+}
+
+write_db $build/6_route.odb
+
+# ----------------------------------------------------------------- timing ----
+
+# Extraction drops the router's patches from the database in memory, so it
+# follows the write.
+extract_routed $build/6_route.spef
+set slacks [corner_slacks]
+report_corners $build/6_route_timing.txt $slacks
+report_corner_paths $build/6_route_timing.rpt

@@ -1,0 +1,173 @@
+# -----------------------------------------------------------------------------
+# checks.mk : project checks beyond the sign-off command
+# -----------------------------------------------------------------------------
+
+CHECKS          := build/checks
+CHECK_ROAD      := openroad -exit -no_init -threads 1
+CHECK_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# Inputs, each can be set on the command line
+FOURSTATE_RTL   ?= rtl/vpu_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/fp/*.sv) $(wildcard rtl/slice/*.sv) \
+                   $(wildcard rtl/top/*.sv) $(wildcard rtl/lib/macros/*.v) tests/slice/ICGx1_ASAP7_75t_R.v
+FOURSTATE_BUILD ?= $(CHECKS)/fourstate
+VT_SLICE        ?= build/vpu_slice/1_synth.v
+VT_TOP          ?= build/vpu/1_synth.v
+VT_BUILD        ?= $(CHECKS)/vt
+SCAN_LEVEL      ?= vpu_slice
+SCAN_DB         ?= build/$(SCAN_LEVEL)/3_place.odb
+SCAN_CHAINS     ?= build/$(SCAN_LEVEL)/scan_chains.txt
+SCAN_SLICE      ?= build/vpu_slice/3_place.odb
+SCAN_BUILD      ?= $(CHECKS)/scan/$(SCAN_LEVEL)
+RULES_LEVEL     ?= vpu_slice
+RULES_DB        ?= build/$(RULES_LEVEL)/5_groute.odb
+RULES_TRACKS    ?= build/$(RULES_LEVEL)/reserved_$(if $(filter vpu,$(RULES_LEVEL)),m7,m6).txt
+RULES_BUILD     ?= $(CHECKS)/rules
+UTIL_SLICE      ?= build/vpu_slice/2_floorplan.odb
+UTIL_TOP        ?= build/vpu/2_floorplan.odb
+UTIL_BUILD      ?= $(CHECKS)/util
+IR_SLICE        ?= build/signoff/vpu_slice/report.json
+IR_TOP          ?= build/signoff/vpu/report.json
+
+.PHONY: checks checks-bad \
+        check-fourstate check-fourstate-bad check-vt check-vt-bad check-scan check-scan-bad \
+        check-rules check-rules-bad check-util check-util-bad check-ir check-ir-bad
+
+checks: check-fourstate check-vt check-scan check-rules check-util check-ir
+
+checks-bad: check-fourstate-bad check-vt-bad check-scan-bad check-rules-bad check-util-bad check-ir-bad
+
+# A bad-input target runs the check itself on its bad input, and passes only
+# when the check fails with the expected line: $(1) target, $(2) log,
+# $(3) expected line, $(4) settings of the check's inputs
+define expect_failure
+@if $(CHECK_MAKE) $(1:-bad=) $(4) > $(2) 2>&1; then \
+  cat $(2); echo "$(1): FAIL, the check passed a bad input"; exit 1; fi
+@if ! grep -q -- '$(3)' $(2); then \
+  cat $(2); echo "$(1): FAIL, the check failed without '$(3)'"; exit 1; fi
+@grep -E '^[a-z_]+: .*FAIL' $(2) | head -n 8
+@echo "$(1): PASS, the bad input was rejected"
+endef
+
+# ------------------------------------------------------------- four-state ----
+
+check-fourstate:
+	@mkdir -p $(FOURSTATE_BUILD)
+	@if ! iverilog -g2012 -I rtl -s fourstate_tb -o $(FOURSTATE_BUILD)/sim.vvp $(FOURSTATE_RTL) \
+	    scripts/fourstate_tb.sv > $(FOURSTATE_BUILD)/compile.log 2>&1; then \
+	  echo "fourstate: FAIL, iverilog stopped, see $(FOURSTATE_BUILD)/compile.log"; exit 1; fi
+	@vvp -n $(FOURSTATE_BUILD)/sim.vvp > $(FOURSTATE_BUILD)/sim.log 2>&1 || true
+	@grep '^fourstate:' $(FOURSTATE_BUILD)/sim.log || echo "fourstate: FAIL, no verdict in $(FOURSTATE_BUILD)/sim.log"
+	@grep -q '^fourstate: PASS' $(FOURSTATE_BUILD)/sim.log
+
+# The RTL copy loses the reset of store_valid, which then stays unknown
+# while store_ready is low
+FOURSTATE_BAD := $(CHECKS)/bad/fourstate
+
+check-fourstate-bad:
+	@rm -rf $(FOURSTATE_BAD)
+	@mkdir -p $(FOURSTATE_BAD)
+	@mkdir -p $(FOURSTATE_BAD)/tests/slice
+	@cp -r rtl $(FOURSTATE_BAD)/
+	@cp tests/slice/ICGx1_ASAP7_75t_R.v $(FOURSTATE_BAD)/tests/slice/
+	@sed -i "/if (!port_reset_n) begin/{n;/store_valid <= 1'b0;/d}" $(FOURSTATE_BAD)/rtl/top/vpu_store_control.sv
+	@if cmp -s rtl/top/vpu_store_control.sv $(FOURSTATE_BAD)/rtl/top/vpu_store_control.sv; then \
+	  echo "check-fourstate-bad: FAIL, the store_valid reset was not found"; exit 1; fi
+	$(call expect_failure,check-fourstate-bad,$(FOURSTATE_BAD).log,store_valid is, \
+	  FOURSTATE_RTL="$(addprefix $(FOURSTATE_BAD)/,$(FOURSTATE_RTL))" FOURSTATE_BUILD=$(FOURSTATE_BAD)/run)
+
+# ----------------------------------------------------------------- Vt mix ----
+
+check-vt:
+	@python3 scripts/vt_mix.py --slice $(VT_SLICE) --top $(VT_TOP) --build $(VT_BUILD)
+
+# The slice netlist is rewritten to SLVT throughout
+check-vt-bad:
+	@mkdir -p $(CHECKS)/bad
+	@sed -E 's/_ASAP7_75t_(L|R)\b/_ASAP7_75t_SL/g' build/vpu_slice/1_synth.v > $(CHECKS)/bad/vt_slice.v
+	$(call expect_failure,check-vt-bad,$(CHECKS)/bad/vt.log,vt_mix: FAIL vpu_slice, \
+	  VT_SLICE=$(CHECKS)/bad/vt_slice.v VT_BUILD=$(CHECKS)/bad/vt)
+
+# ------------------------------------------------------------- scan shift ----
+
+# At the top, chains 0 to 15 are the slices' own, so the slice netlist and
+# the slice chain file come along
+SCAN_THROUGH = $(if $(filter vpu,$(SCAN_LEVEL)),--through build/vpu_slice/scan_chains.txt)
+SCAN_BLOCKS  = $(if $(filter vpu,$(SCAN_LEVEL)),$(SCAN_BUILD)/vpu_slice.v)
+
+check-scan:
+	@mkdir -p $(SCAN_BUILD)
+	@DATABASE=$(SCAN_DB) NETLIST=$(SCAN_BUILD)/$(SCAN_LEVEL).v $(CHECK_ROAD) scripts/write_netlist.tcl \
+	  > $(SCAN_BUILD)/write_netlist.log 2>&1 || \
+	  { echo "scan_shift: FAIL, no netlist from $(SCAN_DB), see $(SCAN_BUILD)/write_netlist.log"; exit 1; }
+	@if [ -n "$(SCAN_BLOCKS)" ]; then \
+	  DATABASE=$(SCAN_SLICE) NETLIST=$(SCAN_BLOCKS) $(CHECK_ROAD) scripts/write_netlist.tcl \
+	    > $(SCAN_BUILD)/write_slice.log 2>&1 || \
+	  { echo "scan_shift: FAIL, no netlist from $(SCAN_SLICE), see $(SCAN_BUILD)/write_slice.log"; exit 1; }; fi
+	@python3 scripts/scan_shift.py --level $(SCAN_LEVEL) --netlist $(SCAN_BUILD)/$(SCAN_LEVEL).v $(SCAN_BLOCKS) \
+	  --chains $(SCAN_CHAINS) $(SCAN_THROUGH) --build $(SCAN_BUILD)
+
+# One flop in the middle of the first listed chain loses its scan input
+check-scan-bad:
+	@mkdir -p $(CHECKS)/bad
+	@DATABASE=$(SCAN_DB) CHAINS=$(SCAN_CHAINS) BAD=$(CHECKS)/bad/scan_$(SCAN_LEVEL).odb \
+	  $(CHECK_ROAD) scripts/scan_cut.tcl > $(CHECKS)/bad/scan_cut.log 2>&1
+	@grep 'scan cut' $(CHECKS)/bad/scan_cut.log
+	$(call expect_failure,check-scan-bad,$(CHECKS)/bad/scan.log,chains wrong, \
+	  SCAN_DB=$(CHECKS)/bad/scan_$(SCAN_LEVEL).odb SCAN_BUILD=$(CHECKS)/bad/scan)
+
+# ------------------------------------------------------------ rule report ----
+
+check-rules:
+	@mkdir -p $(RULES_BUILD)
+	@LEVEL=$(RULES_LEVEL) DATABASE=$(RULES_DB) RESERVED=$(RULES_TRACKS) \
+	  $(CHECK_ROAD) scripts/rules.tcl > $(RULES_BUILD)/$(RULES_LEVEL).log 2>&1 || true
+	@grep '^rules:' $(RULES_BUILD)/$(RULES_LEVEL).log || \
+	  { tail -n 5 $(RULES_BUILD)/$(RULES_LEVEL).log; echo "rules: FAIL, no report"; exit 1; }
+	@grep -q '^rules: PASS $(RULES_LEVEL),' $(RULES_BUILD)/$(RULES_LEVEL).log
+
+# One wire on a reserved track and one scan flop moved against its neighbour
+check-rules-bad:
+	@mkdir -p $(CHECKS)/bad
+	@DATABASE=$(RULES_DB) RESERVED=$(RULES_TRACKS) BAD=$(CHECKS)/bad/rules_$(RULES_LEVEL).odb \
+	  $(CHECK_ROAD) scripts/rules_break.tcl > $(CHECKS)/bad/rules_break.log 2>&1
+	@grep 'rules break' $(CHECKS)/bad/rules_break.log
+	$(call expect_failure,check-rules-bad,$(CHECKS)/bad/rules.log,FAIL shapes on reserved, \
+	  RULES_DB=$(CHECKS)/bad/rules_$(RULES_LEVEL).odb RULES_BUILD=$(CHECKS)/bad/rules)
+	@grep -q 'FAIL unpadded' $(CHECKS)/bad/rules.log || \
+	  { echo "check-rules-bad: FAIL, the moved flop was not reported"; exit 1; }
+
+# ------------------------------------------------------------ utilisation ----
+
+check-util:
+	@mkdir -p $(UTIL_BUILD)
+	@LEVEL=vpu_slice DATABASE=$(UTIL_SLICE) $(CHECK_ROAD) scripts/util.tcl > $(UTIL_BUILD)/vpu_slice.log 2>&1 || true
+	@LEVEL=vpu DATABASE=$(UTIL_TOP) $(CHECK_ROAD) scripts/util.tcl > $(UTIL_BUILD)/vpu.log 2>&1 || true
+	@grep -h '^util:' $(UTIL_BUILD)/vpu_slice.log $(UTIL_BUILD)/vpu.log || { echo "util: FAIL, no report"; exit 1; }
+	@grep -q '^util: PASS vpu_slice$$' $(UTIL_BUILD)/vpu_slice.log
+	@grep -q '^util: PASS vpu$$' $(UTIL_BUILD)/vpu.log
+
+# The slice die is made a third wider
+check-util-bad:
+	@mkdir -p $(CHECKS)/bad
+	@DATABASE=$(UTIL_SLICE) BAD=$(CHECKS)/bad/util_slice.odb $(CHECK_ROAD) scripts/die_stretch.tcl \
+	  > $(CHECKS)/bad/die_stretch.log 2>&1
+	@grep 'die stretch' $(CHECKS)/bad/die_stretch.log
+	$(call expect_failure,check-util-bad,$(CHECKS)/bad/util.log,util: FAIL vpu_slice aspect, \
+	  UTIL_SLICE=$(CHECKS)/bad/util_slice.odb UTIL_BUILD=$(CHECKS)/bad/util)
+
+# --------------------------------------------------------------- IR total ----
+
+check-ir:
+	@python3 scripts/ir_total.py --slice $(IR_SLICE) --top $(IR_TOP)
+
+# Report copies with VDD at 2.4% in the slice and 1.1% at the top. Until
+# the levels have sign-off reports, any report of the command is copied.
+IR_BASE = $(firstword $(wildcard $(IR_SLICE) build/signoff/*/report.json))
+
+check-ir-bad:
+	@mkdir -p $(CHECKS)/bad
+	@test -n "$(IR_BASE)" || { echo "check-ir-bad: FAIL, no sign-off report to copy"; exit 1; }
+	@python3 scripts/ir_report_copy.py $(IR_BASE) $(CHECKS)/bad/ir_slice.json VDD=2.4 VSS=0.8
+	@python3 scripts/ir_report_copy.py $(IR_BASE) $(CHECKS)/bad/ir_top.json VDD=1.1 VSS=0.9
+	$(call expect_failure,check-ir-bad,$(CHECKS)/bad/ir.log,ir_total: FAIL VDD, \
+	  IR_SLICE=$(CHECKS)/bad/ir_slice.json IR_TOP=$(CHECKS)/bad/ir_top.json)
