@@ -1,0 +1,68 @@
+# -----------------------------------------------------------------------------
+# vpu.mk : top-level layout targets, from views to global route
+# -----------------------------------------------------------------------------
+
+VPU_OPENROAD := openroad -exit -no_init -threads 6
+VPU_SETUP    := flow/vpu/setup.tcl
+VPU_SDC      := sdc/vpu_func.sdc sdc/vpu_shift.sdc
+VPU_VIEWS    := $(TOP)/slice_views
+
+# The slice's most advanced database gives the provisional views. They
+# follow it by date alone, so that the slice's own rules are not run from
+# here.
+SLICE_DATABASE := $(firstword $(wildcard $(SLICE)/6_final.odb $(SLICE)/5_groute.odb \
+                                         $(SLICE)/4_cts.odb $(SLICE)/3_place.odb))
+SLICE_NEWER    := $(shell test $(SLICE_DATABASE) -nt $(TOP)/slice_views/vpu_slice_ss.lib && echo vpu-slice-newer)
+
+.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-image vpu-bands vpu-slice-newer
+
+vpu-views: $(VPU_VIEWS)/vpu_slice_ff.lib
+vpu-floorplan: $(TOP)/2_floorplan.odb
+vpu-place: $(TOP)/3_place.odb
+vpu-cts: $(TOP)/4_cts.odb
+vpu-groute: $(TOP)/5_groute.odb
+vpu-image: $(TOP)/3_place.png
+vpu-bands: $(TOP)/3_place_bands.txt
+
+# ----------------------------------------------------------- slice views ----
+
+# One corner a session; the abstract is written with the slow view
+$(eval $(call content_rule,vpu_views_vpu_slice_ss_lib,flow/vpu/slice_views.tcl flow/vpu/slice_obstruction.tcl))
+$(VPU_VIEWS)/vpu_slice_ss.lib: $(SLICE_NEWER) $(call stamp,vpu_views_vpu_slice_ss_lib)
+	$(call stage,CORNER=ss SLICE_DATABASE=$(SLICE_DATABASE) $(VPU_OPENROAD) flow/vpu/slice_views.tcl,$(VPU_VIEWS)/ss.log)
+
+$(VPU_VIEWS)/vpu_slice_tt.lib: $(VPU_VIEWS)/vpu_slice_ss.lib
+	$(call stage,CORNER=tt SLICE_DATABASE=$(SLICE_DATABASE) $(VPU_OPENROAD) flow/vpu/slice_views.tcl,$(VPU_VIEWS)/tt.log)
+
+$(VPU_VIEWS)/vpu_slice_ff.lib: $(VPU_VIEWS)/vpu_slice_tt.lib
+	$(call stage,CORNER=ff SLICE_DATABASE=$(SLICE_DATABASE) $(VPU_OPENROAD) flow/vpu/slice_views.tcl,$(VPU_VIEWS)/ff.log)
+
+# ----------------------------------------------------------------- layout ----
+
+$(eval $(call content_rule,vpu_2_floorplan_odb,flow/load.tcl $(VPU_SETUP) flow/scan_swap.tcl flow/vpu/floorplan.tcl flow/vpu/pins.tcl flow/vpu/scan_slices.tcl flow/vpu/pdn.tcl))
+$(TOP)/2_floorplan.odb: $(TOP)/1_synth.v $(VPU_VIEWS)/vpu_slice_ff.lib $(KIT)/padding.tcl $(call stamp,vpu_2_floorplan_odb)
+	$(call stage,DESIGN=vpu $(VPU_OPENROAD) flow/vpu/floorplan.tcl,$(TOP)/2_floorplan.log)
+
+$(eval $(call content_rule,vpu_3_1_global_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/vpu/global_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl))
+$(TOP)/3_1_global.odb: $(TOP)/2_floorplan.odb $(KIT)/padding.tcl $(call stamp,vpu_3_1_global_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/vpu/global_place.tcl,$(TOP)/3_1_global.log)
+
+$(eval $(call content_rule,vpu_3_place_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/place.tcl))
+$(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(KIT)/padding.tcl $(call stamp,vpu_3_place_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/place.tcl,$(TOP)/3_place.log)
+
+$(eval $(call content_rule,vpu_4_cts_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/vpu/cts.tcl))
+$(TOP)/4_cts.odb: $(TOP)/3_place.odb $(KIT)/padding.tcl $(call stamp,vpu_4_cts_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/vpu/cts.tcl,$(TOP)/4_cts.log)
+
+$(eval $(call content_rule,vpu_5_groute_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/global_route.tcl))
+$(TOP)/5_groute.odb: $(TOP)/4_cts.odb $(KIT)/padding.tcl $(call stamp,vpu_5_groute_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/global_route.tcl,$(TOP)/5_groute.log)
+
+$(eval $(call content_rule,vpu_3_place_png,flow/vpu/image.py))
+$(TOP)/3_place.png: $(TOP)/3_place.odb $(call stamp,vpu_3_place_png)
+	$(call stage,DEF=$(TOP)/3_place.def PNG=$@ klayout -zz -r flow/vpu/image.py,$(TOP)/3_place_image.log)
+
+$(eval $(call content_rule,vpu_3_place_bands_txt,flow/load.tcl $(VPU_SETUP) flow/vpu/bands.tcl))
+$(TOP)/3_place_bands.txt: $(TOP)/3_place.odb $(KIT)/padding.tcl $(call stamp,vpu_3_place_bands_txt)
+	$(call stage,DESIGN=vpu DATABASE=$< REPORT=$@ $(VPU_OPENROAD) flow/vpu/bands.tcl,$(TOP)/3_place_bands.log)

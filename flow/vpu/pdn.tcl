@@ -1,0 +1,172 @@
+# -----------------------------------------------------------------------------
+# pdn.tcl : vpu power grid, M7 on free tracks, M8 and M9 straps
+# -----------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDDPE$}
+add_global_connection -net VDD -pin_pattern {^VDDCE$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSSE$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------- M7 budget ----
+
+# The block draws about 180 mW: four slices of 37 mW (four 3 mW banks and
+# 25 mW of logic each), five 2 mW register files and about 20 mW of top
+# logic, or 255 mA at 0.7 V. The top may drop 1.5%, 10.5 mV.
+#
+# A slice takes its 53 mA through 33 pairs of M6 pins. Every M7 wire of the
+# same net that crosses a pin lands one V6 cut on it (8.2 ohm) and reaches
+# the nearest M8 strap, at most 3.2 um away on M7 (12.5 ohm/um), through
+# V7 cuts. With one VDD and VSS pair every 16 groups of four tracks
+# (4.096 um), 26 pairs cross a slice, 858 paths per net of about 30 ohm,
+# so the M7 level drops 1.9 mV (0.27%). That leaves 8.6 mV for the M8 and
+# M9 mesh and the bumps, and costs 2 of every 48 free M7 tracks.
+set m7_group       [expr {4 * $m7_pitch}]
+set m7_power_pitch [expr {16 * $m7_group}]
+
+# pdngen drops a stripe beside a reserved track, and only track 1 of each
+# group has no such neighbour. VSS, which pdngen lays first, takes track 1
+# of one group and VDD that of the next.
+set core_lx     [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
+set m7_first    [expr {$m7_offset + $m7_pitch + ceil(($core_lx + 2.0 - $m7_offset) / $m7_group) * $m7_group}]
+set m7_width    0.032
+
+# --------------------------------------------------------------- top grid ----
+
+# Rails in the bands and channels, M7 pairs on kept tracks, and the M8 and
+# M9 mesh over the whole block. The M8 to M9 vias need 0.114 um of cut
+# pitch, as pdngen's default array breaks the deck's spacing there.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] \
+  -pitch $m7_power_pitch -offset [expr {$m7_first - $core_lx}]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 1.6
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# ----------------------------------------------------------------- macros ----
+
+# Register files are reached on their M4 rails
+define_pdn_grid -name register_files -voltage_domains CORE -macro \
+  -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid register_files -layers {M4 M7}
+
+pdngen
+
+# ------------------------------------------------------------ slice pins ----
+
+# pdngen finds no V6 that it accepts between a minimum-width M7 wire and a
+# slice's M6 pin, so the kit's VIA67 is dropped at each crossing of the
+# same net instead. The cut fits the crossing exactly.
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set m6    [$tech findLayer M6]
+set m7    [$tech findLayer M7]
+set via   [$tech findVia VIA67]
+
+foreach name {VDD VSS} {
+  set net   [$block findNet $name]
+  set swire [lindex [$net getSWires] 0]
+  set wires {}
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m7} {
+        lappend wires [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  set landed 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "vpu_slice"} continue
+    lassign [$inst getLocation] origin_x origin_y
+    foreach mpin [[[$inst getMaster] findMTerm $name] getMPins] {
+      foreach pin [$mpin getGeometry] {
+        if {[$pin getTechLayer] ne $m6} continue
+        set x1 [expr {$origin_x + [$pin xMin]}]
+        set x2 [expr {$origin_x + [$pin xMax]}]
+        set y  [expr {$origin_y + ([$pin yMin] + [$pin yMax]) / 2}]
+        foreach wire $wires {
+          lassign $wire x low high
+          if {$x1 < $x && $x < $x2 && $low < $y && $y < $high} {
+            odb::dbSBox_create $swire $via $x $y STRIPE
+            incr landed
+          }
+        }
+      }
+    }
+  }
+  puts "pdn: $name lands $landed V6 cuts on the slice pins"
+}
+
+# ------------------------------------------------------------ track check ----
+
+# No supply shape may overlap a reserved M7 track. A via is judged by its
+# whole outline, which is wider than its M7 part.
+set half  [expr {[$m7 getWidth] / 2}]
+set step  [expr {round($m7_group * $dbu)}]
+set first [expr {round(($m7_offset + $m7_reserved * $m7_pitch) * $dbu)}]
+
+set spans {}
+foreach name {VDD VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set on_m7 [expr {[$via getTopLayer] eq $m7 || [$via getBottomLayer] eq $m7}]
+      } else {
+        set on_m7 [expr {[$box getTechLayer] eq $m7}]
+      }
+      if {$on_m7} {
+        lappend spans [list $name [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+foreach span $spans {
+  lassign $span name low high
+  set centre [expr {$first + (($low - $first) / $step - 1) * $step}]
+  for {} {$centre - $half < $high} {incr centre $step} {
+    if {$low < $centre + $half && $high > $centre - $half} {
+      error "pdn: $name M7 shape at x [expr {$low / double($dbu)}] overlaps a reserved track"
+    }
+  }
+}
+puts "pdn: [llength $spans] M7 supply shapes, none on a reserved track"
+
+# ----------------------------------------------------------- feed points ----
+
+# Bumps on a 50 um grid for each rail, VSS offset by half a pitch. Each
+# bump stands for a 16 um pad, so it feeds every M9 strap of its net that
+# passes under the pad, at the bump's y.
+set m9    [[[ord::get_db] getTech] findLayer M9]
+set die   [$block getDieArea]
+set out   [open $build/power_sources.txt w]
+puts $out "# Feed points standing for bumps: net layer x y (um)"
+foreach name {VDD VSS} start {25.0 50.0} {
+  set straps {}
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend straps [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      }
+    }
+  }
+  set straps [lsort -unique -real $straps]
+  for {set y $start} {$y < [$die yMax] / double($dbu)} {set y [expr {$y + 50.0}]} {
+    for {set x $start} {$x < [$die xMax] / double($dbu)} {set x [expr {$x + 50.0}]} {
+      foreach strap $straps {
+        if {abs($strap - $x) <= 8.0} {
+          puts $out [format "%s M9 %.3f %.3f" $name $strap $y]
+        }
+      }
+    }
+  }
+}
+close $out

@@ -1,0 +1,121 @@
+# -----------------------------------------------------------------------------
+# pins.tcl : vpu pin order by interface and edge
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set die_x [expr {[$die xMax] / double($dbu)}]
+set die_y [expr {[$die yMax] / double($dbu)}]
+
+# Slice columns, west to east
+set columns {}
+foreach index {0 1 2 3} {
+  set box [[$block findInst u_slice$index] getBBox]
+  lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] \
+                        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set middle [expr {$die_x / 2.0}]
+
+proc bits {name low high} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return $names
+}
+
+# A row of pins along the north or south edge on M5, or along the west edge
+# on M4, centred on a point and kept on that layer's track grid
+proc place_row {edge pins centre step} {
+  upvar order order
+  set start [expr {$centre - ([llength $pins] - 1) * $step / 2.0}]
+  set index 0
+  foreach pin $pins {
+    set along [expr {$start + $index * $step}]
+    switch $edge {
+      north { place_pin -pin_name $pin -layer M5 -location [list [track $along 0.012] $::die_y] -pin_size {0.024 0.24} }
+      south { place_pin -pin_name $pin -layer M5 -location [list [track $along 0.012] 0] -pin_size {0.024 0.24} }
+      west  { place_pin -pin_name $pin -layer M4 -location [list 0 [track $along 0.012]] -pin_size {0.24 0.024} }
+    }
+    lappend order($edge) [list $pin [format %.3f [track $along 0.012]]]
+    incr index
+  }
+}
+
+proc track {value offset} {
+  return [expr {round(($value - $offset) / 0.048) * 0.048 + $offset}]
+}
+
+set order(north) {}
+set order(south) {}
+set order(west)  {}
+
+# ------------------------------------------------------------------ north ----
+
+# Each slice's 64 bits of load data stand above that slice, over its staging
+# file. The clock is at the middle of the edge, between the dispatch word
+# and the load handshake.
+foreach index {0 1 2 3} column $columns {
+  lassign $column west east
+  place_row north [bits load_data [expr {64 * $index}] [expr {64 * $index + 63}]] \
+    [expr {($west + $east) / 2.0}] 0.96
+}
+set west_of_clock [concat [bits load_tag 0 7] load_valid load_ready disp_valid disp_ready [bits disp_data 0 39]]
+set east_of_clock [bits disp_data 40 79]
+place_row north $west_of_clock [expr {$middle - 0.288 * ([llength $west_of_clock] + 1) / 2.0}] 0.288
+place_row north clk $middle 0.288
+place_row north $east_of_clock [expr {$middle + 0.288 * ([llength $east_of_clock] + 1) / 2.0}] 0.288
+
+# ------------------------------------------------------------------ south ----
+
+# Each slice's store word stands below that slice, and the store handshake
+# and reduction result at the middle, over the reduction unit
+foreach index {0 1 2 3} column $columns {
+  lassign $column west east
+  place_row south [bits store_data [expr {64 * $index}] [expr {64 * $index + 63}]] \
+    [expr {($west + $east) / 2.0}] 0.96
+}
+set handshake [concat store_valid store_ready [bits store_tag 0 7] result_valid [bits result_tag 0 7] [bits result_data 0 31]]
+place_row south $handshake $middle 0.288
+
+# ------------------------------------------------------------------- west ----
+
+# APB beside the APB registers at the west end of the north band, with the
+# clk reset above it, nearest to the ready registers in the middle of that
+# band. Scan sits just below, level with the slices' scan pins at the top of
+# their west edges, so that the chains through the slices reach them along
+# the north band and never across a slice.
+lassign [lindex $columns 0] west east bottom top
+set apb [concat [bits apb_prdata 0 31] apb_pslverr apb_pready [bits apb_pprot 0 2] \
+  [bits apb_pstrb 0 3] [bits apb_pwdata 0 31] [bits apb_paddr 0 11] \
+  apb_pwrite apb_penable apb_psel apb_rst_n apb_clk rst_n]
+place_row west $apb [expr {($top + $die_y) / 2.0}] 0.384
+
+set scan [list scan_en]
+for {set chain 0} {$chain < 20} {incr chain} {
+  lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_row west $scan [expr {$top - 0.5 - 0.288 * [llength $scan] / 2.0}] 0.288
+
+# ------------------------------------------------------------- pin orders ----
+
+foreach edge {north south} {
+  set out [open $build/pin_order_$edge.txt w]
+  puts $out "# $edge edge pins, west to east: name x (um)"
+  foreach entry [lsort -real -index 1 $order($edge)] {
+    puts $out [format "%-16s %s" {*}$entry]
+  }
+  close $out
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[llength [$bterm getBPins]] == 0} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "pins: [llength $unplaced] ports without a place, first [lindex $unplaced 0]"
+}

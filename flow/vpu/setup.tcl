@@ -1,0 +1,77 @@
+# -----------------------------------------------------------------------------
+# setup.tcl : vpu settings by flow stage
+# -----------------------------------------------------------------------------
+
+# ------------------------------------------------------------- slice views ----
+
+set slice_views build/vpu/slice_views
+
+# The slice's abstract comes with the database; its timing view is read here
+# in every stage after the floorplan
+if {[info exists ::env(DATABASE)]} {
+  read_liberty $slice_views/vpu_slice_ss.lib
+}
+
+# ------------------------------------------------------------------ layers ----
+
+# The top routes signals up to M7, and its clock from the root to the last
+# buffer on M6 and M7. M8 and M9 carry only the grid.
+proc set_layers {} {
+  set_routing_layers -signal M2-M7
+  set_routing_layers -clock  M6-M7
+}
+if {[info exists ::env(DATABASE)]} {
+  set_layers
+}
+
+# -------------------------------------------------------------- floorplan ----
+
+set floorplan_margin      1.08
+set floorplan_side        1.296
+set slice_channel         6.0
+set south_band_rows       60
+set north_band_rows       141
+set slice_halo            1.0
+set macro_halo            1.0
+
+# -------------------------------------------------------------- placement ----
+
+set place_density         0.55
+
+# Every switching port meets a buffer. scan_en is held by case analysis in
+# both modes, yet drives every scan flop, clock gate and slice.
+set port_buffers          1
+set port_buffers_held     {scan_en}
+set port_buffer_held_cell BUFx4_ASAP7_75t_R
+
+# ------------------------------------------------------------------- scan ----
+
+# Chains of the top's own flops by clock domain, named by their clock port.
+# Chains 0 to 15 run through the slices.
+set scan_chains {
+  clk     {16 17 18}
+  apb_clk {19}
+}
+
+# First stages of synchronizers, which may not end a chain
+set scan_sync_first {
+  *u_enable_sync.first*
+  *u_apb_reset_sync.first*
+  *u_request_sync.first*
+  *u_acknowledge_sync.first*
+  *u_clk_reset_sync.first*
+}
+
+# ------------------------------------------------------------ constraints ----
+
+set sdc_func  sdc/vpu_func.sdc
+set sdc_shift sdc/vpu_shift.sdc
+
+# ------------------------------------------------------------- clock tree ----
+
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_trunk       BUFx16f_ASAP7_75t_L
+set cts_delay       BUFx4_ASAP7_75t_L
+set cts_file_buffer BUFx8_ASAP7_75t_L
+set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_margin     20
