@@ -1019,3 +1019,23 @@ The weaknesses known in the design as built are listed below.
 * The enable of the STALL and ILLEGAL counters' clock gates serves power only. A
   counter adds its event bits, which are zero whenever the gate would be closed, so an
   enable stuck at one changes no result and no run can see it.
+* Four slice-level mutants survive the top-level bench because their effect cannot
+  reach a port. A lost reset of the reduction's pair-step register matters only for a
+  one-cycle reset, and the stray add it causes is cleared before any new reduction
+  uses its accumulator. A NaN with a wrong payload inside a slice's reduction adder is
+  turned into the canonical NaN by the top's adder. The accumulator's fresh flag is
+  constant at two lanes, where the group number never reaches four. The write-back
+  address register follows a tag that the top holds between reductions.
+* The load port's valid reset (mutant 95 of the top level's control draw) survives
+  the sign-off mutation run, although a copy of the RTL with that reset removed fails
+  the clkreset run. The difference between the two was not found.
+* In the top trial, store_ready reaches the store staging's clock-gate enables through
+  about eight gates and misses setup by up to 46 ps after the clock tree. Registering
+  store_ready needs a skid entry in the store output and has not been done.
+* The slice's scan outputs are timed against the slice's own budget, which leaves too
+  little of the 625 ps top port budget for the 400 um to the west edge (51 ps short in
+  the top trial). Chains should end next to their pins, with a tighter scan-out budget
+  in the slice.
+* A load reservation removes the starvation of a four-beat load, but no run holds the
+  short loads long enough to show an unbounded wait without it. The loads traffic of
+  the stores run checks data and completion only.

@@ -14,6 +14,9 @@ Run    Level      Stage       Commit      WNS     TNS     Hold      Ovfl   DRC  
 R4     vpu_slice  place       f887813     0       0       n/a       n/a    n/a         8,984 (50%), 40,562
 R4     vpu_slice  cts         f887813     0       0       +20       n/a    n/a         9,407 (52%)
 R4     vpu_slice  groute      f887813     0       0       +19       0      not run     9,466 (52%), 44,640
+R6     vpu        place       6dcee7d     -156    -843    n/a       n/a    n/a         4,410 in the bands
+R6     vpu        cts         6dcee7d     -51     -212    +17       n/a    n/a         n/a
+R6     vpu        groute      6dcee7d     n/a     n/a     n/a       5,500  n/a         stopped in overflow removal
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -29,9 +32,29 @@ R2     vpu        lock, design, bench, mutants,         2006a25     mutants 24 o
 R3     vpu_slice  lock, design, bench, mutants          f887813     bench 15 of 15 items, mutants pass both bars
 R5     both       --early (slice on 3_place.odb, top    f887813     PARTIAL, no failure: sdc, constrained,
                   on 1_synth.v)                                     exceptions, taps
+R8     vpu        lock, design, bench, coverage,        bea512e     pass: mutants 29 of 30 (96.7%), control 18 of 20;
+                  mutants                                           lines 100%, branches 99.7%; rtl_simulation_s 5.6
+R8     vpu_slice  lock, design, bench, coverage,        bea512e     pass: survivors 6, 20, 98 and 107 remain, each
+                  mutants                                           explained in the specification's known weaknesses
 =====  =========  ====================================  ==========  ==================================================
+
+The project's own checks (scripts/) were run as listed below.
+
+=====  ==================  ============================================  ===========================================
+Run    Check               Input                                         Result
+=====  ==================  ============================================  ===========================================
+R7     check-fourstate     RTL in Icarus, X start                        pass, 2572 samples, 0 unknown
+R7     check-vt            both synthesised netlists                     pass, SLVT 10.1% slice, 10.3% top, 10.2%
+R7     check-scan          slice 3_place.odb netlist                     pass, 4 chains of 1661 to 1662 flops
+R7     check-util          both 2_floorplan.odb                          pass, slice 52.0% padded, 1:1.59, block
+                                                                         1.99:1
+R7     check-rules         slice 5_groute.odb                            fail, no detailed routing yet
+R7     check-ir            sign-off reports of both levels               fail, no full sign-off run yet
+R7     each "-bad" target  a deliberately broken input                   each check failed as intended
+=====  ==================  ============================================  ===========================================
 
 2. Records
 ==========
 
 * Slice trial placement through global route (R4): slice_trial.rst
+* Top trial floorplan through the clock tree (R6): top_trial.rst
