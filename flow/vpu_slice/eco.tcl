@@ -21,7 +21,7 @@ if {[slacks_met $slacks]} {
   exit
 }
 
-# ---------------------------------------------------------------- snapshot ----
+# --------------------------------------------------------------- snapshot ----
 
 # Each signal net's pins and their places, to find the nets that the repair
 # touches
