@@ -7,52 +7,63 @@ holds the dispatcher, per-core queues, scoreboard, load and store staging, the r
 and places the hardened slice (`vpu_slice`) four times. The target is ASAP7 at 800 MHz (SS, 0.63 V, 100 C, 5% OCV)
 under the product's manufacturability rules.
 
-![vpu_slice after placement](runs/vpu_slice_place.png)
+![vpu after placement](runs/vpu_place.png)
 
-The picture shows one slice after placement: two banks on each side with their pins facing the centre, the operand
-collector and arbiter between them, the M5 straps and the minimum-width M6 power pins.
+The picture shows the top level after placement (run R6): the four slices in a row, the north band with the APB
+block at the west end, the dispatcher and queue macro in the middle and a load staging macro above each slice, and
+the south band with each slice's store staging below it and the reduction in the middle.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and the slice's flow through global route
-exist and pass their checks; the slice's detailed routing, the top level's layout and a full `signoff run` of either
-level have not been done yet. Every figure below names the run that produced it; the runs are described in
-`runs/index.rst`. The figures come from commit `HEAD` of this README's own commit series as stated in that table.
+The design is **not signed off**. The RTL, the testbench, the constraints and both levels' flows exist. The sign-off
+command's function groups (lock, design, bench, coverage, mutants) pass on both levels, and its early checks pass on
+the placed slice and the top's netlist. The slice was still in detailed routing when these figures were taken, the
+top's global route has not converged, and no full `signoff run` of either level has been made. Each figure below names
+the run that made it; `runs/index.rst` lists the runs with their commits. The function figures come from commit
+bea512e, the slice layout figures from f887813, the top layout figures from 6dcee7d.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Sustained throughput (`fma_per_cycle`, workload run) | >= 6 | 7.96 | R1 |
-| Peak throughput (conflict-free stream) | 8 | 8.00 | R1 |
-| Store latency, uncontended (`store_latency_cycles`) | <= 13 | 11 | R1 |
-| Bench runs passing (RTL) | 12 of 12 | 12 of 12 | R1 |
-| Line / branch coverage | >= 90% / 90% | 100% / 99.7% | R2 |
-| Mutants caught, all / control (top level) | >= 85% / 70% | 80% / 90% | R2 |
-| Mutants caught, all / control (slice level) | >= 85% / 70% | pass / pass | R3 |
-| Slice cells after synthesis (LANES = 2) | <= 52,000 (x1.5) | 40,867 | R4 |
-| Top cells after synthesis (slice as black box) | <= 32,000 (x1.5) | 26,056 | R4 |
-| Slice setup slack at placement, SS, 5% OCV, ideal clock | > -60 ps | +184 ps | R4 |
-| Slice setup / hold after global route, SS | >= 0 | WNS 0 / +19 ps | R4 |
+| Sustained throughput (`fma_per_cycle`, workload run) | >= 6 | 7.96 | R8 |
+| Peak throughput (conflict-free stream) | 8 | 8.00 | R8 |
+| Store latency, uncontended (`store_latency_cycles`) | <= 13 | 11 | R8 |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12 | R8 |
+| Line / branch coverage | >= 90% / 90% | 100% / 99.7% | R8 |
+| Mutants caught, all / control, top level | >= 85% / 70% | 96.7% / 90% | R8 |
+| Mutants caught, slice level | >= 85% / 70% | pass / pass | R8 |
+| Slice cells after synthesis (LANES = 2 / 1) | <= 78,000 (1.5 x 52,000) | 40,867 / 30,208 | R4 |
+| Top cells after synthesis (slice as black box) | <= 48,000 (1.5 x 32,000) | 26,056 | R4 |
+| Slice setup at placement, SS, 5% OCV, ideal clock | > -60 ps | 0 (worst +184 ps) | R4 |
+| Slice setup / hold after global route, SS | >= 0 | 0 (worst +89 ps) / +19 ps | R4 |
 | Slice global-route overflow | 0 | 0 | R4 |
-| Slice SLVT share after placement | <= 25% | 7.3% | R4 |
-| Slice utilisation at the start | 52% | 52.3% padded | R4 |
+| Top setup / hold after the clock tree, SS | >= 0 | -51 ps / +17 ps | R6 |
+| Top global-route overflow | 0 | did not converge | R6 |
+| SLVT share, slice / top / overall | <= 25% | 10.1% / 10.3% / 10.2% | R7 |
+| Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.0% padded, 1:1.59 | R7 |
+| Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R7 |
+| No unknown control output after reset (Icarus) | 0 | 0 of 2,572 samples | R7 |
+| Scan shift through every slice chain | 4 of 4 | 4 of 4 | R7 |
 | Skew within clk over the hierarchy | <= 100 ps | not measured | |
-| Static IR drop, slice + top | <= 3% per rail | not measured (flow estimate 0.58% slice only) | R4 |
-| Rule report (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | not run on a routed database | |
-| Setup and hold at SS and FF after routing | >= 0 | not run | |
+| Static IR drop, slice + top | <= 3% per rail | not measured | |
+| Rule report (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | no routed database yet | |
+| Setup and hold at SS and FF after routing | >= 0 | not measured | |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model and its vector cases, the RTL of both levels
-with LANES = 2 and LANES = 1, the top-level bench (twelve runs), coverage, the slice's mutation bar, the constraints by
-mode, and the slice's flow through global route with timing met at SS.
+with LANES = 2 and LANES = 1, the top-level bench (twelve runs), coverage and the mutation bars on both levels, the
+constraints by mode, the slice's flow through global route with timing met at SS and FF, the top's floorplan, and
+the project's own checks, each seen to fail on a bad input.
 
-Open, each listed in `signoff/pending` where `signoff` judges it:
+Open, each listed in `signoff/pending`:
 
-- the top level's mutation bar (80% against 85%): survivors are being answered with better tests;
 - the slice's detailed routing, GDS and hand-off views, then its full `signoff run`;
-- the top level's floorplan, grid, clock tree and routing, then its full `signoff run`;
-- the project's own checks on routed databases (rule report, flat timing, skew, scan shift, IR total);
-- RTL freeze and the final outlines.
+- the top's timing after the clock tree (slice scan outputs and `store_ready` into the store staging's clock gates)
+  and its global route, then its full `signoff run`;
+- the rule report, flat timing, skew over the hierarchy and the IR total on routed databases;
+- RTL freeze, which waits for the top's timing fixes.
+
+The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
 ## Building and testing
 
@@ -69,8 +80,9 @@ lock,design,bench,coverage,mutants` on both levels, takes the slice through synt
 the floorplan and scan check (and its bad-input case), and runs `signoff run --early` on the placed slice and on the
 top's netlist.
 
-Other targets: `make test` (cases, FP bench, top-level bench), `make bench-lanes1`, `make synth`, `make place`,
-`make groute`, and the layout stages that follow. `build/` may be a link to a folder elsewhere. Every stage restarts
+Other targets: `make test` (cases, FP bench, top-level bench), `make bench-lanes1`, `make synth`, the slice's
+`make place`, `groute`, `route`, `final`, `views` and `slice`, the top's `make vpu-place`, `vpu-cts` and
+`vpu-groute`, and `make checks` and `make checks-bad` for the project's own checks. `build/` may be a link to a folder elsewhere. Every stage restarts
 from a content stamp of its sources, so a fresh checkout with an existing build folder redoes only what changed.
 
 ## Layout of the repository
