@@ -14,6 +14,10 @@ Run    Level      Stage       Commit      WNS     TNS     Hold      Ovfl   DRC  
 R4     vpu_slice  place       f887813     0       0       n/a       n/a    n/a         8,984 (50%), 40,562
 R4     vpu_slice  cts         f887813     0       0       +20       n/a    n/a         9,407 (52%)
 R4     vpu_slice  groute      f887813     0       0       +19       0      not run     9,466 (52%), 44,640
+R9     vpu_slice  groute      3dea21c     0       0       +35 SS,   0      n/a         7,114 (55.3%), 51,236
+                                                  +19 FF
+R9     vpu_slice  route       3dea21c     n/a     n/a     n/a       n/a    3,269 after  314,215 um of wire
+                                                                           pass 1
 R6     vpu        place       6dcee7d     -156    -843    n/a       n/a    n/a         4,410 in the bands
 R6     vpu        cts         6dcee7d     -51     -212    +17       n/a    n/a         n/a
 R6     vpu        groute      6dcee7d     n/a     n/a     n/a       5,500  n/a         stopped in overflow removal
@@ -58,3 +62,4 @@ R7     each "-bad" target  a deliberately broken input                   each ch
 
 * Slice trial placement through global route (R4): slice_trial.rst
 * Top trial floorplan through the clock tree (R6): top_trial.rst
+* Slice rebuilt with port buffers and two-corner repair, into detailed routing (R9): slice_route.rst
