@@ -551,9 +551,12 @@ macros in the block       21                           37
 
 The slice ports are the same for both values, since a slice still takes and gives
 64-bit beat words (Paikauhale-VPU interface, section 4). The measured figures at
-LANES = 1 come from the same bench runs. The design is built and signed off at
-LANES = 2. LANES = 1 is kept as a fallback should the cell count not be
-reachable at two lanes.
+LANES = 1 come from the same bench runs.
+
+The value is chosen from the first synthesis. LANES = 1 comes nearer the slice's size
+estimate of 26,000 cells, but its sustained 4.00 FMAs per cycle misses the target of 6.
+LANES = 2 misses the estimate by 57% and stays well inside the slice's ceiling of
+52,000 cells, so the design is built and signed off at LANES = 2.
 
 6. Memories
 ===========
