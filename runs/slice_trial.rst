@@ -14,7 +14,7 @@ threads. Timing is at SS with 5% OCV, 10% on the banks (typical view only) and 3
 
 Synthesis gave 40,867 cells (6,645 flops) for LANES = 2 and 30,208 for LANES = 1, against the planned 26,000. The
 slice's outline was therefore sized from the measured area: a core of 106.2 x 170.1 um (1:1.60) at 52.3% padded
-utilisation, larger than the plan's 90 x 145 um. The block outline follows from it at RTL freeze.
+utilisation, larger than the design value of 90 x 145 um in the specification (section 8). The block outline follows from it at RTL freeze.
 
 The stage figures are listed below.
 

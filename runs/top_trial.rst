@@ -14,7 +14,7 @@ slice's global-routed database one corner a session. Timing is at SS with 5% OCV
 ==========
 
 The measured slice die of 108.4 x 172.3 um gives a block of 454.1 x 228.7 um (1.99:1) with 6.0 um channels, a north
-band of 38.1 um and a south band of 16.2 um. The plan's 1.9:1 assumed a 90 um slice. The stage figures are below.
+band of 38.1 um and a south band of 16.2 um. The design value of 1.9:1 assumed a 90 um slice. The stage figures are below.
 
 ===========  =========  =========  ========  ==========================
 Stage        WNS (ps)   TNS (ps)   Hold      Note
