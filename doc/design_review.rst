@@ -9,9 +9,10 @@ Before design work started, the architecture was examined by walking concrete ca
 through it. The cases covered area and pin counts on the floorplan, timing budgets at
 the level boundaries and corners, the clock and power plans, and the hazards of the
 pipeline itself. Every finding below comes with a case that fails. Rows 1 to 10 are
-from that examination, rows 11 to 14 are cases found while the specification was
-refined, and row 15 was found in the RTL. The fixes are part of Paikauhale-VPU specification and Paikauhale-VPU
-interface, and no requirement was relaxed to reach them.
+from that examination, rows 11 to 14 come from a second reading of the plan and the
+requirements, and row 15 was found by reasoning about the issue stage while the
+specification was written. The fixes are part of Paikauhale-VPU specification and
+Paikauhale-VPU interface, and no requirement was relaxed to reach them.
 
 Each finding is listed below with its severity, its fix and the check that covers it.
 Testbench runs are given by name.
