@@ -16,7 +16,7 @@ R4     vpu_slice  cts         f887813     0       0       +20       n/a    n/a  
 R4     vpu_slice  groute      f887813     0       0       +19       0      not run     9,466 (52%), 44,640
 R9     vpu_slice  groute      3dea21c     0       0       +35 SS,   0      n/a         7,114 (55.3%), 51,236
                                                   +19 FF
-R9     vpu_slice  route       3dea21c     n/a     n/a     n/a       n/a    3,269 after  314,215 um of wire
+R9     vpu_slice  route       3dea21c     n/a     n/a     n/a       n/a    3,269 after  ended in pass 2, no database
                                                                            pass 1
 R6     vpu        place       6dcee7d     -156    -843    n/a       n/a    n/a         4,410 in the bands
 R6     vpu        cts         6dcee7d     -51     -212    +17       n/a    n/a         n/a

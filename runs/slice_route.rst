@@ -39,8 +39,11 @@ Detailed routing was much slower than the 20 to 40 minutes expected. The router'
   [INFO DRT-0199]   Number of violations = 3269.      (pass 1, 47 minutes)
 
 The markers after pass 1 are mostly spacing: M3 metal spacing 922, M2 end-of-line keep-out 783, M1 spacing 217. The
-run was still converging when this record was written. Placing the filler cells after routing, as the stock flow
-does, or a higher M2 adjustment in global route are the first changes to judge at global route before the next run.
+router was ended early in pass 2, 88 minutes in, when the shell that had started it closed, so no routed database was
+written. Global route had left M3 at 49% and M2 at 38% of their resources against 15 to 17% on M4 and M5, which fits
+the spacing markers on M2 and M3. Placing the filler cells after routing, as the stock flow does, and a higher M2 and
+M3 adjustment in global route, so that more wiring moves to M4 and M5, are the changes to judge at global route before
+the next run, which needs about 90 minutes of detailed routing at this rate.
 
 4. Not run
 ==========

@@ -17,8 +17,8 @@ the south band with each slice's store staging below it and the reduction in the
 
 The design is **not signed off**. The RTL, the testbench, the constraints and both levels' flows exist. The sign-off
 command's function groups (lock, design, bench, coverage, mutants) pass on both levels, and its early checks pass on
-the placed slice and the top's netlist. The slice was still in detailed routing when these figures were taken, the
-top's global route has not converged, and no full `signoff run` of either level has been made. Each figure below names
+the placed slice and the top's netlist. The slice's detailed route reached 3,269 markers after two passes and ended
+before finishing, the top's global route has not converged, and no full `signoff run` of either level has been made. Each figure below names
 the run that made it; `runs/index.rst` lists the runs with their commits. The function figures come from commit
 bea512e, the slice layout figures from f887813, the top layout figures from 6dcee7d.
 
