@@ -40,6 +40,7 @@ R8     vpu        lock, design, bench, coverage,        bea512e     pass: mutant
                   mutants                                           lines 100%, branches 99.7%; rtl_simulation_s 5.6
 R8     vpu_slice  lock, design, bench, coverage,        bea512e     pass: survivors 6, 20, 98 and 107 remain, each
                   mutants                                           explained in the specification's known weaknesses
+R10    both       make ci on a fresh clone, empty HOME  7823e87     pass (exit 0) in 39 minutes on a loaded machine
 =====  =========  ====================================  ==========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
