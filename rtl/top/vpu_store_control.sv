@@ -58,8 +58,11 @@ module vpu_store_control
   assign advance     = output_free && (!empty || word_valid);
   assign direct      = empty;
 
+  // Every store word is written into the free entry at write_slot, also when
+  // it bypasses the staging, where the pointer stays and the copy is unused.
+  // store_ready then reaches only the output gate, not the entry gates.
   for (genvar e = 0; e < STORE_BEATS; e++) begin : g_entry
-    assign write_entry[e] = to_staging && write_slot == 3'(e);
+    assign write_entry[e] = word_valid && write_slot == 3'(e);
     assign read_entry[e]  = read_slot == 3'(e);
   end
 
