@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route.tcl : fill, detailed route and routed timing
+# route.tcl : detailed route, fill and routed timing
 # -----------------------------------------------------------------------------
 
 source flow/load.tcl
@@ -35,20 +35,6 @@ dict for {corner checks} $slacks {
   }
 }
 
-# ------------------------------------------------------------------- fill ----
-
-# Fill goes in ahead of routing, so the router sees it. Each gap takes
-# fill of its neighbours' Vt implant, so every flavour is offered.
-set fillers {}
-foreach master $filler_masters {
-  foreach vt {L R SL} {
-    lappend fillers [regsub {_[A-Z]+$} $master _$vt]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
 # ------------------------------------------------------------------ route ----
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer
@@ -60,6 +46,23 @@ detailed_route \
   -verbose 1
 set route_log [utl::teeStringEnd]
 set vias [lindex [regexp -all -inline {Total number of vias = (\d+)} $route_log] end]
+
+# ------------------------------------------------------------------- fill ----
+
+# Fill follows routing. With it placed ahead (271,739 fill cells in the
+# slice's first detailed route), pass 0 of that route took 36 minutes on
+# 8 threads. Fill has no signal pins, so no wire has to move for it.
+# Each gap takes fill of its neighbours' Vt implant, so every flavour is
+# offered.
+set fillers {}
+foreach master $filler_masters {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_[A-Z]+$} $master _$vt]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
 
 # Router markers, antenna violations and nets left without wires
 set markers 0
