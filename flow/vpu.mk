@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# vpu.mk : top-level layout targets, from views to global route
+# vpu.mk : top-level layout targets, from views to GDS
 # -----------------------------------------------------------------------------
 
 VPU_OPENROAD := openroad -exit -no_init -threads 6
@@ -14,13 +14,16 @@ SLICE_DATABASE := $(firstword $(wildcard $(SLICE)/6_final.odb $(SLICE)/5_groute.
                                          $(SLICE)/4_cts.odb $(SLICE)/3_place.odb))
 SLICE_NEWER    := $(shell test $(SLICE_DATABASE) -nt $(TOP)/slice_views/vpu_slice_ss.lib && echo vpu-slice-newer)
 
-.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-image vpu-bands vpu-slice-newer
+.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-image vpu-bands \
+        vpu-slice-newer
 
 vpu-views: $(VPU_VIEWS)/vpu_slice_ff.lib
 vpu-floorplan: $(TOP)/2_floorplan.odb
 vpu-place: $(TOP)/3_place.odb
 vpu-cts: $(TOP)/4_cts.odb
 vpu-groute: $(TOP)/5_groute.odb
+vpu-route: $(TOP)/6_route.odb
+vpu-final: $(TOP)/6_final.gds $(TOP)/6_final.png
 vpu-image: $(TOP)/3_place.png
 vpu-bands: $(TOP)/3_place_bands.txt
 
@@ -55,9 +58,41 @@ $(eval $(call content_rule,vpu_4_cts_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(KIT)/padding.tcl $(call stamp,vpu_4_cts_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/vpu/cts.tcl,$(TOP)/4_cts.log)
 
-$(eval $(call content_rule,vpu_5_groute_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/global_route.tcl))
+$(eval $(call content_rule,vpu_5_groute_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/vpu/global_route.tcl))
 $(TOP)/5_groute.odb: $(TOP)/4_cts.odb $(KIT)/padding.tcl $(call stamp,vpu_5_groute_odb)
-	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/global_route.tcl,$(TOP)/5_groute.log)
+	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/vpu/global_route.tcl,$(TOP)/5_groute.log)
+
+# ---------------------------------------------------------- route, final ----
+
+# Routing and the final views time the slow and the fast corner together,
+# each with the slice's view of that corner
+VPU_CORNERS   := ss ff
+VPU_ROUTED    := flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/routed_timing.tcl
+
+$(eval $(call content_rule,vpu_6_route_odb,$(VPU_ROUTED) flow/route.tcl))
+$(TOP)/6_route.odb: $(TOP)/5_groute.odb $(KIT)/padding.tcl $(call stamp,vpu_6_route_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" $(VPU_OPENROAD) flow/route.tcl,$(TOP)/6_route.log)
+
+$(eval $(call content_rule,vpu_6_final_odb,$(VPU_ROUTED) flow/final.tcl))
+$(TOP)/6_final.odb: $(TOP)/6_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_final_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" $(VPU_OPENROAD) flow/final.tcl,$(TOP)/6_final.log)
+
+$(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
+
+# The slice's GDS is taken as it stands, as its rules are not run from here
+SLICE_GDS := $(SLICE)/6_final.gds
+
+$(eval $(call content_rule,vpu_6_final_gds,flow/vpu/stream.py))
+$(TOP)/6_final.gds: $(TOP)/6_final.def $(KIT)/padding.tcl $(call stamp,vpu_6_final_gds)
+	@test -f $(SLICE_GDS) || { echo "$(SLICE_GDS) is missing"; exit 1; }
+	$(call stage,DESIGN=vpu DEF=$< GDS=$@ SLICE_GDS=$(SLICE_GDS) GDS_ALLOW_EMPTY='fake.*' \
+	  klayout -zz -r flow/vpu/stream.py,$(TOP)/6_final_gds.log)
+
+$(eval $(call content_rule,vpu_6_final_png,flow/vpu/image.py))
+$(TOP)/6_final.png: $(TOP)/6_final.def $(call stamp,vpu_6_final_png)
+	$(call stage,DEF=$< PNG=$@ klayout -zz -r flow/vpu/image.py,$(TOP)/6_final_image.log)
+
+# ---------------------------------------------------------------- picture ----
 
 $(eval $(call content_rule,vpu_3_place_png,flow/vpu/image.py))
 $(TOP)/3_place.png: $(TOP)/3_place.odb $(call stamp,vpu_3_place_png)

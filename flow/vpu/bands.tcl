@@ -19,7 +19,8 @@ foreach inst [$block getInsts] {
 }
 
 # Row area and standard cell area per part, taps included. Rows are cut
-# around the macros, so the macros count in neither.
+# around the macros, so the macros count in neither. The channels have no
+# rows and show zero.
 foreach part {north south channels} {
   set rows($part)  0.0
   set cells($part) 0.0
@@ -49,6 +50,6 @@ set out [open $::env(REPORT) w]
 puts $out [format "%-9s %7s %10s %10s %6s" part cells "cell um2" "row um2" util]
 foreach part {north south channels} {
   puts $out [format "%-9s %7d %10.1f %10.1f %5.1f%%" $part $count($part) $cells($part) $rows($part) \
-    [expr {100.0 * $cells($part) / $rows($part)}]]
+    [expr {$rows($part) > 0 ? 100.0 * $cells($part) / $rows($part) : 0.0}]]
 }
 close $out

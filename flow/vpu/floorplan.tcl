@@ -117,9 +117,8 @@ set centre    [expr {($core_lx + $core_ux) / 2.0}]
 # ------------------------------------------------------------ band macros ----
 
 # Each load staging file sits at the top of the north band over its slice,
-# centred under that slice's load_data pins. The queue sits just east of the
-# block's middle. All pins are on the macros' west edge, which faces the
-# port registers and the dispatcher.
+# centred under that slice's load_data pins. All pins are on the macros'
+# west edge, which faces the port registers and the dispatcher.
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {g_slice\\?\[(\d)\\?\]\.u_staging} $name -> index]} continue
@@ -130,24 +129,51 @@ foreach inst [$block getInsts] {
   set x [snap [expr {($west + $east) / 2.0 - $width / 2.0}] $site_width $core_lx]
   set y [expr {floor(($core_uy - $macro_halo - $height) / $pin_pitch) * $pin_pitch}]
   place_macro -macro_name $name -location [list $x $y] -orientation R0
+  set staging_west($index) $x
 }
 
+# The queue fills all but 2.5 um of the band's height and blocks M1 to M4,
+# so nets along the band cross it almost only on M6. It stands against the
+# third staging file, at the east end of the dispatcher, where about 160
+# band nets cross instead of about 700 at the middle.
+set width  [expr {[[$queue getMaster] getWidth] / double($dbu)}]
 set height [expr {[[$queue getMaster] getHeight] / double($dbu)}]
-set x [snap [expr {$centre + 8.0}] $site_width $core_lx]
+set queue_x [expr {$staging_west(2) - 2 * $macro_halo - $width}]
+set queue_x [expr {$core_lx + floor(($queue_x - $core_lx) / $site_width) * $site_width}]
 set y [expr {floor(($core_uy - $macro_halo - $height) / $pin_pitch) * $pin_pitch}]
-place_macro -macro_name [$queue getName] -location [list $x $y] -orientation R0
+place_macro -macro_name [$queue getName] -location [list $queue_x $y] -orientation R0
 
 # ------------------------------------------------------------------- taps ----
 
 # Rows are cut around every macro, slices included, and each row segment
-# ends on a tap, so the rows in the channels and beside the band macros are
-# tapped too.
+# ends on a tap, so the rows beside the band macros are tapped too.
 tapcell \
   -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $slice_halo \
   -halo_width_y $slice_halo
+
+# The channels are left to routing. With cells in them, repair buffers
+# landed halfway up a channel, and their nets then had to leave the channel
+# sideways across a slice, where the top has no horizontal layer. Their
+# rows and taps are removed.
+set removed 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} continue
+  lassign [$inst getLocation] x y
+  if {$y >= round($slice_y * $dbu) && $y < round($slice_top * $dbu)} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+foreach row [$block getRows] {
+  set y [[$row getBBox] yMin]
+  if {$y >= round($slice_y * $dbu) && $y < round($slice_top * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
+puts "floorplan: channel rows cleared, $removed taps removed"
 
 # -------------------------------------------------------- reserved tracks ----
 
@@ -217,7 +243,7 @@ make_region apb \
   [list [list $core_lx $north_low $apb_east $core_uy]] \
   {u_apb.* u_status.*}
 make_region dispatch \
-  [list [list [expr {$centre - $middle}] $north_low [expr {$centre + $middle}] $core_uy]] \
+  [list [list [expr {$centre - $middle}] $north_low [expr {$queue_x - $macro_halo}] $core_uy]] \
   {u_dispatch.* u_issue.* u_scoreboard.*}
 make_region load_staging \
   [list [list $apb_east $north_low [expr {$centre - $middle}] $core_uy] \

@@ -29,20 +29,20 @@ puts "global place: $regions band regions lifted"
 
 # A slice drives each scan output straight from its last scan flop, whose
 # delay grows steeply with load, and the run to the west edge is long. Each
-# output east of the first slice gets a small buffer in the channel beside
-# its pin, which then drives the long wire.
+# output east of the first slice gets a small buffer in the south band
+# below its pin, which then drives the long wire along the band.
 set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set dbu    [$block getDbUnitsPerMicron]
 foreach index {1 2 3} {
-  set slice [$block findInst u_slice$index]
+  set slice  [$block findInst u_slice$index]
+  set bottom [[$slice getBBox] yMin]
   for {set bit 0} {$bit < 4} {incr bit} {
     set iterm  [$slice findITerm "scan_out\[$bit\]"]
     set output [$iterm getNet]
     set box    [$iterm getBBox]
-    set name   u_slice${index}_scan_out${bit}_buffer
-    set input  [odb::dbNet_create $block $name]
-    set inst   [odb::dbInst_create $block $buffer $name]
-    $inst setLocation [expr {[$box xMin] - round(2.5 * $dbu)}] [$box yMin]
+    set input  [odb::dbNet_create $block u_slice${index}_scan_out${bit}]
+    set inst   [odb::dbInst_create $block $buffer u_slice${index}_scan_out${bit}_buffer]
+    $inst setLocation [expr {[$box xMin] - round(3.0 * $dbu)}] [expr {$bottom - round(3.0 * $dbu)}]
     $inst setPlacementStatus PLACED
     $iterm disconnect
     $iterm connect $input

@@ -83,20 +83,28 @@ place_row south $handshake $middle 0.288
 
 # APB beside the APB registers at the west end of the north band, with the
 # clk reset above it, nearest to the ready registers in the middle of that
-# band. Scan sits just below, level with the slices' scan pins at the top of
-# their west edges, so that the chains through the slices reach them along
-# the north band and never across a slice.
+# band. Below the APB, still level with the band, are scan enable, the scan
+# inputs and the outputs of chains 17 to 19. Chains through the slices so
+# run along the north band to the slices' scan inputs, and back along the
+# south band from their scan outputs, and no scan net has to cross a slice.
+# Chain 16 holds the lowest top flops and keeps both ends in the south.
 lassign [lindex $columns 0] west east bottom top
 set apb [concat [bits apb_prdata 0 31] apb_pslverr apb_pready [bits apb_pprot 0 2] \
   [bits apb_pstrb 0 3] [bits apb_pwdata 0 31] [bits apb_paddr 0 11] \
   apb_pwrite apb_penable apb_psel apb_rst_n apb_clk rst_n]
-place_row west $apb [expr {($top + $die_y) / 2.0}] 0.384
-
-set scan [list scan_en]
+set north_scan [list scan_en]
+set south_scan [list "scan_in\[16\]" "scan_out\[16\]"]
 for {set chain 0} {$chain < 20} {incr chain} {
-  lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+  if {$chain == 16} continue
+  lappend north_scan "scan_in\[$chain\]"
+  if {$chain < 16} {
+    lappend south_scan "scan_out\[$chain\]"
+  } else {
+    lappend north_scan "scan_out\[$chain\]"
+  }
 }
-place_row west $scan [expr {$top - 0.5 - 0.288 * [llength $scan] / 2.0}] 0.288
+place_row west [concat $north_scan $apb] [expr {($top + $die_y) / 2.0}] 0.288
+place_row west [lreverse $south_scan] [expr {$bottom / 2.0}] 0.288
 
 # ------------------------------------------------------------- pin orders ----
 

@@ -7,9 +7,15 @@
 set slice_views build/vpu/slice_views
 
 # The slice's abstract comes with the database; its timing view is read here
-# in every stage after the floorplan
+# in every stage after the floorplan, one view for each corner named
 if {[info exists ::env(DATABASE)]} {
-  read_liberty $slice_views/vpu_slice_ss.lib
+  if {[llength $corners]} {
+    foreach corner $corners {
+      read_liberty -corner $corner $slice_views/vpu_slice_$corner.lib
+    }
+  } else {
+    read_liberty $slice_views/vpu_slice_ss.lib
+  }
 }
 
 # ------------------------------------------------------------------ layers ----
@@ -75,3 +81,11 @@ set cts_delay       BUFx4_ASAP7_75t_L
 set cts_file_buffer BUFx8_ASAP7_75t_L
 set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin     20
+
+# ------------------------------------------------------------------ route ----
+
+# The reserved M7 tracks keep their obstructions through detailed routing
+set route_bottom_layer    M2
+set route_top_layer       M7
+set route_iterations      32
+set filler_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
