@@ -256,6 +256,27 @@ ci-checks: ci-place ci-early-vpu
 ci: cases-check fp-test ci-function-vpu ci-function-slice ci-place ci-early-slice ci-early-vpu ci-checks
 
 # -----------------------------------------------------------------------------
+# Full sign-off
+# -----------------------------------------------------------------------------
+
+.PHONY: signoff signoff-slice signoff-vpu
+
+# Both levels to GDS and views, the sign-off command on each level, and the
+# project's own checks. Every part runs; the target fails if any part failed.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-vpu || status=1; \
+	$(MAKE) --no-print-directory -k checks checks-bad || status=1; \
+	exit $$status
+
+signoff-slice: slice
+	signoff run signoff/vpu_slice.toml -j $(THREADS) --out build/signoff/vpu_slice
+
+signoff-vpu: slice vpu-final
+	signoff run signoff/vpu.toml -j $(THREADS) --out build/signoff/vpu
+
+# -----------------------------------------------------------------------------
 # Project checks beyond the sign-off command
 # -----------------------------------------------------------------------------
 
