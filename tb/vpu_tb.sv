@@ -16,6 +16,7 @@ module vpu_tb;
   localparam int READY_ALWAYS  = 0;
   localparam int READY_RANDOM  = 1;
   localparam int READY_STRETCH = 2;
+  localparam int READY_HOLD    = 3;
 
   logic         clk;
   logic         apb_clk;
@@ -905,11 +906,83 @@ module vpu_tb;
       @(posedge strobe);
     strobes(300);
     wait_idle(8'hFF, 20);
+    reservation_order();
     for (int c = 0; c < 8; c++)
       fill_queue(c);
     for (int c = 0; c < 8; c++)
       apb.read_expect(ILLEGAL + 12'(4 * c), 32'(expected_illegal[c]), 0);
     pass("");
+  endtask
+
+  // Core 2 takes the store reservation alone, so the reservation's round robin
+  // last served core 2. Cores 3 and 5 then starve behind it and ask for the
+  // reservation in the same cycle once core 2's enable drops. Core 3 is the first
+  // requester above core 2, so its store must leave ahead of core 5's.
+  task automatic reservation_order();
+    int           cores [5] = '{2, 2, 2, 3, 5};
+    int           registers [5] = '{10, 11, 12, 10, 10};
+    logic [255:0] contents [5][4];
+    logic [7:0]   tag;
+    int           order [$];
+    int           seen [8];
+    int           first [8];
+
+    // Known contents of the stored registers
+    for (int r = 0; r < 5; r++) begin
+      tag = {3'(cores[r]), 5'(registers[r])};
+      dispatch.send(make_word(cores[r], 32, vle32(registers[r], 1)));
+      for (int k = 0; k < 4; k++) begin
+        contents[r][k] = {8{$urandom}};
+        load.push(tag, contents[r][k]);
+      end
+    end
+    while (!(dispatch.done() && load.done()))
+      @(posedge strobe);
+    wait_idle(8'hFF, 20);
+
+    // Stores against a full staging
+    store.mode = READY_HOLD;
+    for (int r = 0; r < 5; r++) begin
+      tag = {3'(cores[r]), 5'(registers[r])};
+
+      // Core 2's third store has to hold the reservation before cores 3 and 5 starve
+      if (r == 3)
+        strobes(60);
+      dispatch.send(make_word(cores[r], 32, vse32(registers[r])));
+      for (int k = 0; k < 4; k++)
+        store.expect_beat(tag, contents[r][k]);
+    end
+    while (!dispatch.done())
+      @(posedge strobe);
+    strobes(40);
+
+    // Reservation released by ENABLE
+    apb.write_expect(ENABLE, 32'hFB, 4'h1, 0);
+    strobes(20);
+
+    // Port order of the stores
+    for (int c = 0; c < 8; c++) begin
+      seen[c] = 0;
+      first[c] = -1;
+    end
+    store.mode = READY_ALWAYS;
+    while (seen[3] < 4 || seen[5] < 4) begin
+      @(posedge strobe);
+      if (store_valid && store_ready) begin
+        if (first[store_tag[7:5]] < 0)
+          first[store_tag[7:5]] = order.size();
+        seen[store_tag[7:5]]++;
+        order.push_back(int'(store_tag[7:5]));
+      end
+    end
+    if (first[3] > first[5])
+      fail($sformatf("store reservation served core 5 ahead of core 3 after core 2, cores in port order %p", order));
+
+    // Core 2's held store
+    apb.write_expect(ENABLE, 32'hFF, 4'h1, 0);
+    while (!(dispatch.done() && store.outstanding() == 0))
+      @(posedge strobe);
+    wait_idle(8'hFF, 20);
   endtask
 
   // A disabled core takes back-to-back stores until its head, its 16 queue

@@ -37,6 +37,7 @@ module vpu_tb_store (
   localparam int ALWAYS  = 0;
   localparam int RANDOM  = 1;
   localparam int STRETCH = 2;
+  localparam int HOLD    = 3;
 
   logic [263:0] entries [0:DEPTH];
   logic [263:0] expected [8][$];
@@ -121,6 +122,7 @@ module vpu_tb_store (
           high_left--;
         end
       end
+      HOLD: store_ready = 0;
       default: store_ready = 1;
     endcase
   end
