@@ -271,8 +271,9 @@ holds stores back at issue and cannot overflow the staging.
 A store of several beats could wait forever if stores of one beat from other cores
 kept taking every credit that returns. The store reservation prevents this. An
 enabled legal store at the head of its core whose beats exceed the free store credits
-requests the reservation, and a round robin of its own picks one core when several
-request in the same cycle. While the reservation stands, no store of another core
+requests the reservation. When several request in the same cycle, a round robin of
+its own picks the first requesting core above the core it picked last, wrapping
+around. While the reservation stands, no store of another core
 issues, and instructions that are not stores continue. It is released in the cycle
 after the reserving core is granted, or when that core's enable drops.
 
@@ -1016,9 +1017,6 @@ The weaknesses known in the design as built are listed below.
 * Only slice 0's tags are used (done, store word and partial tags). The assertion in
   vpu compares the four slices' done tokens in every cycle. The store word and partial
   tags of slices 1 to 3 are not compared.
-* The order in which the store reservation picks among the short stores of several
-  cores cannot be seen at the ports. A mutant that only changes that order cannot be
-  caught by any run.
 * The enable of the STALL and ILLEGAL counters' clock gates serves power only. A
   counter adds its event bits, which are zero whenever the gate would be closed, so an
   enable stuck at one changes no result and no run can see it.
@@ -1029,12 +1027,14 @@ The weaknesses known in the design as built are listed below.
   turned into the canonical NaN by the top's adder. The accumulator's fresh flag is
   constant at two lanes, where the group number never reaches four. The write-back
   address register follows a tag that the top holds between reductions.
-* The load port's valid reset (mutant 95 of the top level's control draw) survives
-  the sign-off mutation run, although a copy of the RTL with that reset removed fails
-  the clkreset run. The difference between the two was not found.
-* In the top trial, store_ready reaches the store staging's clock-gate enables through
-  about eight gates and misses setup by up to 46 ps after the clock tree. Registering
-  store_ready needs a skid entry in the store output and has not been done.
+* A lost reset of the load port's valid register (mutant 95 of the top level's
+  control draw) changes nothing at the ports for a reset of two cycles or more, and
+  section 7.1 of the interface asks for eight. While rst_n is low, load_ready is low,
+  and a beat held in the port register drains into a staging slot whose counters are
+  still in reset, so it is overwritten before any read. Only a one-cycle reset with a
+  beat that its core's full staging cannot take shows the fault. No run applies such a
+  reset, so the mutant survives. A copy of the RTL with the reset branch left empty
+  fails the clkreset run, since that freezes the register instead.
 * The slice's scan outputs are timed against the slice's own budget, which leaves too
   little of the 625 ps top port budget for the 400 um to the west edge (51 ps short in
   the top trial). Chains should end next to their pins, with a tighter scan-out budget
