@@ -27,14 +27,27 @@ UTIL_TOP        ?= build/vpu/2_floorplan.odb
 UTIL_BUILD      ?= $(CHECKS)/util
 IR_SLICE        ?= build/signoff/vpu_slice/report.json
 IR_TOP          ?= build/signoff/vpu/report.json
+FLAT_SLICE      ?= build/vpu_slice/6_final.v
+FLAT_TOP        ?= build/vpu/6_final.v
+FLAT_SLICE_SPEF ?= build/vpu_slice/6_final.spef
+FLAT_TOP_SPEF   ?= build/vpu/6_final.spef
+FLAT_FUNC_SDC   ?= sdc/vpu_func.sdc
+FLAT_SHIFT_SDC  ?= sdc/vpu_shift.sdc
+FLAT_NO_SPEF    ?=
+FLAT_BUILD      ?= $(CHECKS)/flat
+SKEW_SDC        ?= sdc/vpu_func.sdc
+SKEW_LIMIT      ?= 100
+SKEW_BUILD      ?= $(CHECKS)/skew
 
 .PHONY: checks checks-bad \
         check-fourstate check-fourstate-bad check-vt check-vt-bad check-scan check-scan-bad \
-        check-rules check-rules-bad check-util check-util-bad check-ir check-ir-bad
+        check-rules check-rules-bad check-util check-util-bad check-ir check-ir-bad \
+        check-flat-timing check-flat-timing-bad check-skew check-skew-bad
 
-checks: check-fourstate check-vt check-scan check-rules check-util check-ir
+checks: check-fourstate check-vt check-scan check-rules check-util check-ir check-flat-timing check-skew
 
-checks-bad: check-fourstate-bad check-vt-bad check-scan-bad check-rules-bad check-util-bad check-ir-bad
+checks-bad: check-fourstate-bad check-vt-bad check-scan-bad check-rules-bad check-util-bad check-ir-bad \
+            check-flat-timing-bad check-skew-bad
 
 # A bad-input target runs the check itself on its bad input, and passes only
 # when the check fails with the expected line: $(1) target, $(2) log,
@@ -171,3 +184,99 @@ check-ir-bad:
 	@python3 scripts/ir_report_copy.py $(IR_BASE) $(CHECKS)/bad/ir_top.json VDD=1.1 VSS=0.9
 	$(call expect_failure,check-ir-bad,$(CHECKS)/bad/ir.log,ir_total: FAIL VDD, \
 	  IR_SLICE=$(CHECKS)/bad/ir_slice.json IR_TOP=$(CHECKS)/bad/ir_top.json)
+
+# ------------------------------------------------------------ flat timing ----
+
+# One OpenSTA session for each corner and mode, four at a time. FLAT_NO_SPEF
+# drops the parasitics for development on unrouted netlists, and such a run
+# always ends in FAIL.
+FLAT_STA        := timeout 3600 sta -no_init -exit
+FLAT_SESSIONS   := ss_func ss_shift tt_func tt_shift ff_func ff_shift
+FLAT_DESIGN      = KIT=$(KIT) SLICE_NETLIST=$(FLAT_SLICE) TOP_NETLIST=$(FLAT_TOP) \
+                   SLICE_SPEF=$(FLAT_SLICE_SPEF) TOP_SPEF=$(FLAT_TOP_SPEF) NO_SPEF=$(FLAT_NO_SPEF)
+FLAT_PARASITICS  = $(if $(FLAT_NO_SPEF),none (development run without SPEF and not the check), \
+                   $(FLAT_TOP_SPEF) and $(FLAT_SLICE_SPEF) on u_slice0 to u_slice3)
+
+# A session that ends without a verdict (crash, time-out) is given a failing one
+define flat_session
+@status=0; \
+$(1) > $(2) 2>&1 || status=$$?; \
+grep -q '^$(3): ' $(2) || echo "$(3): FAIL $(4), no verdict (exit $$status), see $(2)" >> $(2)
+endef
+
+flat-session-%:
+	$(call flat_session,CORNER=$(word 1,$(subst _, ,$*)) MODE=$(word 2,$(subst _, ,$*)) \
+	  SDC=$(if $(filter %_func,$*),$(FLAT_FUNC_SDC),$(FLAT_SHIFT_SDC)) BUILD=$(FLAT_BUILD) $(FLAT_DESIGN) \
+	  $(FLAT_STA) scripts/flat_timing.tcl,$(FLAT_BUILD)/$*.log,flat_timing,$(subst _, ,$*))
+
+check-flat-timing:
+	@rm -rf $(FLAT_BUILD)
+	@mkdir -p $(FLAT_BUILD)
+	@$(CHECK_MAKE) -j 4 $(addprefix flat-session-,$(FLAT_SESSIONS))
+	@{ echo "Parasitics: $(strip $(FLAT_PARASITICS))"; \
+	   echo "Constraints: $(FLAT_FUNC_SDC) (func), $(FLAT_SHIFT_SDC) (shift)"; echo; \
+	   printf '%-6s %-6s %-6s %10s %12s %10s %14s\n' corner mode check "ws ps" "tns ps" violating unconstrained; \
+	   for session in $(FLAT_SESSIONS); do cat $(FLAT_BUILD)/$$session.txt 2>/dev/null || true; done; echo; \
+	   for session in $(FLAT_SESSIONS); do grep -h '^flat_timing: ' $(FLAT_BUILD)/$$session.log || true; done; \
+	 } > $(FLAT_BUILD)/report.txt
+	@grep '^flat_timing: ' $(FLAT_BUILD)/report.txt
+	@test $$(grep -c '^flat_timing: PASS' $(FLAT_BUILD)/report.txt) -eq $(words $(FLAT_SESSIONS)) || \
+	  { echo "flat_timing: FAIL, see $(FLAT_BUILD)/report.txt"; exit 1; }
+	@if [ -n "$(FLAT_NO_SPEF)" ]; then \
+	  echo "flat_timing: FAIL, no SPEF was read, so this development run is not the check"; exit 1; fi
+	@echo "flat_timing: PASS, see $(FLAT_BUILD)/report.txt"
+
+# Two bad inputs: the func constraints with clk cut from 1250 ps to 800 ps,
+# and the slice SPEF with every capacitance ten times larger. The second
+# needs a SPEF, so a development run without one leaves it out.
+check-flat-timing-bad:
+	@mkdir -p $(CHECKS)/bad
+	@sed -E 's/^(create_clock -name clk +-period) 1250 /\1 800 /' $(FLAT_FUNC_SDC) > $(CHECKS)/bad/flat_func.sdc
+	@if cmp -s $(FLAT_FUNC_SDC) $(CHECKS)/bad/flat_func.sdc; then \
+	  echo "check-flat-timing-bad: FAIL, the clk period was not found"; exit 1; fi
+	$(call expect_failure,check-flat-timing-bad,$(CHECKS)/bad/flat_period.log,flat_timing: FAIL ss func. negative setup slack, \
+	  FLAT_FUNC_SDC=$(CHECKS)/bad/flat_func.sdc FLAT_BUILD=$(CHECKS)/bad/flat_period)
+ifeq ($(FLAT_NO_SPEF),)
+	@sed -E 's/^\*C_UNIT 1 /*C_UNIT 10 /' $(FLAT_SLICE_SPEF) > $(CHECKS)/bad/flat_slice.spef
+	@if cmp -s $(FLAT_SLICE_SPEF) $(CHECKS)/bad/flat_slice.spef; then \
+	  echo "check-flat-timing-bad: FAIL, the SPEF capacitance unit was not found"; exit 1; fi
+	$(call expect_failure,check-flat-timing-bad,$(CHECKS)/bad/flat_spef.log,flat_timing: FAIL ss func. negative setup slack, \
+	  FLAT_SLICE_SPEF=$(CHECKS)/bad/flat_slice.spef FLAT_BUILD=$(CHECKS)/bad/flat_spef)
+else
+	@echo "check-flat-timing-bad: FAIL, no SPEF in a development run, so the capacitance case was not run"
+	@exit 1
+endif
+
+# ------------------------------------------------------------- clock skew ----
+
+SKEW_CORNERS := ss ff
+
+skew-session-%:
+	$(call flat_session,CORNER=$* MODE=func SDC=$(SKEW_SDC) LIMIT=$(SKEW_LIMIT) BUILD=$(SKEW_BUILD) $(FLAT_DESIGN) \
+	  $(FLAT_STA) scripts/clock_skew.tcl,$(SKEW_BUILD)/$*.log,clock_skew,$* func)
+
+check-skew:
+	@rm -rf $(SKEW_BUILD)
+	@mkdir -p $(SKEW_BUILD)
+	@$(CHECK_MAKE) -j 2 $(addprefix skew-session-,$(SKEW_CORNERS))
+	@{ echo "Parasitics: $(strip $(FLAT_PARASITICS))"; echo; \
+	   for corner in $(SKEW_CORNERS); do cat $(SKEW_BUILD)/$$corner.txt 2>/dev/null || true; echo; done; \
+	   for corner in $(SKEW_CORNERS); do grep -h '^clock_skew: ' $(SKEW_BUILD)/$$corner.log || true; done; \
+	 } > $(SKEW_BUILD)/report.txt
+	@grep '^clock_skew: ' $(SKEW_BUILD)/report.txt
+	@test $$(grep -c '^clock_skew: PASS' $(SKEW_BUILD)/report.txt) -eq $(words $(SKEW_CORNERS)) || \
+	  { echo "clock_skew: FAIL, see $(SKEW_BUILD)/report.txt"; exit 1; }
+	@if [ -n "$(FLAT_NO_SPEF)" ]; then \
+	  echo "clock_skew: FAIL, no SPEF was read, so this development run is not the check"; exit 1; fi
+	@echo "clock_skew: PASS, see $(SKEW_BUILD)/report.txt"
+
+# The func constraints with 150 ps on the wire into u_slice2's clock buffers
+check-skew-bad:
+	@mkdir -p $(CHECKS)/bad
+	@{ cat $(SKEW_SDC); echo; \
+	   echo 'set late_driver [get_pins -of_objects [get_nets -of_objects [get_pins u_slice2/clk]] -filter "direction == output"]'; \
+	   echo 'set late_loads  [get_pins -of_objects [get_nets u_slice2/clk] -filter "direction == input"]'; \
+	   echo 'set_assigned_delay -net -from $$late_driver -to $$late_loads 150'; \
+	 } > $(CHECKS)/bad/skew_func.sdc
+	$(call expect_failure,check-skew-bad,$(CHECKS)/bad/skew.log,clock_skew: FAIL ss func. spread, \
+	  SKEW_SDC=$(CHECKS)/bad/skew_func.sdc SKEW_BUILD=$(CHECKS)/bad/skew)
