@@ -7,6 +7,10 @@ VPU_SETUP    := flow/vpu/setup.tcl
 VPU_SDC      := sdc/vpu_func.sdc sdc/vpu_shift.sdc
 VPU_VIEWS    := $(TOP)/slice_views
 
+# Routing and the final views time the slow and the fast corner together,
+# each with the slice's view of that corner
+VPU_CORNERS  := ss ff
+
 # The slice's most advanced database gives the provisional views. They
 # follow it by date alone, so that the slice's own rules are not run from
 # here.
@@ -15,13 +19,15 @@ SLICE_DATABASE := $(firstword $(wildcard $(SLICE)/6_final.odb $(SLICE)/5_groute.
 SLICE_NEWER    := $(shell test $(SLICE_DATABASE) -nt $(TOP)/slice_views/vpu_slice_ss.lib && echo vpu-slice-newer)
 
 .PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-image vpu-bands \
-        vpu-slice-newer
+        vpu-slice-newer vpu-cts-corners vpu-groute-corners
 
 vpu-views: $(VPU_VIEWS)/vpu_slice_ff.lib
 vpu-floorplan: $(TOP)/2_floorplan.odb
 vpu-place: $(TOP)/3_place.odb
 vpu-cts: $(TOP)/4_cts.odb
 vpu-groute: $(TOP)/5_groute.odb
+vpu-cts-corners: $(TOP)/4_cts_corner_ss.rpt $(TOP)/4_cts_corner_ff.rpt
+vpu-groute-corners: $(TOP)/5_groute_corner_ss.rpt $(TOP)/5_groute_corner_ff.rpt
 vpu-route: $(TOP)/6_route.odb
 vpu-final: $(TOP)/6_final.gds $(TOP)/6_final.png
 vpu-image: $(TOP)/3_place.png
@@ -54,19 +60,47 @@ $(eval $(call content_rule,vpu_3_place_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC)
 $(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(KIT)/padding.tcl $(call stamp,vpu_3_place_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/place.tcl,$(TOP)/3_place.log)
 
-$(eval $(call content_rule,vpu_4_cts_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/vpu/cts.tcl))
+# The tree and the global route are built at the slow corner. Hold is then
+# repaired at the fast corner and setup at the slow one, each in a session
+# of its own (repair.tcl). After the global route the fast corner gets a
+# second pass, as the slow corner's setup repair and the incremental route
+# can take a few picoseconds of hold back.
+VPU_REPAIR := flow/vpu/repair.tcl flow/vpu/m7_grid.tcl
+
+$(eval $(call content_rule,vpu_4_cts_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/vpu/cts.tcl $(VPU_REPAIR)))
 $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(KIT)/padding.tcl $(call stamp,vpu_4_cts_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/vpu/cts.tcl,$(TOP)/4_cts.log)
+	$(call stage,DESIGN=vpu DATABASE=$(TOP)/4_1_cts.odb OUTPUT=$(TOP)/4_2_cts.odb CORNERS=ff STAGE=4_cts \
+	  PARASITICS=placement $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/4_2_cts.log)
+	$(call stage,DESIGN=vpu DATABASE=$(TOP)/4_2_cts.odb OUTPUT=$@ CORNERS=ss STAGE=4_cts \
+	  PARASITICS=placement $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/4_3_cts.log)
 
-$(eval $(call content_rule,vpu_5_groute_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/vpu/global_route.tcl))
+$(eval $(call content_rule,vpu_5_groute_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/vpu/global_route.tcl $(VPU_REPAIR)))
 $(TOP)/5_groute.odb: $(TOP)/4_cts.odb $(KIT)/padding.tcl $(call stamp,vpu_5_groute_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/vpu/global_route.tcl,$(TOP)/5_groute.log)
+	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_1_groute.odb OUTPUT=$(TOP)/5_2_groute.odb CORNERS=ff STAGE=5_groute \
+	  PARASITICS=global_routing $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/5_2_groute.log)
+	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_2_groute.odb OUTPUT=$(TOP)/5_3_groute.odb CORNERS=ss STAGE=5_groute \
+	  PARASITICS=global_routing $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/5_3_groute.log)
+	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_3_groute.odb OUTPUT=$@ CORNERS=ff STAGE=5_groute \
+	  PARASITICS=global_routing $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/5_4_groute.log)
+
+# ------------------------------------------------------ one corner alone ----
+
+# With both corners in one session the port budgets count from a register
+# chosen for both, while sign-off times each corner in a session of its
+# own. The tree and the global route are reported so as well.
+$(eval $(call content_rule,vpu_corner_timing,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/vpu/corner_timing.tcl))
+$(TOP)/4_cts_corner_%.rpt: $(TOP)/4_cts.odb $(KIT)/padding.tcl $(call stamp,vpu_corner_timing)
+	$(call stage,DESIGN=vpu DATABASE=$< CORNERS=$* PARASITICS=placement REPORT=$@ \
+	  $(VPU_OPENROAD) flow/vpu/corner_timing.tcl,$(TOP)/4_cts_corner_$*.log)
+
+$(TOP)/5_groute_corner_%.rpt: $(TOP)/5_groute.odb $(KIT)/padding.tcl $(call stamp,vpu_corner_timing)
+	$(call stage,DESIGN=vpu DATABASE=$< CORNERS=$* PARASITICS=global_routing REPORT=$@ \
+	  $(VPU_OPENROAD) flow/vpu/corner_timing.tcl,$(TOP)/5_groute_corner_$*.log)
 
 # ---------------------------------------------------------- route, final ----
 
-# Routing and the final views time the slow and the fast corner together,
-# each with the slice's view of that corner
-VPU_CORNERS   := ss ff
 VPU_ROUTED    := flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/routed_timing.tcl
 
 $(eval $(call content_rule,vpu_6_route_odb,$(VPU_ROUTED) flow/route.tcl))

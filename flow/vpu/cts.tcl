@@ -234,7 +234,8 @@ set ::clock_tree_built 1
 read_constraints $sdc_func
 
 # Mean clock latency in ps of a band's free or gated registers, or of the
-# slices' registers, with timing brought up to date first
+# slices' registers, with timing brought up to date first. With several
+# corners the tree is balanced at the first, the slow one.
 proc latency {group} {
   global insertion
   sta::worst_slack_cmd max
@@ -249,7 +250,13 @@ proc latency {group} {
     set vertex [lindex [$pin vertices] 0]
     set times  [::clock_arrival::at_vertex $vertex rise]
     if {![dict exists $times clk]} continue
-    set total [expr {$total + [sta::time_sta_ui [lindex [dict values [dict get $times clk]] 0]]}]
+    set times [dict get $times clk]
+    if {[llength $::corners]} {
+      set time [dict get $times [lindex $::corners 0]]
+    } else {
+      set time [lindex [dict values $times] 0]
+    }
+    set total [expr {$total + [sta::time_sta_ui $time]}]
     incr count
   }
   set mean [expr {$total / max($count, 1)}]
@@ -294,7 +301,7 @@ for {set round 0} {$round < 32} {incr round} {
     }
   }
   if {$added} continue
-  set top [mean_clock_arrival clk]
+  set top [mean_clock_arrival clk [lindex $corners 0]]
   puts [format "cts: top registers %.1f ps, slice registers %.1f ps" $top $slice]
   if {$top - $slice < 12.0} break
   set slice_head [add_delay $slice_head clock_delay[incr step]]
@@ -317,7 +324,7 @@ check_placement -verbose
 # ---------------------------------------------------------------- reports ----
 
 estimate_parasitics -placement
-set timing $build/4_cts_timing.rpt
+set timing $build/4_1_cts_timing.rpt
 report_tns                                              > $timing
 report_wns                                              >> $timing
 report_worst_slack -min                                 >> $timing
@@ -327,7 +334,7 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 1                   >> $timing
 
 set out [open $build/4_cts_balance.txt w]
-puts $out [format "top registers   %.1f ps" [mean_clock_arrival clk]]
+puts $out [format "top registers   %.1f ps" [mean_clock_arrival clk [lindex $corners 0]]]
 puts $out [format "slice registers %.1f ps" [latency slices]]
 foreach band {north south} {
   foreach kind {registers gates} {
@@ -337,6 +344,6 @@ foreach band {north south} {
 close $out
 
 source flow/path_groups.tcl
-report_path_groups $build/4_cts_groups.rpt
+report_path_groups $build/4_1_cts_groups.rpt
 
-write_db $build/4_cts.odb
+write_db $build/4_1_cts.odb

@@ -30,9 +30,14 @@ puts "global place: $regions band regions lifted"
 # A slice drives each scan output straight from its last scan flop, whose
 # delay grows steeply with load, and the run to the west edge is long. Each
 # output east of the first slice gets a small buffer in the south band
-# below its pin, which then drives the long wire along the band.
-set buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set dbu    [$block getDbUnitsPerMicron]
+# below its pin, and then a repeater every 70 um along the band. Repair
+# alone left up to 226 um of this run to one buffer after hold repair, so
+# the repeaters are set here, ahead of every repair.
+set buffer   [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set dbu      [$block getDbUnitsPerMicron]
+set spacing  [expr {round(70.0 * $dbu)}]
+set repeaters 0
 foreach index {1 2 3} {
   set slice  [$block findInst u_slice$index]
   set bottom [[$slice getBBox] yMin]
@@ -42,15 +47,32 @@ foreach index {1 2 3} {
     set box    [$iterm getBBox]
     set input  [odb::dbNet_create $block u_slice${index}_scan_out${bit}]
     set inst   [odb::dbInst_create $block $buffer u_slice${index}_scan_out${bit}_buffer]
-    $inst setLocation [expr {[$box xMin] - round(3.0 * $dbu)}] [expr {$bottom - round(3.0 * $dbu)}]
+    set x      [expr {[$box xMin] - round(3.0 * $dbu)}]
+    set y      [expr {$bottom - round((3.0 + 0.54 * $bit) * $dbu)}]
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     $iterm disconnect
     $iterm connect $input
     [$inst findITerm A] connect $input
+
+    # Repeaters westward while more than half a spacing is left
+    set stage 0
+    while {$x - $spacing > $spacing / 2} {
+      set x    [expr {$x - $spacing}]
+      set net  [odb::dbNet_create $block u_slice${index}_scan_out${bit}_run$stage]
+      [$inst findITerm Y] connect $net
+      set inst [odb::dbInst_create $block $repeater u_slice${index}_scan_out${bit}_repeater$stage]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      incr stage
+      incr repeaters
+    }
     [$inst findITerm Y] connect $output
   }
 }
 global_connect
+puts "global place: $repeaters scan output repeaters"
 
 source flow/scan_stitch.tcl
 

@@ -34,14 +34,20 @@ proc place_row {edge pins centre step} {
   foreach pin $pins {
     set along [expr {$start + $index * $step}]
     switch $edge {
-      north { place_pin -pin_name $pin -layer M5 -location [list [track $along 0.012] $::die_y] -pin_size {0.024 0.24} }
-      south { place_pin -pin_name $pin -layer M5 -location [list [track $along 0.012] 0] -pin_size {0.024 0.24} }
-      west  { place_pin -pin_name $pin -layer M4 -location [list 0 [track $along 0.012]] -pin_size {0.24 0.024} }
+      north { place_pin -pin_name $pin -layer M5 -location [list [track $along 0.012] [expr {$::die_y - $::pin_inset}]] -pin_size [list 0.024 $::pin_length] }
+      south { place_pin -pin_name $pin -layer M5 -location [list [track $along 0.012] $::pin_inset] -pin_size [list 0.024 $::pin_length] }
+      west  { place_pin -pin_name $pin -layer M4 -location [list $::pin_inset [track $along 0.012]] -pin_size [list $::pin_length 0.024] }
     }
     lappend order($edge) [list $pin [format %.3f [track $along 0.012]]]
     incr index
   }
 }
+
+# place_pin centres the shape on the given point. The point is set half a
+# pin length inside the edge, so that the pin lies within the die and meets
+# the edge.
+set pin_length 0.24
+set pin_inset  [expr {$pin_length / 2.0}]
 
 proc track {value offset} {
   return [expr {round(($value - $offset) / 0.048) * 0.048 + $offset}]

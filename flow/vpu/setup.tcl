@@ -81,6 +81,11 @@ set cts_delay       BUFx4_ASAP7_75t_L
 set cts_file_buffer BUFx8_ASAP7_75t_L
 set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set hold_margin     20
+set setup_margin    10
+
+# Fast-corner hold repair
+set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_buffer_percent 40
 
 # ------------------------------------------------------------------ route ----
 
