@@ -14,12 +14,12 @@ VT_SLICE        ?= build/vpu_slice/1_synth.v
 VT_TOP          ?= build/vpu/1_synth.v
 VT_BUILD        ?= $(CHECKS)/vt
 SCAN_LEVEL      ?= vpu_slice
-SCAN_DB         ?= build/$(SCAN_LEVEL)/3_place.odb
+SCAN_DB         ?= build/$(SCAN_LEVEL)/6_final.odb
 SCAN_CHAINS     ?= build/$(SCAN_LEVEL)/scan_chains.txt
-SCAN_SLICE      ?= build/vpu_slice/3_place.odb
+SCAN_SLICE      ?= build/vpu_slice/6_final.odb
 SCAN_BUILD      ?= $(CHECKS)/scan/$(SCAN_LEVEL)
 RULES_LEVEL     ?= vpu_slice
-RULES_DB        ?= build/$(RULES_LEVEL)/5_groute.odb
+RULES_DB        ?= build/$(RULES_LEVEL)/6_final.odb
 RULES_TRACKS    ?= build/$(RULES_LEVEL)/reserved_$(if $(filter vpu,$(RULES_LEVEL)),m7,m6).txt
 RULES_BUILD     ?= $(CHECKS)/rules
 UTIL_SLICE      ?= build/vpu_slice/2_floorplan.odb
@@ -42,9 +42,23 @@ SKEW_BUILD      ?= $(CHECKS)/skew
 .PHONY: checks checks-bad \
         check-fourstate check-fourstate-bad check-vt check-vt-bad check-scan check-scan-bad \
         check-rules check-rules-bad check-util check-util-bad check-ir check-ir-bad \
-        check-flat-timing check-flat-timing-bad check-skew check-skew-bad
+        check-flat-timing check-flat-timing-bad check-skew check-skew-bad check-scan-levels check-rules-levels
 
-checks: check-fourstate check-vt check-scan check-rules check-util check-ir check-flat-timing check-skew
+checks: check-fourstate check-vt check-scan-levels check-rules-levels check-util check-ir check-flat-timing \
+        check-skew
+
+# Scan shift and the rule report on each level's final database
+check-scan-levels:
+	@status=0; \
+	$(CHECK_MAKE) check-scan SCAN_LEVEL=vpu_slice || status=1; \
+	$(CHECK_MAKE) check-scan SCAN_LEVEL=vpu || status=1; \
+	exit $$status
+
+check-rules-levels:
+	@status=0; \
+	$(CHECK_MAKE) check-rules RULES_LEVEL=vpu_slice || status=1; \
+	$(CHECK_MAKE) check-rules RULES_LEVEL=vpu || status=1; \
+	exit $$status
 
 checks-bad: check-fourstate-bad check-vt-bad check-scan-bad check-rules-bad check-util-bad check-ir-bad \
             check-flat-timing-bad check-skew-bad
