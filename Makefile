@@ -125,9 +125,14 @@ route: $(SLICE)/6_route.odb
 
 ROUTED_TIMING := flow/load.tcl $(SLICE_SETUP) $(SLICE_SDC) flow/routed_timing.tcl
 
-$(eval $(call content_rule,slice_6_route_odb,$(ROUTED_TIMING) flow/route.tcl))
-$(SLICE)/6_route.odb: $(SLICE)/5_groute.odb $(KIT)/padding.tcl $(call stamp,slice_6_route_odb)
-	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/route.tcl,$(SLICE)/6_route.log)
+$(eval $(call content_rule,slice_6_1_route_odb,$(ROUTED_TIMING) flow/route.tcl))
+$(SLICE)/6_1_route.odb: $(SLICE)/5_groute.odb $(KIT)/padding.tcl $(call stamp,slice_6_1_route_odb)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/route.tcl,$(SLICE)/6_1_route.log)
+
+# Nets under the router's last markers are routed again
+$(eval $(call content_rule,slice_6_route_odb,$(ROUTED_TIMING) flow/route_clean.tcl))
+$(SLICE)/6_route.odb: $(SLICE)/6_1_route.odb $(KIT)/padding.tcl $(call stamp,slice_6_route_odb)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/route_clean.tcl,$(SLICE)/6_route.log)
 
 # The routed slice passes through unchanged when it meets timing
 $(eval $(call content_rule,slice_7_eco_odb,$(ROUTED_TIMING) flow/vpu_slice/eco.tcl))

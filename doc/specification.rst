@@ -732,9 +732,8 @@ utilisation at the start                52.3%               padded, floorplan ch
 ======================================  ==================  ============================
 
 The block outline follows from the slices, the channels and the two bands. The values
-below were derived from the planning outline of 90 x 145 um and remain design values.
-With the measured slice the block grows, and the top floorplan fixes its outline and
-the band heights.
+below were derived from the planning outline of 90 x 145 um. With the measured slice
+the block grows, and section 13 gives the outline fixed at RTL freeze.
 
 ================  =============  =============================================
 Item              Value          Derivation
@@ -781,10 +780,12 @@ none has to pass over a slice.
 8.3 Channels
 ------------
 
-The channels between slices are 6 um wide. They carry the scan nets from each slice's
-west edge to the bands, with room for their buffers, and keep the edge banks of
-neighbouring slices apart. Six um leaves 4 um below the 10 um limit for adjustments
-at RTL freeze.
+The channels between slices are 6 um (6.006 um on the placement grid) wide. They keep
+the edge banks of neighbouring slices apart and carry vertical wires on M3, M5 and M7
+between the bands. They have no rows, so no repair buffer is legalised into them: in
+an earlier top run such buffers pulled nets sideways over the slices, where the top
+has no horizontal layer. The slices' scan outputs leave their west edges into the
+channels and run down to the south band.
 
 8.4 North band
 --------------
@@ -978,29 +979,38 @@ The ready outputs (disp_ready, load_ready) take the budget of their interface.
 13. RTL freeze and measured outlines
 ====================================
 
-The outline, the band heights and the channel width above are design values. They are
-fixed at RTL freeze from the measured cell area of the synthesized slice and top, and
-they then join the sign-off limits. The values known so far are listed below with the
-run or step that gave them.
+The RTL is frozen at commit 3976833, the last change to rtl/, which took store_ready
+off the store staging's entry clock gates after the top's first clock-tree run missed
+setup there by 46 ps. From freeze on, an RTL change needs a reason from a report, a
+review finding or a failing test. The outlines below follow from the measured cell
+area at 52% slice utilisation and are fixed with the freeze.
 
 ==============================  ===============  ==========================  ===========================
-Item                            Design value     Measured                    Source
+Item                            Design value     Measured or fixed           Source
 ==============================  ===============  ==========================  ===========================
 slice cells                     26,000           40,867                      flow synthesis
-top cells, slice as black box   16,000           26,056                      flow synthesis
+top cells, slice as black box   16,000           26,147                      flow synthesis
 slice cell area, with padding   3,720 um2        6,578 um2                   slice floorplan
-top cell area, with padding     2,290 um2        not yet measured            top floorplan
-slice core                      90 x 145 um      106.2 x 170.1 um            slice floorplan
-slice die                       none             108.4 x 172.3 um            slice floorplan
+top cell area, with padding     2,290 um2        4,271 um2 in the bands      top floorplan
+slice core                      90 x 145 um      106.22 x 170.10 um          (6,578 + 2,809) / 0.52
+                                                 (18,068 um2)                at 1:1.6
+slice die                       none             108.378 x 172.260 um        core and 1.08 um margin
+                                                 (18,669 um2)
 slice utilisation               52%              52.3% padded                floorplan check
-block outline                   378 x 199 um     set by the top floorplan
-north band, south band          38 um, 16 um     set by the top floorplan
-channel                         6 um             set by the top floorplan
+block die                       378 x 199 um     454.140 x 228.690 um        4 slices, 3 channels,
+                                                 (103,857 um2)               bands and margin
+block aspect ratio              1.90 : 1         1.99 : 1                    top floorplan
+north band, south band          38 um, 16 um     38.1 um, 16.2 um            top floorplan (rows)
+channel                         6 um             6.006 um                    top floorplan
 collector depth                 none             8                           section 4.5
 store latency                   10 cycles        11 cycles                   latency run
 sustained throughput            6 or more        7.96 FMAs per cycle         workload run
 peak throughput                 8                8.00 FMAs per cycle         peak run
 ==============================  ===============  ==========================  ===========================
+
+The block is 1.99 : 1 rather than about 1.9 : 1 because the band heights are set by
+the queue macro and by routing, not by the slices, so they did not grow with the
+slice.
 
 14. Known weaknesses
 ====================
@@ -1035,10 +1045,11 @@ The weaknesses known in the design as built are listed below.
   beat that its core's full staging cannot take shows the fault. No run applies such a
   reset, so the mutant survives. A copy of the RTL with the reset branch left empty
   fails the clkreset run, since that freezes the register instead.
-* The slice's scan outputs are timed against the slice's own budget, which leaves too
-  little of the 625 ps top port budget for the 400 um to the west edge (51 ps short in
-  the top trial). Chains should end next to their pins, with a tighter scan-out budget
-  in the slice.
+* The slice's scan outputs are timed against the slice's own budget, which leaves
+  little of the 625 ps top port budget for up to 400 um of wire to the west edge. The
+  top meets it only with repeaters every 70 um along the south band (+29.6 ps at global
+  route in run R15, 51 ps short without them in R6). The slice's chains do not end next
+  to their pins, and the slice's scan-out budget was not tightened.
 * A load reservation removes the starvation of a four-beat load, but no run holds the
   short loads long enough to show an unbounded wait without it. The loads traffic of
   the stores run checks data and completion only.

@@ -40,13 +40,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set wire_length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
-    incr wire_length [$wire getLength]
-  }
-}
 set core_width  [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
 set utilisation [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
@@ -59,7 +52,6 @@ puts $out [format "%-22s %.1f"       "tap area um2"    $tap_area]
 puts $out [format "%-22s %.1f"       "bank area um2"   $macro_area]
 puts $out [format "%-22s %.1f"       "utilisation %"   $utilisation]
 puts $out [format "%-22s %d"         "fill cells"      $fill]
-puts $out [format "%-22s %.0f"       "signal wire um"  [expr {double($wire_length) / $dbu}]]
 close $out
 
 # ----------------------------------------------------------------- timing ----

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# route.tcl : detailed route, fill and routed timing
+# route.tcl : detailed route and fill
 # -----------------------------------------------------------------------------
 
 source flow/load.tcl
@@ -64,6 +64,9 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# The routed database is written before anything else reads it
+write_db $build/6_1_route.odb
+
 # Router markers, antenna violations and nets left without wires
 set markers 0
 if {[file exists $drc_report]} {
@@ -76,42 +79,18 @@ if {[file exists $drc_report]} {
 set antennas [check_antennas -report_file $build/6_route_antenna.rpt]
 
 set unrouted 0
-set wire_length 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr unrouted
-    }
-    continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
   }
-  incr wire_length [$wire getLength]
 }
-set dbu [$block getDbUnitsPerMicron]
+set wire_length [lindex [regexp -all -inline {Total wire length = (\d+) um} $route_log] end]
 
-set summary $build/6_route_summary.txt
-set out [open $summary w]
-puts $out [format "%-22s %d"   "router markers"       $markers]
-puts $out [format "%-22s %d"   "antenna violations"   $antennas]
-puts $out [format "%-22s %d"   "unrouted nets"        $unrouted]
-puts $out [format "%-22s %.0f" "signal wire um"       [expr {double($wire_length) / $dbu}]]
-puts $out [format "%-22s %s"   "vias"                 $vias]
+set out [open $build/6_1_route_summary.txt w]
+puts $out [format "%-22s %d" "router markers"     $markers]
+puts $out [format "%-22s %d" "antenna violations" $antennas]
+puts $out [format "%-22s %d" "unrouted nets"      $unrouted]
+puts $out [format "%-22s %s" "signal wire um"     $wire_length]
+puts $out [format "%-22s %s" "vias"               $vias]
 close $out
-
-# An unfinished route is kept for inspection under another name
-if {$markers || $unrouted} {
-  write_db $build/6_route_unfinished.odb
-  error "detailed route left $markers markers and $unrouted unrouted nets"
-}
-
-write_db $build/6_route.odb
-
-# ----------------------------------------------------------------- timing ----
-
-# Extraction drops the router's patches from the database in memory, so it
-# follows the write.
-extract_routed $build/6_route.spef
-set slacks [corner_slacks]
-report_corners $build/6_route_timing.txt $slacks
-report_corner_paths $build/6_route_timing.rpt
