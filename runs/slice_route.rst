@@ -45,7 +45,32 @@ the spacing markers on M2 and M3. Placing the filler cells after routing, as the
 M3 adjustment in global route, so that more wiring moves to M4 and M5, are the changes to judge at global route before
 the next run, which needs about 90 minutes of detailed routing at this rate.
 
-4. Not run
+4. Second detailed route (R11)
+==============================
+
+The same global-routed database was routed again with the flow of commit 623ba52, which places the filler cells after
+routing. Pass 0 took 31 minutes and left 18,232 markers, as before, so the fill had not slowed the router. The passes
+then converged::
+
+  [INFO DRT-0199]   Number of violations = 18232.     (pass 0, 31 minutes)
+  [INFO DRT-0199]   Number of violations = 3241.      (pass 1, 40 minutes)
+  [INFO DRT-0199]   Number of violations = 2588.      (pass 2, 29 minutes)
+  [INFO DRT-0199]   Number of violations = 41.        (pass 3)
+  [INFO DRT-0199]   Number of violations = 2.         (pass 5 to pass 31)
+
+The two markers left are M4 metal spacing between a bank and its neighbour's first read-data net, one in each bank
+stack::
+
+  violation type: Metal Spacing
+    srcs: inst:bank\[1\].memory.wide.macro net:bank\[0\].memory.read_data\[0\]
+    bbox = (17.7760, 108.7680) - (17.8000, 108.8160) on Layer M4
+
+After fill, the route summary stopped the script (``expected integer but got "_8008fc4f75550000_p_uint64_t"``): this
+OpenROAD returns dbWire::getLength as a pointer. The database was only written after the summary, so the route of
+116 minutes was lost. The flow of commit 17a94ea writes the database straight after routing and fill, takes the wire
+length from the router's log, and routes the nets under the last markers again in a stage of its own.
+
+5. Not run
 ==========
 
-Post-route extraction and timing, the ECO stage, GDS, views and any full sign-off run of the slice.
+Post-route extraction and timing, the ECO stage, GDS, views and any full sign-off run of the slice, in this run.
