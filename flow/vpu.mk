@@ -16,7 +16,7 @@ VPU_CORNERS  := ss ff
 # here.
 SLICE_DATABASE := $(firstword $(wildcard $(SLICE)/6_final.odb $(SLICE)/5_groute.odb \
                                          $(SLICE)/4_cts.odb $(SLICE)/3_place.odb))
-SLICE_NEWER    := $(shell test $(SLICE_DATABASE) -nt $(TOP)/slice_views/vpu_slice_ss.lib && echo vpu-slice-newer)
+SLICE_NEWER    := $(shell test -n "$(SLICE_DATABASE)" && test $(SLICE_DATABASE) -nt $(TOP)/slice_views/vpu_slice_ss.lib && echo vpu-slice-newer)
 
 .PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-image vpu-bands \
         vpu-slice-newer vpu-cts-corners vpu-groute-corners
