@@ -37,6 +37,11 @@ dict for {corner checks} $slacks {
 
 # ------------------------------------------------------------------ route ----
 
+# ROUTE_ITERATIONS caps the router's passes for a quick, unfinished route
+if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
+  set route_iterations $::env(ROUTE_ITERATIONS)
+}
+
 set_routing_layers -signal $route_bottom_layer-$route_top_layer
 set drc_report $build/6_route_drc.rpt
 utl::teeStringBegin

@@ -40,6 +40,14 @@ set rounds  2
 lassign [marker_nets $report] markers nets
 puts "route clean: $markers markers after the detailed route"
 
+# An unfinished route with markers all over is left as it is, since
+# rerouting its nets would be a new detailed route
+set clean_limit 200
+if {$markers > $clean_limit} {
+  puts "route clean: more than $clean_limit markers, no net is rerouted"
+  set rounds 0
+}
+
 for {set round 1} {$markers && $round <= $rounds} {incr round} {
   global_route -start_incremental
   set cleared 0
