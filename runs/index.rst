@@ -21,6 +21,19 @@ R9     vpu_slice  route       3dea21c     n/a     n/a     n/a       n/a    3,269
 R6     vpu        place       6dcee7d     -156    -843    n/a       n/a    n/a         4,410 in the bands
 R6     vpu        cts         6dcee7d     -51     -212    +17       n/a    n/a         n/a
 R6     vpu        groute      6dcee7d     n/a     n/a     n/a       5,500  n/a         stopped in overflow removal
+R11    vpu_slice  route       623ba52     n/a     n/a     n/a       n/a    2 after     116 minutes, database lost to a
+                                                                           pass 31     summary error
+R14    vpu        cts         2720b60     +4.5    0       +19 SS,   n/a    n/a         FF hold not repaired
+                                                  -61 FF
+R14    vpu        groute      2720b60     -142    n/a     +19 SS,   0      n/a         usage 15%
+                                                  -42 FF
+R15    vpu        cts         7a3cd46     +8.2    0       +33 SS,   n/a    n/a         5,418 hold buffers
+                                                  -9.5 FF
+R15    vpu        groute      7a3cd46     +12.8   0       +36 SS,   0      n/a         one corner a session
+                                                  +20 FF
+R17    vpu        route       7a3cd46     n/a     n/a     n/a       n/a    39,774      stopped in pass 1; pass 0 took
+                                                                           after       54 minutes
+                                                                           pass 0
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -41,6 +54,14 @@ R8     vpu        lock, design, bench, coverage,        bea512e     pass: mutant
 R8     vpu_slice  lock, design, bench, coverage,        bea512e     pass: survivors 6, 20, 98 and 107 remain, each
                   mutants                                           explained in the specification's known weaknesses
 R10    both       make ci on a fresh clone, empty HOME  7823e87     pass (exit 0) in 39 minutes on a loaded machine
+R12    vpu        lock, design, bench, coverage,        3976833     pass: mutants 29 of 30, control 18 of 20; lines
+                  mutants                                           100%, branches 99.7%; fma_per_cycle 7.96,
+                                                                    store_latency_cycles 11
+R13    vpu        lock, design, bench, coverage,        a510909     pass: mutants 30 of 30, control 18 of 20 (survivors
+                  mutants                                           95 and 100, see the specification's known
+                                                                    weaknesses)
+R18    both       make ci on a fresh clone, empty HOME  c12c4aa     pass (exit 0) in 29 minutes, niced beside two
+                                                                    detailed routes
 =====  =========  ====================================  ==========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
@@ -63,4 +84,5 @@ R7     each "-bad" target  a deliberately broken input                   each ch
 
 * Slice trial placement through global route (R4): slice_trial.rst
 * Top trial floorplan through the clock tree (R6): top_trial.rst
-* Slice rebuilt with port buffers and two-corner repair, into detailed routing (R9): slice_route.rst
+* Slice rebuilt with port buffers and two-corner repair, into detailed routing (R9, R11): slice_route.rst
+* Top global route without overflow (R14, R15): top_groute.rst
