@@ -6,6 +6,11 @@ SHELL        := bash
 .SHELLFLAGS  := -eo pipefail -c
 .DELETE_ON_ERROR:
 
+# A detailed route takes hours and is written before its summary, so a
+# failure after the write keeps the database. OpenROAD reads a script as it
+# runs it: a script edited during a run fails there.
+.PRECIOUS: build/vpu_slice/6_1_route.odb build/vpu/6_1_route.odb
+
 THREADS      := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD     := openroad -exit -no_init -threads $(THREADS)

@@ -270,7 +270,7 @@ proc add_delay {head name} {
   global cts_delay
   set dbu   [[ord::get_db_block] getDbUnitsPerMicron]
   set input [[$head findITerm A] getNet]
-  set net   [add_net $name]
+  set net   [add_net ${name}_net]
   lassign [$head getLocation] x y
   set delay [add_buffer $cts_delay $name [expr {$x / double($dbu) - 1.0}] [expr {$y / double($dbu)}] $input $net]
   [$head findITerm A] connect $net

@@ -1,0 +1,59 @@
+==============================================
+First full pass: detailed routes of both levels
+==============================================
+
+1. What was run
+===============
+
+After the top's global route converged (R15), both levels went into detailed routing side by side: the slice at 8
+threads from its global-routed database of R9 (R16, flow of commit 17a94ea), and the top at 6 threads from R15 with
+the provisional slice views (R17, then R19). The slice and the top were to continue to extraction, the final
+database, GDS and views, and then to a full `signoff run` each.
+
+2. Slice (R16)
+==============
+
+The route repeated R11 closely::
+
+  [INFO DRT-0199]   Number of violations = 18232.     (pass 0)
+  [INFO DRT-0199]   Number of violations = 3241.      (pass 1, 40 minutes)
+  [INFO DRT-0199]   Number of violations = 2588.      (pass 2)
+  [INFO DRT-0199]   Number of violations = 4.         (pass 4)
+
+It ended after 137 minutes with the same two M4 spacing markers between a bank and its neighbour's first read-data net.
+The summary was written in full::
+
+  router markers         2
+  antenna violations     0
+  unrouted nets          0
+  signal wire um         313814
+  vias                   570207
+
+route.tcl had written 6_1_route.odb before the summary, but the script then stopped with ``invalid command name
+"0]"`` at a line past its end: the file had been edited during the run (to add ROUTE_ITERATIONS), and OpenROAD reads
+a script as it runs it. make then deleted the database as the target of a failed recipe. The Makefile now keeps the
+route databases on error (.PRECIOUS). No flow script may be edited while a stage that runs it is in progress.
+
+3. Top (R17, R19)
+=================
+
+R17 routed with the full 32 passes. Pass 0 took 54 minutes and left 39,774 markers::
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    670      0    281      0     66      0     74      0
+  EOL                  0   1221      0    651      0    417      0     73      0     34      0      8
+  Metal Spacing       61    808      0   1332      0   5647      0    308      0   5162      0    249
+  Recheck              5   1961      0   1609      0    561      0     99      0     47      0      4
+  Short                0   3757    203   1897     59    948     18    169     12    402      4     16
+  eolKeepOut           0   5337      0   2384      0   2556      0    438      0    193      0     33
+
+Pass 1 would not have ended within the session, so R17 was stopped 10% into it and R19 was started with
+ROUTE_ITERATIONS=1, which ends the router after pass 1, to reach a database that sign-off could read. The cause of the M4 and M6 spacing markers, which the
+slice does not show, has not been found; the bands' utilisation after hold repair (about 79%) and the slices' edges
+are the first places to look.
+
+4. Not reached
+==============
+
+Neither level has a GDS or a full sign-off run from this pass. The slice's views, flat timing, skew and the rule
+report on routed databases wait for the slice's next detailed route.

@@ -80,10 +80,17 @@ lock,design,bench,coverage,mutants` on both levels, takes the slice through synt
 the floorplan and scan check (and its bad-input case), and runs `signoff run --early` on the placed slice and on the
 top's netlist.
 
+`make signoff` takes both levels from the sources to GDS and views (`make slice`, `make vpu-final`), runs the full
+`signoff run` on the slice and then on the top, and then `make checks` and `make checks-bad`, the project's own
+checks and their bad-input cases. Every part runs, and the target fails if any part failed. From a clean checkout it
+takes more than five hours, most of it in the two detailed routes (the slice alone routes in about two hours at 8
+threads).
+
 Other targets: `make test` (cases, FP bench, top-level bench), `make bench-lanes1`, `make synth`, the slice's
-`make place`, `groute`, `route`, `final`, `views` and `slice`, the top's `make vpu-place`, `vpu-cts` and
-`vpu-groute`, and `make checks` and `make checks-bad` for the project's own checks. `build/` may be a link to a folder elsewhere. Every stage restarts
-from a content stamp of its sources, so a fresh checkout with an existing build folder redoes only what changed.
+`make place`, `cts`, `groute`, `route`, `final`, `views` and `slice`, and the top's `make vpu-place`, `vpu-cts`,
+`vpu-groute`, `vpu-route` and `vpu-final`. `ROUTE_ITERATIONS=N` on make's command line caps the detailed router's
+passes for a quick, unfinished route. `build/` may be a link to a folder elsewhere. Every stage restarts from a
+content stamp of its sources, so a fresh checkout with an existing build folder redoes only what changed.
 
 ## Layout of the repository
 
