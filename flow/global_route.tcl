@@ -10,7 +10,12 @@ read_constraints $sdc_func
 
 # ------------------------------------------------------------------ route ----
 
-set_global_routing_layer_adjustment M2-M6 0.25
+# M2 and M3 carry most pin access, and the slice's detailed route spent
+# hours on spacing markers there with a flat 0.25. Part of their load moves
+# to M4 and M5.
+set_global_routing_layer_adjustment M2    0.5
+set_global_routing_layer_adjustment M3    0.4
+set_global_routing_layer_adjustment M4-M6 0.15
 global_route -congestion_report_file $build/5_groute_congestion.rpt -verbose
 
 # ----------------------------------------------------------------- repair ----
