@@ -52,7 +52,28 @@ ROUTE_ITERATIONS=1, which ends the router after pass 1, to reach a database that
 slice does not show, has not been found; the bands' utilisation after hold repair (about 79%) and the slices' edges
 are the first places to look.
 
-4. Not reached
+4. Slice global route with new adjustments (R21, R22)
+=====================================================
+
+The slice's markers were mostly spacing on M2 and M3, where global route had put most of the wiring. The global route
+was run again from the clock-tree database with layer adjustments of 0.5 on M2, 0.4 on M3 and 0.15 on M4 to M6 (R21),
+and judged before any detailed route:
+
+======  ==================  ==================
+Layer   Demand, flat 0.25   Demand, R21
+======  ==================  ==================
+M2      149,142             110,073
+M3      255,340             207,103
+M4      62,322              91,715
+M5      69,180              107,383
+M6      7,986               10,668
+======  ==================  ==================
+
+Overflow stayed zero, the wire length fell from 412,066 to 399,638 um, and after repair setup is met at SS with hold
+at +19.8 ps (SS and FF loaded together), with 85 buffers added. The slice's detailed route was started from it at
+8 threads (R22).
+
+5. Not reached
 ==============
 
 Neither level has a GDS or a full sign-off run from this pass. The slice's views, flat timing, skew and the rule

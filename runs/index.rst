@@ -34,6 +34,9 @@ R15    vpu        groute      7a3cd46     +12.8   0       +36 SS,   0      n/a  
 R17    vpu        route       7a3cd46     n/a     n/a     n/a       n/a    39,774      stopped in pass 1; pass 0 took
                                                                            after       54 minutes
                                                                            pass 0
+R16    vpu_slice  route       17a94ea     n/a     n/a     n/a       n/a    2 after     137 minutes, database deleted
+                                                                           pass 31     after the script stopped
+R21    vpu_slice  groute      bd4ad9d     0       0       +19.8     0      n/a         M2 0.5, M3 0.4, M4-M6 0.15
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -77,6 +80,8 @@ R7     check-util          both 2_floorplan.odb                          pass, s
 R7     check-rules         slice 5_groute.odb                            fail, no detailed routing yet
 R7     check-ir            sign-off reports of both levels               fail, no full sign-off run yet
 R7     each "-bad" target  a deliberately broken input                   each check failed as intended
+R20    check-scan (vpu)    top 5_groute.odb, slice 5_groute.odb          fail, the top's netlist does not compile
+                                                                         (clock_delayN used for a buffer and a net)
 =====  ==================  ============================================  ===========================================
 
 2. Records
@@ -86,3 +91,4 @@ R7     each "-bad" target  a deliberately broken input                   each ch
 * Top trial floorplan through the clock tree (R6): top_trial.rst
 * Slice rebuilt with port buffers and two-corner repair, into detailed routing (R9, R11): slice_route.rst
 * Top global route without overflow (R14, R15): top_groute.rst
+* First full pass, detailed routes of both levels (R16, R17, R19, R21, R22): full_pass.rst

@@ -9,59 +9,65 @@ under the product's manufacturability rules.
 
 ![vpu after placement](runs/vpu_place.png)
 
-The picture shows the top level after placement (run R6): the four slices in a row, the north band with the APB
-block at the west end, the dispatcher and queue macro in the middle and a load staging macro above each slice, and
-the south band with each slice's store staging below it and the reduction in the middle.
+The picture shows the top level after placement (run R15): the four slices in a row, the north band with the APB
+block at the west end, the dispatcher beside the queue macro and a load staging macro above each slice, and the south
+band with each slice's store staging below it and the reduction in the middle.
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints and both levels' flows exist. The sign-off
-command's function groups (lock, design, bench, coverage, mutants) pass on both levels, and its early checks pass on
-the placed slice and the top's netlist. The slice's detailed route reached 3,269 markers after two passes and ended
-before finishing, the top's global route has not converged, and no full `signoff run` of either level has been made. Each figure below names
-the run that made it; `runs/index.rst` lists the runs with their commits. The function figures come from commit
-bea512e, the slice layout figures from f887813, the top layout figures from 6dcee7d.
+The design is **not signed off**, and neither level has a GDS yet. The RTL is frozen at commit 3976833, with the
+outlines fixed from the measured cell area (specification, section 13). The sign-off command's function groups pass
+on both levels, and its early checks on the placed slice and the top's netlist. The top now routes globally without
+overflow and meets timing there at SS and FF. Both detailed routes of the first full pass were lost or cut short: the
+slice's route ended with two markers after 137 minutes, but its database was deleted after the script stopped past
+its end (R16), and the top's first router pass left 39,774 markers (R17). So no full `signoff run` of either level
+exists yet. Each figure below names the run that made it; `runs/index.rst` lists the runs with their commits. The
+README's figures come from the runs up to commit 78365d2.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Sustained throughput (`fma_per_cycle`, workload run) | >= 6 | 7.96 | R8 |
+| Sustained throughput (`fma_per_cycle`, workload run) | >= 6 | 7.96 | R13 |
 | Peak throughput (conflict-free stream) | 8 | 8.00 | R8 |
-| Store latency, uncontended (`store_latency_cycles`) | <= 13 | 11 | R8 |
-| Bench runs passing on the RTL | 12 of 12 | 12 of 12 | R8 |
-| Line / branch coverage | >= 90% / 90% | 100% / 99.7% | R8 |
-| Mutants caught, all / control, top level | >= 85% / 70% | 96.7% / 90% | R8 |
-| Mutants caught, slice level | >= 85% / 70% | pass / pass | R8 |
+| Store latency, uncontended (`store_latency_cycles`) | <= 13 | 11 | R13 |
+| Bench runs passing on the RTL | 12 of 12 | 12 of 12 | R13 |
+| Line / branch coverage, top level | >= 90% / 90% | 100% / 99.7% | R13 |
+| Mutants caught, all / control, top level | >= 85% / 70% | 100% / 90% | R13 |
+| Mutants caught, slice level | >= 85% / 70% | pass / pass | R18 |
 | Slice cells after synthesis (LANES = 2 / 1) | <= 78,000 (1.5 x 52,000) | 40,867 / 30,208 | R4 |
-| Top cells after synthesis (slice as black box) | <= 48,000 (1.5 x 32,000) | 26,056 | R4 |
-| Slice setup at placement, SS, 5% OCV, ideal clock | > -60 ps | 0 (worst +184 ps) | R4 |
-| Slice setup / hold after global route, SS | >= 0 | 0 (worst +89 ps) / +19 ps | R4 |
-| Slice global-route overflow | 0 | 0 | R4 |
-| Top setup / hold after the clock tree, SS | >= 0 | -51 ps / +17 ps | R6 |
-| Top global-route overflow | 0 | did not converge | R6 |
+| Top cells after synthesis (slice as black box) | <= 48,000 (1.5 x 32,000) | 26,147 | R14 |
+| Slice setup / hold after global route, SS / FF | >= 0 | +94.3 / +35.3 and +19.3 ps | R9 |
+| Slice global-route overflow | 0 | 0 | R9 |
+| Slice detailed route, router markers | 0 | 2 (database lost) | R16 |
+| Top setup / hold after global route, one corner a session | >= 0 | +12.8 / +36.0 SS, +20.0 FF ps | R15 |
+| Top global-route overflow | 0 | 0 | R15 |
+| Top detailed route, router markers | 0 | 39,774 after pass 0 | R17 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.3% / 10.2% | R7 |
-| Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.0% padded, 1:1.59 | R7 |
-| Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R7 |
+| Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
+| Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
 | No unknown control output after reset (Icarus) | 0 | 0 of 2,572 samples | R7 |
-| Scan shift through every slice chain | 4 of 4 | 4 of 4 | R7 |
-| Skew within clk over the hierarchy | <= 100 ps | not measured | |
+| Scan shift through every slice chain | 4 of 4 | 4 of 4 (placed slice) | R7 |
+| Scan shift through every top chain | 20 of 20 | netlist does not compile | R20 |
+| Skew within clk over the hierarchy | <= 100 ps | not measured on routed levels | |
+| Flat timing across the hierarchy | no violation | not measured on routed levels | |
 | Static IR drop, slice + top | <= 3% per rail | not measured | |
-| Rule report (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | no routed database yet | |
+| Rule report (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | no final database yet | |
 | Setup and hold at SS and FF after routing | >= 0 | not measured | |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model and its vector cases, the RTL of both levels
-with LANES = 2 and LANES = 1, the top-level bench (twelve runs), coverage and the mutation bars on both levels, the
-constraints by mode, the slice's flow through global route with timing met at SS and FF, the top's floorplan, and
-the project's own checks, each seen to fail on a bad input.
+with LANES = 2 and LANES = 1 and its freeze, the top-level bench (twelve runs), coverage and the mutation bars on both
+levels, the constraints by mode, both levels' flows through global route with timing met at SS and FF, the slice's
+detailed route to two markers, and the project's own checks, each seen to fail on a bad input: four-state reset,
+Vt mix, scan shift, utilisation and aspect, rule report, IR total, flat timing and skew across the hierarchy.
 
 Open, each listed in `signoff/pending`:
 
-- the slice's detailed routing, GDS and hand-off views, then its full `signoff run`;
-- the top's timing after the clock tree (slice scan outputs and `store_ready` into the store staging's clock gates)
-  and its global route, then its full `signoff run`;
-- the rule report, flat timing, skew over the hierarchy and the IR total on routed databases;
-- RTL freeze, which waits for the top's timing fixes.
+- the slice's final database, GDS and views (its detailed route has to be run again, about two hours at 8 threads),
+  then its full `signoff run`;
+- the top's detailed route, whose cause of 39,774 markers after pass 0 is not found, its GDS and its full
+  `signoff run`;
+- the rule report, flat timing, skew over the hierarchy, the top's scan shift and the IR total on final databases.
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
