@@ -47,10 +47,15 @@ R17 routed with the full 32 passes. Pass 0 took 54 minutes and left 39,774 marke
   Short                0   3757    203   1897     59    948     18    169     12    402      4     16
   eolKeepOut           0   5337      0   2384      0   2556      0    438      0    193      0     33
 
-Pass 1 would not have ended within the session, so R17 was stopped 10% into it and R19 was started with
-ROUTE_ITERATIONS=1, which ends the router after pass 1, to reach a database that sign-off could read. The cause of the M4 and M6 spacing markers, which the
-slice does not show, has not been found; the bands' utilisation after hold repair (about 79%) and the slices' edges
-are the first places to look.
+Pass 1 would not have ended in the time left, so R17 was stopped 10% into it, and R19 was started with
+ROUTE_ITERATIONS=1, which ends the router after pass 1, to reach a database that sign-off could read.
+
+The cause of the M4 and M6 spacing markers, which the slice does not show, has not been confirmed. Reading the top's
+grid script gives the leading suspect: the bands' M2 rails are joined straight to the M7 stripes (add_pdn_connect M2
+to M7), a stripe pair every 4.096 um, so a stacked via with landing pads on M3 to M6 stands at every rail crossing,
+about 0.54 um apart down each stripe. The slice joins its rails to M5 stripes and has no such pads on M6. The next top
+run should join the rails to band stripes on a lower layer, reach M7 from those, and read the router's marker map
+before the full route. The bands' local density after 5,418 hold buffers is the second suspect.
 
 4. Slice global route with new adjustments (R21, R22)
 =====================================================
