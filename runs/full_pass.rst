@@ -53,7 +53,9 @@ ROUTE_ITERATIONS=1, which ends the router after pass 1, to reach a database that
 The cause of the M4 and M6 spacing markers, which the slice does not show, has not been confirmed. Reading the top's
 grid script gives the leading suspect: the bands' M2 rails are joined straight to the M7 stripes (add_pdn_connect M2
 to M7), a stripe pair every 4.096 um, so a stacked via with landing pads on M3 to M6 stands at every rail crossing,
-about 0.54 um apart down each stripe. The slice joins its rails to M5 stripes and has no such pads on M6. The next top
+about 0.54 um apart down each stripe. The top's floorplan database holds 20,182 of these stacks (as many VIA23, VIA34,
+via5_6 and via6_7 cuts on the supply nets), each with a pad on M3, M4, M5 and M6 in the bands. The slice joins its
+rails to M5 stripes and has no such pads on M6. The next top
 run should join the rails to band stripes on a lower layer, reach M7 from those, and read the router's marker map
 before the full route. The bands' local density after 5,418 hold buffers is the second suspect.
 
