@@ -50,14 +50,20 @@ R17 routed with the full 32 passes. Pass 0 took 54 minutes and left 39,774 marke
 Pass 1 would not have ended in the time left, so R17 was stopped 10% into it, and R19 was started with
 ROUTE_ITERATIONS=1, which ends the router after pass 1, to reach a database that sign-off could read.
 
-The cause of the M4 and M6 spacing markers, which the slice does not show, has not been confirmed. Reading the top's
-grid script gives the leading suspect: the bands' M2 rails are joined straight to the M7 stripes (add_pdn_connect M2
-to M7), a stripe pair every 4.096 um, so a stacked via with landing pads on M3 to M6 stands at every rail crossing,
-about 0.54 um apart down each stripe. The top's floorplan database holds 20,182 of these stacks (as many VIA23, VIA34,
-via5_6 and via6_7 cuts on the supply nets), each with a pad on M3, M4, M5 and M6 in the bands. The slice joins its
-rails to M5 stripes and has no such pads on M6. The next top
-run should join the rails to band stripes on a lower layer, reach M7 from those, and read the router's marker map
-before the full route. The bands' local density after 5,418 hold buffers is the second suspect.
+The cause of the M4 and M6 spacing markers, which the slice does not show, has not been found. The first suspect was
+the grid: the bands' M2 rails are joined straight to the M7 stripes, and the top's floorplan database holds 20,182
+such stacks (as many VIA23, VIA34, via5_6 and via6_7 cuts on the supply nets), each with a pad on M3, M4, M5 and M6.
+A test route from the same global-routed database with those 101,382 cuts taken off (R24, pass 0 only, not a flow
+stage) was compared with R17 as pass 0 went on::
+
+  progress   R17 markers   R24 markers (stacks removed)
+  20%        8,602         8,255
+  30%        9,311         8,948
+
+The stacks account for about 4% of the markers at that point, so they are not the main cause. The markers come in
+steps at certain points of the pass, which fits a few dense areas rather than a spread cause; the band clusters after
+5,418 hold buffers are the next suspect, and the next top run should read the router's marker map before the full
+route.
 
 4. Slice global route with new adjustments (R21, R22)
 =====================================================

@@ -37,6 +37,9 @@ R17    vpu        route       7a3cd46     n/a     n/a     n/a       n/a    39,77
 R16    vpu_slice  route       17a94ea     n/a     n/a     n/a       n/a    2 after     137 minutes, database deleted
                                                                            pass 31     after the script stopped
 R21    vpu_slice  groute      bd4ad9d     0       0       +19.8     0      n/a         M2 0.5, M3 0.4, M4-M6 0.15
+R24    vpu        route test  378db2d     n/a     n/a     n/a       n/a    8,948 at    grid's M2-to-M7 stacks taken off,
+                                                                           30% of      against 9,311 in R17
+                                                                           pass 0
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -91,4 +94,4 @@ R20    check-scan (vpu)    top 5_groute.odb, slice 5_groute.odb          fail, t
 * Top trial floorplan through the clock tree (R6): top_trial.rst
 * Slice rebuilt with port buffers and two-corner repair, into detailed routing (R9, R11): slice_route.rst
 * Top global route without overflow (R14, R15): top_groute.rst
-* First full pass, detailed routes of both levels (R16, R17, R19, R21, R22): full_pass.rst
+* First full pass, detailed routes of both levels (R16, R17, R19, R21, R22, R24): full_pass.rst

@@ -65,8 +65,8 @@ Open, each listed in `signoff/pending`:
 
 - the slice's final database, GDS and views (its detailed route has to be run again, about two hours at 8 threads),
   then its full `signoff run`;
-- the top's detailed route, which left 39,774 markers after pass 0 (the leading suspect, not yet confirmed, is the
-  grid's stacked vias from the bands' M2 rails to M7, `runs/full_pass.rst`), its GDS and its full `signoff run`;
+- the top's detailed route, which left 39,774 markers after pass 0 for a cause not yet found (the grid's stacked
+  vias in the bands were tested and account for about 4%, `runs/full_pass.rst`), its GDS and its full `signoff run`;
 - the rule report, flat timing, skew over the hierarchy, the top's scan shift and the IR total on final databases.
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
