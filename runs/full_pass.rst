@@ -59,8 +59,10 @@ stage) was compared with R17 as pass 0 went on::
   progress   R17 markers   R24 markers (stacks removed)
   20%        8,602         8,255
   30%        9,311         8,948
+  50%        18,243        17,384
+  60%        19,047        18,175
 
-The stacks account for about 4% of the markers at that point, so they are not the main cause. The markers come in
+The stacks account for about 4 to 5% of the markers, so they are not the main cause. The markers come in
 steps at certain points of the pass, which fits a few dense areas rather than a spread cause; the band clusters after
 5,418 hold buffers are the next suspect, and the next top run should read the router's marker map before the full
 route.
@@ -84,7 +86,8 @@ M6      7,986               10,668
 
 Overflow stayed zero, the wire length fell from 412,066 to 399,638 um, and after repair setup is met at SS with hold
 at +19.8 ps (SS and FF loaded together), with 85 buffers added. The slice's detailed route was started from it at
-8 threads (R22).
+8 threads (R22). Pass 0 reached 60% in 13.3 minutes with 5,499 markers, against 15.5 minutes and 6,590 markers in
+R11, and 80% with 8,446 against 9,949. R22 was still in pass 0 when the runs were stopped.
 
 5. Not reached
 ==============
