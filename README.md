@@ -22,7 +22,7 @@ overflow and meets timing there at SS and FF. Both detailed routes of the first 
 slice's route ended with two markers after 137 minutes, but its database was deleted after the script stopped past
 its end (R16), and the top's first router pass left 39,774 markers (R17). So no full `signoff run` of either level
 exists yet. Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures
-come from commits bea512e to bd4ad9d, the latest from the slice's global route of R21 at bd4ad9d.
+come from commits f887813 to 77a4a76.
 
 | target | limit | measured | run |
 |---|---|---|---|
