@@ -74,6 +74,8 @@ R13    vpu        lock, design, bench, coverage,        a510909     pass: mutant
                                                                     weaknesses)
 R18    both       make ci on a fresh clone, empty HOME  c12c4aa     pass (exit 0) in 29 minutes, niced beside two
                                                                     detailed routes
+R23    both       make ci on a fresh clone, empty HOME  1d15464     pass (exit 0) in 37 minutes, niced beside two
+                                                                    detailed routes
 =====  =========  ====================================  ==========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
