@@ -62,6 +62,7 @@ stage) was compared with R17 as pass 0 went on::
   50%        18,243        17,384
   60%        19,047        18,175
   70%        26,819        25,138
+  80%        27,326        25,550
 
 The stacks account for about 4 to 5% of the markers, so they are not the main cause. The markers come in
 steps at certain points of the pass, which fits a few dense areas rather than a spread cause; the band clusters after
