@@ -89,7 +89,8 @@ M6      7,986               10,668
 Overflow stayed zero, the wire length fell from 412,066 to 399,638 um, and after repair setup is met at SS with hold
 at +19.8 ps (SS and FF loaded together), with 85 buffers added. The slice's detailed route was started from it at
 8 threads (R22). Pass 0 reached 60% in 13.3 minutes with 5,499 markers, against 15.5 minutes and 6,590 markers in
-R11, and 80% with 8,446 against 9,949. R22 was still in pass 0 when the runs were stopped.
+R11, and 80% with 8,446 against 9,949. Pass 0 ended after 33 minutes with 15,613 markers (18,232 in R11), and pass 1
+reached 50% with 11,287 (13,548 in R11) when the runs were stopped.
 
 5. Not reached
 ==============

@@ -40,8 +40,8 @@ R19    vpu        route       77a4a76     n/a     n/a     n/a       n/a    34,73
                                                                            30% of      pass 1 to free cores for R24
                                                                            pass 1
 R21    vpu_slice  groute      bd4ad9d     0       0       +19.8     0      n/a         M2 0.5, M3 0.4, M4-M6 0.15
-R22    vpu_slice  route       bd4ad9d     n/a     n/a     n/a       n/a    8,446 at    still in pass 0 when stopped
-                                                                           80% of
+R22    vpu_slice  route       bd4ad9d     n/a     n/a     n/a       n/a    15,613      stopped at 50% of pass 1
+                                                                           after       (11,287)
                                                                            pass 0
 R24    vpu        route test  378db2d     n/a     n/a     n/a       n/a    8,948 at    grid's M2-to-M7 stacks taken off,
                                                                            30% of      against 9,311 in R17
