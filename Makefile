@@ -135,9 +135,9 @@ $(SLICE)/6_1_route.odb: $(SLICE)/5_groute.odb $(KIT)/padding.tcl $(call stamp,sl
 	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/route.tcl,$(SLICE)/6_1_route.log)
 
 # Nets under the router's last markers are routed again
-$(eval $(call content_rule,slice_6_route_odb,$(ROUTED_TIMING) flow/route_clean.tcl))
+$(eval $(call content_rule,slice_6_route_odb,$(ROUTED_TIMING) flow/route_clean.tcl flow/route_clean.sh))
 $(SLICE)/6_route.odb: $(SLICE)/6_1_route.odb $(KIT)/padding.tcl $(call stamp,slice_6_route_odb)
-	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/route_clean.tcl,$(SLICE)/6_route.log)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" sh flow/route_clean.sh $(OPENROAD),$(SLICE)/6_route.log)
 
 # The routed slice passes through unchanged when it meets timing
 $(eval $(call content_rule,slice_7_eco_odb,$(ROUTED_TIMING) flow/vpu_slice/eco.tcl))

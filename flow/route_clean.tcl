@@ -37,6 +37,9 @@ proc marker_nets {report} {
 # them new guides and lets the router finish them with the rest held.
 set report  $build/6_route_drc.rpt
 set rounds  2
+if {[info exists ::env(CLEAN_ROUNDS)] && $::env(CLEAN_ROUNDS) ne ""} {
+  set rounds $::env(CLEAN_ROUNDS)
+}
 lassign [marker_nets $report] markers nets
 puts "route clean: $markers markers after the detailed route"
 
@@ -59,10 +62,19 @@ for {set round 1} {$markers && $round <= $rounds} {incr round} {
   }
   global_route -end_incremental
   set report $build/6_route_clean_$round.rpt
-  detailed_route \
-    -droute_end_iter $route_iterations \
-    -output_drc      $report \
-    -verbose 1
+  # The router can stop on a pin of an untouched net that it finds without
+  # access (DRT-1231, slice R25, 7 minutes into the first round). The
+  # session then ends with status 3, and flow/route_clean.sh runs the stage
+  # again without clean rounds, so that the route is taken as it stands.
+  if {[catch {
+    detailed_route \
+      -droute_end_iter $route_iterations \
+      -output_drc      $report \
+      -verbose 1
+  } message]} {
+    puts "route clean: round $round stopped by the router: $message"
+    exit 3
+  }
   lassign [marker_nets $report] markers nets
   puts "route clean: round $round rerouted $cleared nets, $markers markers left"
 }

@@ -3,6 +3,9 @@
 # -----------------------------------------------------------------------------
 
 VPU_OPENROAD := openroad -exit -no_init -threads 6
+# The detailed route is the longest stage and runs at 8 threads, a count
+# that stays fixed so that the route repeats exactly
+VPU_ROUTER   := openroad -exit -no_init -threads 8
 VPU_SETUP    := flow/vpu/setup.tcl
 VPU_SDC      := sdc/vpu_func.sdc sdc/vpu_shift.sdc
 VPU_VIEWS    := $(TOP)/slice_views
@@ -64,7 +67,9 @@ $(TOP)/3_place.odb: $(TOP)/3_1_global.odb $(KIT)/padding.tcl $(call stamp,vpu_3_
 # repaired at the fast corner and setup at the slow one, each in a session
 # of its own (repair.tcl). After the global route the fast corner gets a
 # second pass, as the slow corner's setup repair and the incremental route
-# can take a few picoseconds of hold back.
+# can take a few picoseconds of hold back. Its hold buffers in turn took
+# 5 ps of setup from the slow corner (R28), so the slow corner has the last
+# pass.
 VPU_REPAIR := flow/vpu/repair.tcl flow/vpu/m7_grid.tcl
 
 $(eval $(call content_rule,vpu_4_cts_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/vpu/cts.tcl $(VPU_REPAIR)))
@@ -82,8 +87,10 @@ $(TOP)/5_groute.odb: $(TOP)/4_cts.odb $(KIT)/padding.tcl $(call stamp,vpu_5_grou
 	  PARASITICS=global_routing $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/5_2_groute.log)
 	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_2_groute.odb OUTPUT=$(TOP)/5_3_groute.odb CORNERS=ss STAGE=5_groute \
 	  PARASITICS=global_routing $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/5_3_groute.log)
-	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_3_groute.odb OUTPUT=$@ CORNERS=ff STAGE=5_groute \
+	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_3_groute.odb OUTPUT=$(TOP)/5_4_groute.odb CORNERS=ff STAGE=5_groute \
 	  PARASITICS=global_routing $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/5_4_groute.log)
+	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_4_groute.odb OUTPUT=$@ CORNERS=ss STAGE=5_groute \
+	  PARASITICS=global_routing $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/5_5_groute.log)
 
 # ------------------------------------------------------ one corner alone ----
 
@@ -105,11 +112,11 @@ VPU_ROUTED    := flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/routed_timing.tcl
 
 $(eval $(call content_rule,vpu_6_1_route_odb,$(VPU_ROUTED) flow/route.tcl))
 $(TOP)/6_1_route.odb: $(TOP)/5_groute.odb $(KIT)/padding.tcl $(call stamp,vpu_6_1_route_odb)
-	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" $(VPU_OPENROAD) flow/route.tcl,$(TOP)/6_1_route.log)
+	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" $(VPU_ROUTER) flow/route.tcl,$(TOP)/6_1_route.log)
 
-$(eval $(call content_rule,vpu_6_route_odb,$(VPU_ROUTED) flow/route_clean.tcl))
+$(eval $(call content_rule,vpu_6_route_odb,$(VPU_ROUTED) flow/route_clean.tcl flow/route_clean.sh))
 $(TOP)/6_route.odb: $(TOP)/6_1_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_route_odb)
-	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" $(VPU_OPENROAD) flow/route_clean.tcl,$(TOP)/6_route.log)
+	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" sh flow/route_clean.sh $(VPU_OPENROAD),$(TOP)/6_route.log)
 
 $(eval $(call content_rule,vpu_6_final_odb,$(VPU_ROUTED) flow/final.tcl))
 $(TOP)/6_final.odb: $(TOP)/6_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_final_odb)

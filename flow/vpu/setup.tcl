@@ -44,6 +44,14 @@ set macro_halo            1.0
 
 set place_density         0.55
 
+# The scoreboard's comparators are packed to 98% in a 10 um bin by global
+# placement (R15), and the router's first pass left 8,000 of its 35,000
+# markers in that 20 um square (R26). Global placement's own padding of
+# four sites a side with an overflow of 5% spread that bin to 68% (R27),
+# but for 5% more wire length, and the global route then missed setup by
+# 116 ps before repair and 29 ps after it, and its incremental pass ended
+# in overflow (R30). It is not used.
+
 # Every switching port meets a buffer. scan_en is held by case analysis in
 # both modes, yet drives every scan flop, clock gate and slice.
 set port_buffers          1
