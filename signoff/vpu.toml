@@ -56,4 +56,4 @@ reason = "flops are swapped for scan flops and chained after global placement"
 # ----------------------------------------------------------------- power ----
 
 [power]
-workload = "test=workload"
+workload = "test=workload,min_fma_per_cycle=6.0"
