@@ -1053,3 +1053,19 @@ The weaknesses known in the design as built are listed below.
 * A load reservation removes the starvation of a four-beat load, but no run holds the
   short loads long enough to show an unbounded wait without it. The loads traffic of
   the stores run checks data and completion only.
+* The lockstep assertion in vpu is guarded by reset_n alone. From a random or
+  all-ones start, reset_n is arbitrary until the first clock edge, so the check fires
+  in every gate-level run of the slice's netlists (sign-off run R35). A guard that arms
+  it once reset_n has been low at an edge passes those runs (R34), but changes the
+  top's synthesised netlist, and waits for the top's next rebuild.
+* The slice's clock trunks leave M5 and M6 for short M3 and M4 jogs beside their
+  buffers: the rule report on the routed slice counts 173 such segments on 209 trunk
+  nets (R37).
+* The scoreboard's comparators are placed as one dense cluster in the north band
+  (98% of a 10 um bin after global placement), where the top's first router pass left
+  a quarter of its markers (R26). Spreading it with placement padding cost setup and
+  global-route overflow (R30); the cluster needs room of its own, or a placement that
+  keeps its timing.
+* On the scan outputs, the slower of slice 3's outputs (scan_out[15]) missed setup by
+  6.8 ps after the tree with the held repeaters (R31) and was met after the global
+  route's repair.

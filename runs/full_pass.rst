@@ -92,8 +92,130 @@ at +19.8 ps (SS and FF loaded together), with 85 buffers added. The slice's deta
 R11, and 80% with 8,446 against 9,949. Pass 0 ended after 33 minutes with 15,613 markers (18,232 in R11), and pass 1
 reached 50% with 11,287 (13,548 in R11) when the runs were stopped.
 
-5. Not reached
-==============
+5. Slice to GDS (R25)
+=====================
 
-Neither level has a GDS or a full sign-off run from this pass. The slice's views, flat timing, skew and the rule
-report on routed databases wait for the slice's next detailed route.
+The slice's detailed route was run again from the global route of R21 (make slice, 8 threads, flow of commit
+b244e73). It converged as before, to the same two M4 spacing markers between a bank macro and its neighbour's first
+read-data net, and wrote its database after 143 minutes::
+
+  pass     0       1      2      3    4    6 ... 32
+  markers  15,613  2,637  1,953  53   7    2
+
+  router markers         2
+  antenna violations     0
+  unrouted nets          0
+  signal wire um         304687
+  vias                   547965
+
+route_clean.tcl then rerouted the two nets, and the router stopped 7 minutes into that round with DRT-1231 on the
+scan-enable pin of a collector flop whose net the round had not touched. The stage now ends with status 3 when a
+clean round is stopped, and flow/route_clean.sh runs it again without clean rounds, so that the route is taken as it
+stands (commit e3e5e6b). With that, the slice went on to its final database, GDS and the three timing views, each
+written in a session of its own. Timing on extracted parasitics, both corners loaded (6_final_timing.txt)::
+
+  corner check       ws ps     tns ps
+  ss     setup       105.0        0.0
+  ss     hold         22.4        0.0
+  ff     setup       540.2        0.0
+  ff     hold         10.0        0.0
+
+The final database holds 50,932 cells (7,072.7 um2, 55.0% of the core with the banks and taps) and 273,106 fill
+cells. The ECO stage found setup and hold met at SS and FF and changed nothing. The routed slice is
+runs/vpu_slice_route.png.
+
+6. Top: where the first pass leaves its markers (R26)
+=====================================================
+
+The top's global route of R15 was routed again for pass 0 alone, with the router's marker report (a scratch script,
+not a flow stage, 6 threads). The report holds 35,266 markers, and marker_map counts them by region::
+
+  24,853  north band        9,069 on M2, 5,961 on M3, 5,450 on M4, 2,194 on M6
+  10,038  south band        3,000 on M4, 2,970 on M2, 2,231 on M6, 1,379 on M3
+     375  within 1.5 um of a slice edge
+       0  over the slices or in the channels
+
+The densest 20 um squares are in the north band's middle: 7,989 markers in x 180-200, y 200-220 um, then 3,185 and
+2,366 beside it, and three squares of about 1,100 each in the south band's middle. The 20 um square with 7,989 holds
+the scoreboard: 467 of its flops, 414 HB4xp67 and 400 BUFx2 hold buffers, 1,284 AND2x2 and 765 XNOR2 and XOR2 cells.
+Its densest 10 um bin holds 90% of the bin's area in cells after the global route, and 98% right after global
+placement, although the placement density is 0.55: the placer stops at an overflow of 10%, and that overflow lies in
+the dispatch region's comparators. Of the 3,899 M6 spacing markers, 3,776 name VDD or VSS beside a signal net; the
+ones read lie at the x of an M7 stripe and are 54 nm wide, the width of a VIA67 pad, so they are signal wires that
+pass the grid's M2-to-M7 stacks in the bands.
+
+Of the 5,418 hold buffers, 1,286 sit on the load staging's port registers (load_data has a minimum input delay of 0
+against the mean clock arrival) and about 3,500 on the store staging's entries in the south band (the slices' store
+data against south-band registers clocked 22 ps after the slices' own).
+
+7. Top: global placement padding (R27, R28, R30)
+================================================
+
+Global placement was tried with four settings on the top's floorplan database of R15 (R27, scratch, 3 threads each),
+judged by the densest 10 um bin after global placement and by the placer's wire length:
+
+========================================  ===============  ===========================
+Setting                                   Densest bin      HPWL (placer's units)
+========================================  ===============  ===========================
+as in R15 (density 0.55, overflow 0.10)   98%              275.6 M
+overflow 0.03                             90%              275.5 M
+padding 2 sites a side                    77%              286.9 M
+routability-driven                        98%              276.3 M
+padding 4 sites a side, overflow 0.05     68%              289.0 M
+========================================  ===============  ===========================
+
+The last was taken into the flow (R28) together with new provisional views from the slice's global route of R21.
+Global route then missed setup by 152.7 ps on scan_out[14]: the resizer's buffer removal had taken two of the four
+repeaters on slice 3's scan output, and the buffers that repair put back ran 341 um west, 103 um east and 88 um west.
+The repeaters are now built before global placement, fixed while it runs, and held from the resizer (R29, R30,
+commit e3e5e6b); R29, with the repeaters held but built after global placement, still had 270 ps west of the last
+repeater from two buffers that global placement's own resizer had put on the bare run.
+
+With the repeaters fixed and the padding (R30), the tree met setup within 6.8 ps, but the global route missed setup
+by 115.6 ps before repair and 28.5 ps after it, and its incremental pass after repair ended in overflow (GRT-0116).
+The padding was taken out again, so the scoreboard cluster stands as in R15.
+
+8. Top with the slice's final views (R31, R32)
+==============================================
+
+The top was rebuilt from its floorplan with the views of the routed slice (R25) and commit e3e5e6b (R31). After the
+global route, one corner a session (5_groute_corner_*.rpt): SS setup +8.2 ps, SS hold +40.1 ps, FF setup +165.6 ps,
+FF hold +11.1 ps, overflow 0, 5,339 hold buffers at the tree. The tree balance (4_cts_balance.txt): top registers
+411.3 ps, slice registers 401.1 ps, south registers 423.8 ps.
+
+The detailed route (R32) was started with ROUTE_ITERATIONS=1, which ends the router after pass 1, at 8 threads, to
+reach a database and a GDS that sign-off can read in this pass; the flow's default is 32 passes.
+
+9. Slice sign-off (R33, R34, R35)
+=================================
+
+The first full `signoff run` of the slice (R33, -j 8) stopped power and ir with an error, since the configuration
+named the workload "test=workload" while design.json's run is "+test=workload +min_fma_per_cycle=6.0"; both
+configurations now name it in full (commit 0b58e40). The second (R35, -j 6, --record) ran every check::
+
+  FAIL  gatesim      0 of 24 items passed
+        fail synth/test=workload,min_fma_per_cycle=6.0 | fails from seed2, seed3: %Error: vpu.sv:235:
+             Assertion failed in vpu_tb.dut: 'assert' failed.
+  FAIL  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M4: 2 ... bank[0].memory.read_data[0] and inst:bank[1].memory.wide.macro at
+             17.788 108.792 um, bank[2].memory.read_data[0] and inst:bank[3].memory.wide.macro at 90.590 108.792 um
+  PASS  power        3 of 3 items passed
+  PASS  ir           2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+        note: the deck ran on 40 of the die's 198 windows; --seed draws others
+  PASS  lvs          7 of 7 items passed
+        note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins
+  PASS  slack        36 of 36 items passed
+  SIGNOFF FAIL vpu_slice (not signed off): 25 passed; failed: gatesim, routing
+
+Its figures (runs/signoff.csv, written by --record): setup slack 105.0 ps, hold slack 8.5 ps, 27,496 timed endpoints,
+cell area 7,072.7 um2, wire 304,687 um, power 37.9 mW at the typical corner (macros 21.2 mW), IR drop 0.42% (2.9 mV).
+
+The gate-level failure is the top RTL's lockstep check (rtl/top/vpu.sv), which the slice's bench runs around the four
+slice netlists. From a random or all-ones start, the top's reset_n is arbitrary until the first clock edge, and the
+check, guarded only by reset_n, reads the slices' arbitrary state at that edge (the failure is at 1000 ps, the first
+edge). A guard that arms the check once reset_n has been low at an edge, under `ifndef SYNTHESIS, passed all 24 items
+in a gatesim-only run with the edit left uncommitted (R34). It is not committed: Yosys defines SYNTHESIS and then
+sees none of the block, but the top's present netlist holds some logic of the ignored assertions, and without it ABC
+maps the top differently (26,118 cells against 26,147, a different netlist), so the edit needs the top's next
+rebuild from synthesis. The layout of this pass keeps the netlist of commit 3976833.

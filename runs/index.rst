@@ -46,6 +46,30 @@ R22    vpu_slice  route       bd4ad9d     n/a     n/a     n/a       n/a    15,61
 R24    vpu        route test  378db2d     n/a     n/a     n/a       n/a    8,948 at    grid's M2-to-M7 stacks taken off,
                                                                            30% of      against 9,311 in R17
                                                                            pass 0
+R25    vpu_slice  route       b244e73     n/a     n/a     n/a       n/a    2 after     143 minutes at 8 threads, from
+                                                                           pass 32     R21's global route
+R25    vpu_slice  final       e3e5e6b     +105.0  0       +22.4 SS, n/a    2           extracted, both corners loaded;
+                                                  +10.0 FF                             7,072.7 (55.0%), 50,932; GDS,
+                                                                                       views
+R26    vpu        route test  b244e73     n/a     n/a     n/a       n/a    35,266      pass 0 of R15 with its marker
+                                                                           after       report, scratch script
+                                                                           pass 0
+R27    vpu        gpl trials  b244e73     n/a     n/a     n/a       n/a    n/a         densest 10 um bin 98% as in R15,
+                                                                                       68% with padding 4 and overflow
+                                                                                       0.05 (scratch)
+R28    vpu        groute      uncommitted -152.7  -157.8  +23.1 SS, 0      n/a         padding 4; scan_out[14] repeaters
+                                                  +19.8 FF                             removed by repair
+R29    vpu        cts         uncommitted -202.2  -241.4  +26.8     n/a    n/a         repeaters held, placed after
+                                                                                       global placement; stopped
+R30    vpu        groute      uncommitted -28.5   n/a     n/a       >0     n/a         padding 4, repeaters fixed;
+                                                                                       overflow after repair, stopped
+R31    vpu        cts         e3e5e6b     -6.8    -6.8    +29.1     n/a    n/a         5,339 hold buffers; final slice
+                                                                                       views (R25)
+R31    vpu        groute      e3e5e6b     +8.2    0       +40.1 SS, 0      n/a         one corner a session
+                                                  +11.1 FF
+R32    vpu        route       e3e5e6b     n/a     n/a     n/a       n/a    43,499      ROUTE_ITERATIONS=1, 8 threads;
+                                                                           after       pass 0 took 53 minutes
+                                                                           pass 0
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -76,6 +100,14 @@ R18    both       make ci on a fresh clone, empty HOME  c12c4aa     pass (exit 0
                                                                     detailed routes
 R23    both       make ci on a fresh clone, empty HOME  1d15464     pass (exit 0) in 37 minutes, niced beside two
                                                                     detailed routes
+R33    vpu_slice  full run (R25's final database,       e3e5e6b     FAIL: gatesim 0 of 24, routing (2 markers); power
+                  GDS and views)                                    and ir stopped on the workload's name
+R34    vpu_slice  gatesim, with a simulation-only       uncommitted PASS 24 of 24 (probe of the lockstep guard)
+                  guard on the top's lockstep checks
+R35    vpu_slice  full run, --record                    0b58e40     FAIL: gatesim 0 of 24, routing (2 markers); 25
+                                                                    checks pass; setup +105.0 ps, hold +8.5 ps, IR
+                                                                    0.42%, 37.9 mW; figures in runs/signoff.csv
+R36    both       make ci on a fresh clone, empty HOME  0b58e40     see below
 =====  =========  ====================================  ==========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
@@ -93,6 +125,11 @@ R7     check-ir            sign-off reports of both levels               fail, n
 R7     each "-bad" target  a deliberately broken input                   each check failed as intended
 R20    check-scan (vpu)    top 5_groute.odb, slice 5_groute.odb          fail, the top's netlist does not compile
                                                                          (clock_delayN used for a buffer and a net)
+R37    check-rules         slice 6_final.odb (R25)                       fail: 0 unpadded pin-dense cells, 0 shapes on
+                                                                         673 reserved M6 tracks, 173 clock-trunk
+                                                                         segments below M5
+R37    check-scan          slice 6_final.odb netlist (R25)               pass, 4 chains of 1661 to 1662 flops, 6719
+                                                                         bits
 =====  ==================  ============================================  ===========================================
 
 2. Records
@@ -102,4 +139,5 @@ R20    check-scan (vpu)    top 5_groute.odb, slice 5_groute.odb          fail, t
 * Top trial floorplan through the clock tree (R6): top_trial.rst
 * Slice rebuilt with port buffers and two-corner repair, into detailed routing (R9, R11): slice_route.rst
 * Top global route without overflow (R14, R15): top_groute.rst
-* First full pass, detailed routes of both levels (R16, R17, R19, R21, R22, R24): full_pass.rst
+* First full pass, detailed routes of both levels, the slice to GDS and sign-off, the top's first detailed route
+  (R16, R17, R19, R21, R22, R24 to R37): full_pass.rst

@@ -9,65 +9,74 @@ under the product's manufacturability rules.
 
 ![vpu after placement](runs/vpu_place.png)
 
-The picture shows the top level after placement (run R15): the four slices in a row, the north band with the APB
-block at the west end, the dispatcher beside the queue macro and a load staging macro above each slice, and the south
-band with each slice's store staging below it and the reduction in the middle.
+![vpu_slice after routing](runs/vpu_slice_route.png)
+
+The first picture shows the top level after placement (run R15): the four slices in a row, the north band with the
+APB block at the west end, the dispatcher beside the queue macro and a load staging macro above each slice, and the
+south band with each slice's store staging below it and the reduction in the middle. The second shows the routed
+slice (run R25), with its banks at the west and east edges.
 
 ## Status
 
-The design is **not signed off**, and neither level has a GDS yet. The RTL is frozen at commit 3976833, with the
-outlines fixed from the measured cell area (specification, section 13). The sign-off command's function groups pass
-on both levels, and its early checks on the placed slice and the top's netlist. The top now routes globally without
-overflow and meets timing there at SS and FF. Both detailed routes of the first full pass were lost or cut short: the
-slice's route ended with two markers after 137 minutes, but its database was deleted after the script stopped past
-its end (R16), and the top's first router pass left 39,774 markers (R17). So no full `signoff run` of either level
-exists yet. Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures
-come from commits f887813 to 77a4a76.
+The design is **not signed off**. The RTL is frozen at commit 3976833, with the outlines fixed from the measured cell
+area (specification, section 13). The slice is routed to its final database, GDS and timing views (R25), and its
+full `signoff run` fails on two checks only (R35): `routing`, with two M4 spacing markers between a bank macro and its
+neighbour's first read-data net, and `gatesim`, where the top RTL's lockstep assertions, run around the slice's
+netlists, fire before reset has acted (a simulation-only guard passes in a probe, R34, and waits for the top's next
+rebuild). The top is routed globally with the slice's final views and meets timing there at SS and FF (R31); its
+detailed route was capped at two passes to reach a first GDS (R32), and pass 0 left 43,499 markers, most of them in
+the scoreboard's dense cluster in the north band (R26). Each figure below names the run that made it, and
+`runs/index.rst` gives each run's commit. The figures come from commits f887813 to bae5daa.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| Sustained throughput (`fma_per_cycle`, workload run) | >= 6 | 7.96 | R13 |
+| Sustained throughput (`fma_per_cycle`, workload run) | >= 6 | 7.96 | R13, R35 |
 | Peak throughput (conflict-free stream) | 8 | 8.00 | R8 |
-| Store latency, uncontended (`store_latency_cycles`) | <= 13 | 11 | R13 |
+| Store latency, uncontended (`store_latency_cycles`) | <= 13 | 11 | R13, R35 |
 | Bench runs passing on the RTL | 12 of 12 | 12 of 12 | R13 |
 | Line / branch coverage, top level | >= 90% / 90% | 100% / 99.7% | R13 |
 | Mutants caught, all / control, top level | >= 85% / 70% | 100% / 90% | R13 |
-| Mutants caught, slice level | >= 85% / 70% | pass / pass | R18 |
-| Slice cells after synthesis (LANES = 2 / 1) | <= 78,000 (1.5 x 52,000) | 40,867 / 30,208 | R4 |
+| Mutants caught, slice level | >= 85% / 70% | pass / pass | R35 |
+| Gate-level runs of the slice's netlists, random and all-ones starts | 24 of 24 | 0 of 24 (lockstep assertion before reset) | R35 |
+| Slice cells after synthesis (LANES = 2 / 1) | <= 78,000 (1.5 x 52,000) | 40,863 / 30,208 | R35, R4 |
 | Top cells after synthesis (slice as black box) | <= 48,000 (1.5 x 32,000) | 26,147 | R14 |
-| Slice setup / hold after global route, SS / FF | >= 0 | +94.3 / +35.3 and +19.3 ps | R9 |
-| Slice global-route overflow | 0 | 0 | R9 |
-| Slice detailed route, router markers | 0 | 2 (database lost) | R16 |
-| Top setup / hold after global route, one corner a session | >= 0 | +12.8 / +36.0 SS, +20.0 FF ps | R15 |
-| Top global-route overflow | 0 | 0 | R15 |
-| Top detailed route, router markers | 0 | 39,774 after pass 0 | R17 |
+| Slice setup / hold, sign-off (extracted) | >= 0 | +105.0 / +8.5 ps | R35 |
+| Slice detailed route, router markers | 0 | 2 | R25, R35 |
+| Slice static IR drop (its share of 3%) | <= 1.5% | 0.42% (2.9 mV) | R35 |
+| Slice power at the workload, typical corner | none set | 37.9 mW | R35 |
+| Top setup / hold after global route, one corner a session | >= 0 | +8.2 / +40.1 SS, +11.1 FF ps | R31 |
+| Top global-route overflow | 0 | 0 | R31 |
+| Top detailed route, router markers | 0 | 43,499 after pass 0 | R32 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.3% / 10.2% | R7 |
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
 | No unknown control output after reset (Icarus) | 0 | 0 of 2,572 samples | R7 |
-| Scan shift through every slice chain | 4 of 4 | 4 of 4 (placed slice) | R7 |
-| Scan shift through every top chain | 20 of 20 | netlist does not compile | R20 |
+| Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R37 |
+| Scan shift through every top chain | 20 of 20 | not run on a routed top | |
+| Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 173 | R37 |
 | Skew within clk over the hierarchy | <= 100 ps | not measured on routed levels | |
 | Flat timing across the hierarchy | no violation | not measured on routed levels | |
-| Static IR drop, slice + top | <= 3% per rail | not measured | |
-| Rule report (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | no final database yet | |
-| Setup and hold at SS and FF after routing | >= 0 | not measured | |
+| Static IR drop, slice + top | <= 3% per rail | the top's share not measured | |
+| Setup and hold at SS and FF after routing, top | >= 0 | not measured | |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model and its vector cases, the RTL of both levels
 with LANES = 2 and LANES = 1 and its freeze, the top-level bench (twelve runs), coverage and the mutation bars on both
-levels, the constraints by mode, both levels' flows through global route with timing met at SS and FF, the slice's
-detailed route to two markers, and the project's own checks, each seen to fail on a bad input: four-state reset,
-Vt mix, scan shift, utilisation and aspect, rule report, IR total, flat timing and skew across the hierarchy.
+levels, the constraints by mode, the slice's layout to GDS and views with every sign-off check but two passing (R35),
+the top's flow through global route with timing met at SS and FF on the slice's final views (R31), and the project's
+own checks, each seen to fail on a bad input: four-state reset, Vt mix, scan shift, utilisation and aspect, rule
+report, IR total, flat timing and skew across the hierarchy.
 
-Open, each listed in `signoff/pending`:
+Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows):
 
-- the slice's final database, GDS and views (its detailed route has to be run again, about two hours at 8 threads),
-  then its full `signoff run`;
-- the top's detailed route, which left 39,774 markers after pass 0 for a cause not yet found (the grid's stacked
-  vias in the bands were tested and account for about 4%, `runs/full_pass.rst`), its GDS and its full `signoff run`;
-- the rule report, flat timing, skew over the hierarchy, the top's scan shift and the IR total on final databases.
+- the slice's two router markers at the banks and its gate-level runs (the lockstep assertion's guard, which changes
+  the top's netlist and so waits for the top's next rebuild);
+- the slice's clock trunks, which leave M5 and M6 for short M3 and M4 jogs at 173 places (rule report, R37);
+- the top's detailed route: the scoreboard cluster has to be spread without losing setup, then a full route, GDS and
+  the top's full `signoff run`;
+- flat timing, skew over the hierarchy, the top's scan shift, the top's rule report and the IR total, all of which
+  need the top's final database.
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
