@@ -107,7 +107,8 @@ R34    vpu_slice  gatesim, with a simulation-only       uncommitted PASS 24 of 2
 R35    vpu_slice  full run, --record                    0b58e40     FAIL: gatesim 0 of 24, routing (2 markers); 25
                                                                     checks pass; setup +105.0 ps, hold +8.5 ps, IR
                                                                     0.42%, 37.9 mW; figures in runs/signoff.csv
-R36    both       make ci on a fresh clone, empty HOME  0b58e40     see below
+R36    both       make ci on a fresh clone, empty HOME  0b58e40     pass (exit 0) in 34 minutes, niced beside the
+                                                                    top's detailed route and a sign-off run
 =====  =========  ====================================  ==========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
