@@ -219,3 +219,60 @@ in a gatesim-only run with the edit left uncommitted (R34). It is not committed:
 sees none of the block, but the top's present netlist holds some logic of the ignored assertions, and without it ABC
 maps the top differently (26,118 cells against 26,147, a different netlist), so the edit needs the top's next
 rebuild from synthesis. The layout of this pass keeps the netlist of commit 3976833.
+
+10. Top to a first GDS (R32)
+============================
+
+The top's detailed route from R31 ran two passes (ROUTE_ITERATIONS=1) at 8 threads in 114 minutes, beside the
+slice's sign-off runs and make ci::
+
+  pass 0   43,499 markers   53 minutes
+  pass 1   23,215 markers   58 minutes
+
+  Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+  CutSpcTbl            0      0      0      0    506      0    362      0     52      0     46      0
+  EOL                  0    536      0    488      0    390      0    121      0     25      0     19
+  Metal Spacing       50    357      0    873      0   3151      0    271      0   3624      0     19
+  Recheck              4    189      0    129      0     13      0      0      0      0      0      0
+  Short                0   1577    136   1552     24    921     24    384      9    314     10     28
+  eolKeepOut           0   2151      0   1672      0   2210      0    748      0    164      0     66
+
+  router markers         23215
+  antenna violations     0
+  unrouted nets          0
+  signal wire um         389940
+  vias                   492779
+
+Pass 1 cleared half of the markers elsewhere but not in the scoreboard's square: by marker_map, 7,883 of the 23,215
+lie in x 180-200, y 200-220 um (7,989 after pass 0 in R26), and 18,490 in the north band. route_clean left the nets
+as they were (more than 200 markers), and the stage went on to the final database and a GDS with the slice's GDS
+merged (6_final.gds), so that sign-off can read the top. runs/vpu_route.png is the final database's picture (cells
+and fill; the picture script draws no wires).
+
+Timing on the extracted, unfinished route, both corners loaded (6_final_timing.txt)::
+
+  corner check       ws ps     tns ps
+  ss     setup      -175.1    -2126.0
+  ss     hold         23.6        0.0
+  ff     setup       108.6        0.0
+  ff     hold         -4.9     -109.3
+
+The worst setup paths run from the issue and store-control registers through wire buffers whose outputs show 170 to
+270 ps for 1 to 2 fF of pin load, so their delay is in the wires that the unfinished route left; at global route the
+same design met setup by 8.2 ps (R31). The final database holds 38,353 cells (5,298.1 um2) and 575,705 fill cells.
+
+11. Top sign-off and the checks across the hierarchy (R38, R39)
+===============================================================
+
+The top's first full `signoff run` (R38, -j 8) was started on the final database and GDS of R32, and the project's
+own checks on both final databases beside it (R39). The rule report on the top finds 0 unpadded pin-dense cells of
+8,838, 0 shapes on the 1,774 reserved M7 tracks, and 639 clock-trunk segments below M6 on 197 trunk nets (M4 and M5
+pieces beside the band trees' buffers). The first items of R38 to fail are configuration gaps of the top, which no
+earlier run reached:
+
+* structure: 37 unread inputs not listed under [[allow]] (apb_paddr[1:0], apb_pprot, apb_pstrb and upper apb_pwdata
+  bits, which the register map does not use);
+* crossings: 204 crossings between apb_clk and clk with no [[crossing]] entry (the enable, request and acknowledge
+  synchronisers, both reset synchronisers, and the read-data hold register that the request handshake guards).
+
+The rest of R38 and R39 had not ended when this section was written.

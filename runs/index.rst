@@ -67,9 +67,10 @@ R31    vpu        cts         e3e5e6b     -6.8    -6.8    +29.1     n/a    n/a  
                                                                                        views (R25)
 R31    vpu        groute      e3e5e6b     +8.2    0       +40.1 SS, 0      n/a         one corner a session
                                                   +11.1 FF
-R32    vpu        route       e3e5e6b     n/a     n/a     n/a       n/a    43,499      ROUTE_ITERATIONS=1, 8 threads;
-                                                                           after       pass 0 took 53 minutes
-                                                                           pass 0
+R32    vpu        route       e3e5e6b     -175.1  -2126   +23.6 SS, n/a    23,215      ROUTE_ITERATIONS=1, 8 threads,
+                                                  -4.9 FF                after       114 minutes (43,499 after pass
+                                                                           pass 1      0); extracted; 5,298.1, 38,353;
+                                                                                       GDS
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -131,6 +132,9 @@ R37    check-rules         slice 6_final.odb (R25)                       fail: 0
                                                                          segments below M5
 R37    check-scan          slice 6_final.odb netlist (R25)               pass, 4 chains of 1661 to 1662 flops, 6719
                                                                          bits
+R39    check-rules         top 6_final.odb (R32)                         fail: 0 unpadded pin-dense cells, 0 shapes on
+                                                                         1,774 reserved M7 tracks, 639 clock-trunk
+                                                                         segments below M6
 =====  ==================  ============================================  ===========================================
 
 2. Records

@@ -23,10 +23,12 @@ area (specification, section 13). The slice is routed to its final database, GDS
 full `signoff run` fails on two checks only (R35): `routing`, with two M4 spacing markers between a bank macro and its
 neighbour's first read-data net, and `gatesim`, where the top RTL's lockstep assertions, run around the slice's
 netlists, fire before reset has acted (a simulation-only guard passes in a probe, R34, and waits for the top's next
-rebuild). The top is routed globally with the slice's final views and meets timing there at SS and FF (R31); its
-detailed route was capped at two passes to reach a first GDS (R32), and pass 0 left 43,499 markers, most of them in
-the scoreboard's dense cluster in the north band (R26). Each figure below names the run that made it, and
-`runs/index.rst` gives each run's commit. The figures come from commits f887813 to bae5daa.
+rebuild). The top is routed globally with the slice's final views and meets timing there at SS and FF (R31). Its
+detailed route was capped at two passes to reach a first GDS (R32): it left 23,215 markers, a third of them in the
+20 um square of the scoreboard's dense cluster in the north band (R26), and on that unfinished route SS setup is
+-175.1 ps. The top's first full `signoff run` (R38) and the checks across the hierarchy (R39) run on that GDS and
+final database. Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The
+figures come from commits f887813 to 25b026f.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,7 +48,8 @@ the scoreboard's dense cluster in the north band (R26). Each figure below names 
 | Slice power at the workload, typical corner | none set | 37.9 mW | R35 |
 | Top setup / hold after global route, one corner a session | >= 0 | +8.2 / +40.1 SS, +11.1 FF ps | R31 |
 | Top global-route overflow | 0 | 0 | R31 |
-| Top detailed route, router markers | 0 | 43,499 after pass 0 | R32 |
+| Top detailed route, router markers (capped at two passes) | 0 | 23,215 (43,499 after pass 0) | R32 |
+| Top setup / hold on the unfinished route, SS and FF loaded together | >= 0 | -175.1 SS / -4.9 FF ps | R32 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.3% / 10.2% | R7 |
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
@@ -54,10 +57,10 @@ the scoreboard's dense cluster in the north band (R26). Each figure below names 
 | Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R37 |
 | Scan shift through every top chain | 20 of 20 | not run on a routed top | |
 | Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 173 | R37 |
+| Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 639 | R39 |
 | Skew within clk over the hierarchy | <= 100 ps | not measured on routed levels | |
 | Flat timing across the hierarchy | no violation | not measured on routed levels | |
 | Static IR drop, slice + top | <= 3% per rail | the top's share not measured | |
-| Setup and hold at SS and FF after routing, top | >= 0 | not measured | |
 
 ## What is closed and what is open
 
@@ -72,11 +75,12 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
 
 - the slice's two router markers at the banks and its gate-level runs (the lockstep assertion's guard, which changes
   the top's netlist and so waits for the top's next rebuild);
-- the slice's clock trunks, which leave M5 and M6 for short M3 and M4 jogs at 173 places (rule report, R37);
-- the top's detailed route: the scoreboard cluster has to be spread without losing setup, then a full route, GDS and
-  the top's full `signoff run`;
-- flat timing, skew over the hierarchy, the top's scan shift, the top's rule report and the IR total, all of which
-  need the top's final database.
+- the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 173 places in the
+  slice, R37, and 639 at the top, R39);
+- the top's detailed route: the scoreboard cluster has to be spread without losing setup, then a full route, and the
+  top's `signoff run` on a clean GDS (the first, R38, reads the unfinished route of R32);
+- flat timing, skew over the hierarchy, the top's scan shift and the IR total on the final databases (R39; the top's
+  database is the unfinished route of R32).
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
