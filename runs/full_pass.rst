@@ -275,4 +275,9 @@ earlier run reached:
 * crossings: 204 crossings between apb_clk and clk with no [[crossing]] entry (the enable, request and acknowledge
   synchronisers, both reset synchronisers, and the read-data hold register that the request handshake guards).
 
+Both are listed now in signoff/vpu.toml, each with the interface's reason: the unread inputs (and load_tag[4:0],
+the vd bits that the pool does not need), and the crossings as synchronisers, reset synchronisers and two qualified
+transfers of the read handshake. With them, structure (7 of 7) and crossings (6 of 6) pass on R32's netlist (R40,
+--only structure,crossings).
+
 The rest of R38 and R39 had not ended when this section was written.
