@@ -112,7 +112,7 @@ R36    both       make ci on a fresh clone, empty HOME  0b58e40     pass (exit 0
                                                                     top's detailed route and a sign-off run
 R38    vpu        full run (R32's final database and    e12b1f3     see runs/full_pass.rst, section 11
                   GDS)
-R40    vpu        structure, crossings                  this commit PASS: 7 of 7 and 6 of 6 items, with the unread
+R40    vpu        structure, crossings                  dc5f9fa     PASS: 7 of 7 and 6 of 6 items, with the unread
                                                                     inputs and crossings listed
 =====  =========  ====================================  ==========  ==================================================
 
