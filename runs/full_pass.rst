@@ -280,4 +280,28 @@ the vd bits that the pool does not need), and the crossings as synchronisers, re
 transfers of the read handshake. With them, structure (7 of 7) and crossings (6 of 6) pass on R32's netlist (R40,
 --only structure,crossings).
 
-The rest of R38 and R39 had not ended when this section was written.
+The checks of R38 that had ended when this section was written (about 20 minutes into the run)::
+
+  PASS  lock, size, placement, equiv, bench, design, coverage, rtl, grid, parasitics, corners, power, macros,
+        constrained, exceptions, sdc
+  PASS  gatesim      24 of 24 items (the top's netlists, where the RTL's lockstep check does not exist)
+  FAIL  structure    5 of 6    37 unread inputs not listed (listed since, R40)
+  FAIL  crossings    1 of 2    204 unlisted crossings (listed since, R40)
+  FAIL  electrical   6 of 13   slew: 182 pins over at SS, worst 0.948 ns at _37383_/D (at most 0.32);
+                               port_buffers: apb_clk meets logic with no buffer
+  FAIL  slack        33 of 36  setup/func/SS -175.1 ps, 79 of 12,293 endpoints (store_credits, as in R32);
+                               hold/func/FF and hold/shift/FF -7.3 ps, 102 endpoints, u_slice3/store_word_data[58]
+                               to g_store[3]'s entry 2
+  FAIL  clocks       10 of 16  apb_clk drives 76 registers with no tree; port_skew/SS/clk 95.6 ps (at most
+                               62.5), 206 of 729 port registers over, at the load staging's port registers;
+                               clock slew at TT 197 ps on apb_prdata's registers (at most 60)
+  FAIL  lvs          6 of 7    293 shorts, VDD to VSS among them: the unfinished route's shorts
+  FAIL  ir           0 of 2    VDD 4.43% (31 mV) at u_slice2, VSS 4.36% at u_slice3 (at most 1.5%), each slice
+                               counted at its own 37.9 mW
+
+The unfinished route explains the slew, setup, hold and shorts. Three findings stand apart from it and are new:
+apb_clk has no clock tree (the top's cts.tcl builds the tree of clk only), the load staging's port registers spread
+95.6 ps around their mean at SS against the 62.5 ps that the port budgets allow, and the top's grid drops 4.4%
+into the slices, whose supply reaches them only through the M7 stripes' vias onto their M6 pins.
+
+The rest of R38 (routing, drc, mutants) and of R39 had not ended when this section was written.

@@ -26,8 +26,10 @@ netlists, fire before reset has acted (a simulation-only guard passes in a probe
 rebuild). The top is routed globally with the slice's final views and meets timing there at SS and FF (R31). Its
 detailed route was capped at two passes to reach a first GDS (R32): it left 23,215 markers, a third of them in the
 20 um square of the scoreboard's dense cluster in the north band (R26), and on that unfinished route SS setup is
--175.1 ps. The top's first full `signoff run` (R38) and the checks across the hierarchy (R39) run on that GDS and
-final database. Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The
+-175.1 ps. The top's first full `signoff run` (R38) on that GDS passes its function, gate-level, power, grid and
+constraint checks, and fails on slew, slack and shorts from the unfinished route, and on three findings of its own:
+apb_clk has no clock tree, the load staging's port registers spread 95.6 ps against 62.5 at SS, and the static drop
+into the slices is 4.4% against 1.5% (`runs/full_pass.rst`, section 11). Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The
 figures come from commits f887813 to 25b026f.
 
 | target | limit | measured | run |
@@ -60,7 +62,9 @@ figures come from commits f887813 to 25b026f.
 | Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 639 | R39 |
 | Skew within clk over the hierarchy | <= 100 ps | not measured on routed levels | |
 | Flat timing across the hierarchy | no violation | not measured on routed levels | |
-| Static IR drop, slice + top | <= 3% per rail | the top's share not measured | |
+| Static IR drop, top (its share of 3%) | <= 1.5% | 4.43% VDD, 4.36% VSS | R38 |
+| Gate-level runs of the top's netlists | 24 of 24 | 24 of 24 | R38 |
+| Port skew at SS, top's port registers | <= 62.5 ps | 95.6 ps | R38 |
 
 ## What is closed and what is open
 
@@ -79,6 +83,8 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
   slice, R37, and 639 at the top, R39);
 - the top's detailed route: the scoreboard cluster has to be spread without losing setup, then a full route, and the
   top's `signoff run` on a clean GDS (the first, R38, reads the unfinished route of R32);
+- the top's clock tree for apb_clk, the spread of the load staging's port registers, and the grid's drop into the
+  slices (R38);
 - flat timing, skew over the hierarchy, the top's scan shift and the IR total on the final databases (R39; the top's
   database is the unfinished route of R32).
 
