@@ -229,13 +229,24 @@ module vpu
     token_tag <= slice_done_tag[0];
   end
 
-  // Lockstep checks: only slice 0's tags are used, so every slice must agree
+  // Lockstep checks: only slice 0's tags are used, so every slice must agree.
+  // They are armed once reset_n has been low at a clock edge: before that the
+  // slices' registers hold whatever state they started in (gate-level runs
+  // start from random and all-ones states). Simulation only.
+`ifndef SYNTHESIS
+  logic lockstep_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) lockstep_armed <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && lockstep_armed) begin
       assert (slice_done_valid == '0 || slice_done_valid == '1);
       assert (slice_done_valid == '0 || slice_done_tag == {SLICES{slice_done_tag[0]}});
     end
   end
+`endif
 
   vpu_scoreboard u_scoreboard (
     .clk              (clk),
