@@ -43,6 +43,50 @@ if {[info exists ::env(CLEAN_ROUNDS)] && $::env(CLEAN_ROUNDS) ne ""} {
 lassign [marker_nets $report] markers nets
 puts "route clean: $markers markers after the detailed route"
 
+# Nets whose pins the router found without access on an earlier attempt
+# (flow/route_clean.sh runs the stage again after such a stop). Their wires
+# are taken off as well, as the router then builds their access anew.
+proc stop_nets {file} {
+  set block [ord::get_db_block]
+  set found {}
+  if {![file exists $file]} {
+    return $found
+  }
+  set source [open $file r]
+  set text [read $source]
+  close $source
+  foreach token [regexp -all -inline {[^\s(),;:'"]+} $text] {
+    set token [string trimright $token .]
+    # Names are tried as printed and without the netlist's escapes
+    foreach name [lsort -unique [list $token [string map {\\ {}} $token]]] {
+      set net NULL
+      set slash [string last / $name]
+      if {$slash > 0} {
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+          set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+          if {$iterm ne "NULL"} {
+            set net [$iterm getNet]
+          }
+        }
+      }
+      if {$net eq "NULL"} {
+        set net [$block findNet $name]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend found [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+set stop_file $build/6_route_clean_stops.txt
+set extra [stop_nets $stop_file]
+if {[llength $extra]} {
+  puts "route clean: [llength $extra] nets from earlier stops of the router: $extra"
+  set nets [lsort -unique [concat $nets $extra]]
+}
+
 # An unfinished route with markers all over is left as it is, since
 # rerouting its nets would be a new detailed route
 set clean_limit 200
@@ -64,8 +108,9 @@ for {set round 1} {$markers && $round <= $rounds} {incr round} {
   set report $build/6_route_clean_$round.rpt
   # The router can stop on a pin of an untouched net that it finds without
   # access (DRT-1231, slice R25, 7 minutes into the first round). The
-  # session then ends with status 3, and flow/route_clean.sh runs the stage
-  # again without clean rounds, so that the route is taken as it stands.
+  # message is kept and the session ends with status 3; flow/route_clean.sh
+  # then runs the stage again with that pin's net rerouted too, and at last
+  # without clean rounds, so that the route is taken as it stands.
   if {[catch {
     detailed_route \
       -droute_end_iter $route_iterations \
@@ -73,6 +118,9 @@ for {set round 1} {$markers && $round <= $rounds} {incr round} {
       -verbose 1
   } message]} {
     puts "route clean: round $round stopped by the router: $message"
+    set stops [open $stop_file a]
+    puts $stops $message
+    close $stops
     exit 3
   }
   lassign [marker_nets $report] markers nets
