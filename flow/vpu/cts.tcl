@@ -91,6 +91,7 @@ set files      {}
 foreach band {north south} {
   set sinks($band,gates)     {}
   set sinks($band,registers) {}
+  set sinks($band,port)      {}
 }
 foreach iterm [$clock getITerms] {
   set inst   [$iterm getInst]
@@ -101,6 +102,8 @@ foreach iterm [$clock getITerms] {
     lappend slice_pins $iterm
   } elseif {[string match fakeregfile* $master]} {
     lappend files $iterm
+  } elseif {[string match ICG* $master] && [string map {\\ {}} [$inst getName]] in $cts_port_gates} {
+    lappend sinks($band,port) $iterm
   } elseif {[string match ICG* $master]} {
     lappend sinks($band,gates) $iterm
   } else {
@@ -148,6 +151,28 @@ foreach band {north south} y [list $north_mid $south_mid] {
   }
 }
 
+# A clock gate of port registers that spread over the block's width
+# (cts_port_gates) gets a root of its own beside it, off the band trunk.
+# Its wide tree runs later than the band's others, and the port budgets
+# want every port register near the mean (R38: the load staging's port
+# registers 95.6 ps from it at SS, behind one gate). The balance below
+# gives this root only what delay it lacks.
+foreach band {north south} {
+  if {![llength $sinks($band,port)]} continue
+  set net [add_net clock_${band}_port]
+  set box [[lindex $sinks($band,port) 0] getBBox]
+  set x   [expr {[$box xMin] / double($dbu) - 2.0}]
+  set y   [expr {[$box yMin] / double($dbu)}]
+  set root_head($band,port) [add_buffer $cts_trunk clock_${band}_port_root $x $y $bands $net]
+  foreach iterm $sinks($band,port) {
+    $iterm connect $net
+  }
+  if {[llength $sinks($band,port)] > 1} {
+    lappend tree_nets [$net getName]
+  }
+  puts "cts: $band band, [llength $sinks($band,port)] port gate(s) on a root of their own"
+}
+
 # ------------------------------------------------------------- band trees ----
 
 # Nets behind clock gates get a tree only when they are named. They are
@@ -155,7 +180,7 @@ foreach band {north south} y [list $north_mid $south_mid] {
 # names.
 set gate 0
 foreach band {north south} {
-  foreach iterm $sinks($band,gates) {
+  foreach iterm [concat $sinks($band,gates) $sinks($band,port)] {
     set gated [[[$iterm getInst] findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
       $gated rename clock_gated$gate
@@ -164,6 +189,13 @@ foreach band {north south} {
     }
   }
 }
+# apb_clk's registers get a tree of their own from a root buffer at the
+# port, which also gives the port its buffer. Its registers are not
+# balanced against clk's, as the two clocks are asynchronous.
+set apb_clock [[$block findBTerm apb_clk] getNet]
+$apb_clock setSigType CLOCK
+lappend tree_nets [$apb_clock getName]
+
 puts "cts: trees for [llength $tree_nets] nets"
 
 clock_tree_synthesis \
@@ -289,7 +321,16 @@ for {set round 0} {$round < 32} {incr round} {
     set free  [latency [list $band registers]]
     set gated [latency [list $band gates]]
     puts [format "cts: %s band free registers %.1f ps, gated %.1f ps, slices %.1f ps" $band $free $gated $slice]
-    if {abs($gated - $free) >= 12.0} {
+    set port_late 0.0
+    if {[info exists root_head($band,port)]} {
+      set port [latency [list $band port]]
+      set port_late [expr {$port - $free}]
+      puts [format "cts: %s band port gate's registers %.1f ps" $band $port]
+    }
+    if {$port_late <= -12.0} {
+      set root_head($band,port) [add_delay $root_head($band,port) clock_delay[incr step]]
+      incr added
+    } elseif {abs($gated - $free) >= 12.0} {
       set kind [expr {$gated > $free ? "registers" : "gates"}]
       set root_head($band,$kind) [add_delay $root_head($band,$kind) clock_delay[incr step]]
       incr added
@@ -337,7 +378,8 @@ set out [open $build/4_cts_balance.txt w]
 puts $out [format "top registers   %.1f ps" [mean_clock_arrival clk [lindex $corners 0]]]
 puts $out [format "slice registers %.1f ps" [latency slices]]
 foreach band {north south} {
-  foreach kind {registers gates} {
+  foreach kind {registers gates port} {
+    if {$kind eq "port" && ![info exists root_head($band,port)]} continue
     puts $out [format "%s %-9s %.1f ps" $band $kind [latency [list $band $kind]]]
   }
 }

@@ -205,9 +205,10 @@ source flow/$design/scan_slices.tcl
 
 # ------------------------------------------------------------------ bands ----
 
-# Units are held to their part of a band by inclusive regions on their
-# register names, matched without the netlist's escapes. Their logic follows the registers, and buffers added
-# later may go anywhere.
+# Each unit's part of a band is an inclusive region on its register names,
+# matched without the netlist's escapes, and its logic joins it below. The
+# regions give the report of each unit's area against its part of the band;
+# global placement lifts them before it runs (global_place.tcl says why).
 set north_low  [expr {$slice_top + $slice_halo}]
 set south_high [expr {$slice_y - $slice_halo}]
 set apb_east   [expr {$core_lx + 48.0}]

@@ -77,11 +77,15 @@ puts "global place: $repeaters scan output repeaters"
 
 # ------------------------------------------------------- global placement ----
 
-# The pins are fixed by the floorplan, and the band regions hold each unit
-global_placement -timing_driven -density $place_density
-
-# The regions only guide global placement. They are lifted here, so that
-# the legaliser and the buffers of later repair may use every row.
+# The floorplan's band regions are lifted ahead of global placement. The
+# placer runs each region on its own (GPL-0032), and with them the load
+# staging's control registers, whose region lies either side of the middle,
+# were placed in the middle among the dispatch region's cells: one 10 um bin
+# right above slice 1 held cells of 97% of its area (R41, as in R15), and
+# the detailed router's first pass left 8,000 of its 35,000 markers there
+# (R26). Placed without regions, the densest bin held 54% and the wire
+# length fell by 9% (trial R41). The pins and macros hold each unit near
+# its part of the band.
 set regions 0
 foreach region [$block getRegions] {
   foreach group [$region getGroups] {
@@ -91,6 +95,10 @@ foreach region [$block getRegions] {
   incr regions
 }
 puts "global place: $regions band regions lifted"
+
+# ------------------------------------------------------- global placement ----
+
+global_placement -timing_driven -density $place_density
 
 # The repeaters may move again in legalisation
 foreach inst $held_insts {

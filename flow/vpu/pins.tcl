@@ -60,14 +60,17 @@ set order(west)  {}
 # ------------------------------------------------------------------ north ----
 
 # Each slice's 64 bits of load data stand above that slice, over its staging
-# file. The clock is at the middle of the edge, between the dispatch word
-# and the load handshake.
+# file. The clock and its reset are at the middle of the edge, between the
+# dispatch word and the load handshake. rst_n stood at the west edge's north
+# end before, as the interface description did not say; from there its path
+# to the ready registers at the middle missed its budget by 60 ps after the
+# clock tree (R42).
 foreach index {0 1 2 3} column $columns {
   lassign $column west east
   place_row north [bits load_data [expr {64 * $index}] [expr {64 * $index + 63}]] \
     [expr {($west + $east) / 2.0}] 0.96
 }
-set west_of_clock [concat [bits load_tag 0 7] load_valid load_ready disp_valid disp_ready [bits disp_data 0 39]]
+set west_of_clock [concat [bits load_tag 0 7] load_valid load_ready disp_valid disp_ready [bits disp_data 0 39] rst_n]
 set east_of_clock [bits disp_data 40 79]
 place_row north $west_of_clock [expr {$middle - 0.288 * ([llength $west_of_clock] + 1) / 2.0}] 0.288
 place_row north clk $middle 0.288
@@ -87,17 +90,16 @@ place_row south $handshake $middle 0.288
 
 # ------------------------------------------------------------------- west ----
 
-# APB beside the APB registers at the west end of the north band, with the
-# clk reset above it, nearest to the ready registers in the middle of that
-# band. Below the APB, still level with the band, are scan enable, the scan
-# inputs and the outputs of chains 17 to 19. Chains through the slices so
+# APB beside the APB registers at the west end of the north band. Below
+# the APB, still level with the band, are scan enable, the scan inputs and
+# the outputs of chains 17 to 19. Chains through the slices so
 # run along the north band to the slices' scan inputs, and back along the
 # south band from their scan outputs, and no scan net has to cross a slice.
 # Chain 16 holds the lowest top flops and keeps both ends in the south.
 lassign [lindex $columns 0] west east bottom top
 set apb [concat [bits apb_prdata 0 31] apb_pslverr apb_pready [bits apb_pprot 0 2] \
   [bits apb_pstrb 0 3] [bits apb_pwdata 0 31] [bits apb_paddr 0 11] \
-  apb_pwrite apb_penable apb_psel apb_rst_n apb_clk rst_n]
+  apb_pwrite apb_penable apb_psel apb_rst_n apb_clk]
 set north_scan [list scan_en]
 set south_scan [list "scan_in\[16\]" "scan_out\[16\]"]
 for {set chain 0} {$chain < 20} {incr chain} {

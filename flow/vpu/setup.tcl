@@ -44,14 +44,6 @@ set macro_halo            1.0
 
 set place_density         0.55
 
-# The scoreboard's comparators are packed to 98% in a 10 um bin by global
-# placement (R15), and the router's first pass left 8,000 of its 35,000
-# markers in that 20 um square (R26). Global placement's own padding of
-# four sites a side with an overflow of 5% spread that bin to 68% (R27),
-# but for 5% more wire length, and the global route then missed setup by
-# 116 ps before repair and 29 ps after it, and its incremental pass ended
-# in overflow (R30). It is not used.
-
 # Every switching port meets a buffer. scan_en is held by case analysis in
 # both modes, yet drives every scan flop, clock gate and slice.
 set port_buffers          1
@@ -88,8 +80,13 @@ set cts_trunk       BUFx16f_ASAP7_75t_L
 set cts_delay       BUFx4_ASAP7_75t_L
 set cts_file_buffer BUFx8_ASAP7_75t_L
 set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Clock gates of port registers across the block's width, each on a root
+# of its own (cts.tcl)
+set cts_port_gates  {u_load_staging.u_port_gate.gate}
 set hold_margin     20
 set setup_margin    10
+# Longest wire that the slow corner's repair leaves unbuffered, um
+set max_wire_length 100
 
 # Fast-corner hold repair
 set hold_cells          {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
