@@ -34,16 +34,21 @@ if {$corner eq "ff"} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
   set_dont_use $hold_cells
 } else {
-  # Slew, capacitance and long wires first. Global routing had left runs of
-  # up to 400 um with one buffer (a scan input to slice 3's west edge, SS
-  # setup -17 ps) and 22 pins over the slew limit at SS, the worst 555 ps on
-  # the scan enable's run into the south band (R42). repair_design passes
-  # over nets held constant, so the held ports are released for it.
-  foreach port $port_buffers_held {
-    unset_case_analysis [get_ports $port]
+  # After the global route, slew, capacitance and long wires first. It had
+  # left runs of up to 400 um with one buffer (a scan input to slice 3's
+  # west edge, SS setup -17 ps) and 22 pins over the slew limit at SS, the
+  # worst 555 ps on the scan enable's run into the south band (R42).
+  # repair_design passes over nets held constant, so the held ports are
+  # released for it. At the tree, on placement parasitics, the same repair
+  # added 564 buffers whose global route then read 132 ps short at the
+  # ready registers, and the repair there stopped in GRT-0229 (R43).
+  if {$routed} {
+    foreach port $port_buffers_held {
+      unset_case_analysis [get_ports $port]
+    }
+    repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+    read_constraints $sdc_func
   }
-  repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
-  read_constraints $sdc_func
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $hold_margin
 }
