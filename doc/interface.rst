@@ -18,7 +18,8 @@ load            load data, 256 bits a beat                  north  clk
 store           store data, 256 bits a beat                 south  clk
 result          reduction results, valid only               south  clk
 APB             enables, idle status and counters           west   apb_clk
-scan            scan enable and chains                      west   both
+scan            scan enable and chains                      west,  both
+                                                            south
 ==============  ==========================================  =====  ========
 
 The pool captures each data and control input in a port register before acting on it.
@@ -93,14 +94,17 @@ apb_pslverr    out  1      error, valid with apb_pready
 
 The scan ports are listed below. They are used only in the shift mode. In the RTL
 scan_out is tied to zero and scan_in is unused, since the chains are stitched by the
-flow.
+flow. Chains 4s to 4s+3 run through slice s. For s = 1 to 3 both ends of those chains
+stand on the south edge by the slice's west side; the others are on the west edge.
 
 =========  ===  =====  =====  ========================================================
 Port       Dir  Width  Edge   Description
 =========  ===  =====  =====  ========================================================
 scan_en    in   1      west   scan enable, also the test enable of every clock gate
-scan_in    in   20     west   chain inputs
-scan_out   out  20     west   chain outputs
+scan_in    in   20     west,  chain inputs; 4 to 15 on the south edge (section 2.4)
+                       south
+scan_out   out  20     west,  chain outputs; 4 to 15 on the south edge (section 2.4)
+                       south
 =========  ===  =====  =====  ========================================================
 
 The assignment of the 20 chains to the slices and the top is given in Paikauhale-VPU

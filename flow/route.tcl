@@ -24,12 +24,27 @@ if {$overflow} {
   error "global route ends with an overflow of $overflow"
 }
 
+# Setup on the global routes must be met at each corner. Where the design
+# has a report of each corner timed in a session of its own, as sign-off
+# times it (the top's 5_groute_corner_CORNER.rpt), that report decides: with
+# both corners loaded, the top's port budgets count from one mean arrival
+# for both corners (flow/vpu/repair.tcl).
 estimate_parasitics -global_routing
 set slacks [corner_slacks]
 dict for {corner checks} $slacks {
   set setup [lindex [dict get $checks setup] 0]
-  puts [format "route: %s setup %.1f ps, hold %.1f ps on global routes" \
+  puts [format "route: %s setup %.1f ps, hold %.1f ps on global routes, both corners loaded" \
     $corner $setup [lindex [dict get $checks hold] 0]]
+  set alone $build/5_groute_corner_$corner.rpt
+  if {[file exists $alone]} {
+    set source [open $alone r]
+    set found [regexp -line {^\S+\s+setup\s+(-?[0-9.]+)} [read $source] -> setup]
+    close $source
+    if {!$found} {
+      error "$alone holds no setup line"
+    }
+    puts [format "route: %s setup %.1f ps on global routes, one corner a session" $corner $setup]
+  }
   if {$setup < 0} {
     error "setup is not met at $corner before detailed routing"
   }

@@ -111,18 +111,28 @@ for {set round 1} {$markers && $round <= $rounds} {incr round} {
   # message is kept and the session ends with status 3; flow/route_clean.sh
   # then runs the stage again with that pin's net rerouted too, and at last
   # without clean rounds, so that the route is taken as it stands.
+  # The router's error names the pin in its log line, not in the Tcl error,
+  # so the log is captured for the stop file.
+  utl::teeStringBegin
   if {[catch {
     detailed_route \
       -droute_end_iter $route_iterations \
       -output_drc      $report \
       -verbose 1
   } message]} {
+    set route_log [utl::teeStringEnd]
     puts "route clean: round $round stopped by the router: $message"
     set stops [open $stop_file a]
+    foreach line [split $route_log "\n"] {
+      if {[string match {*ERROR DRT*} $line]} {
+        puts $stops $line
+      }
+    }
     puts $stops $message
     close $stops
     exit 3
   }
+  utl::teeStringEnd
   lassign [marker_nets $report] markers nets
   puts "route clean: round $round rerouted $cleared nets, $markers markers left"
 }

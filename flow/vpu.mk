@@ -111,7 +111,9 @@ $(TOP)/5_groute_corner_%.rpt: $(TOP)/5_groute.odb $(KIT)/padding.tcl $(call stam
 VPU_ROUTED    := flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/routed_timing.tcl
 
 $(eval $(call content_rule,vpu_6_1_route_odb,$(VPU_ROUTED) flow/route.tcl))
-$(TOP)/6_1_route.odb: $(TOP)/5_groute.odb $(KIT)/padding.tcl $(call stamp,vpu_6_1_route_odb)
+# The entry check reads setup from each corner timed alone
+$(TOP)/6_1_route.odb: $(TOP)/5_groute.odb $(TOP)/5_groute_corner_ss.rpt $(TOP)/5_groute_corner_ff.rpt \
+                      $(KIT)/padding.tcl $(call stamp,vpu_6_1_route_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" $(VPU_ROUTER) flow/route.tcl,$(TOP)/6_1_route.log)
 
 $(eval $(call content_rule,vpu_6_route_odb,$(VPU_ROUTED) flow/route_clean.tcl flow/route_clean.sh))

@@ -6,74 +6,8 @@ source flow/load.tcl
 source flow/$design/setup.tcl
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 read_constraints $sdc_func
-
-# ------------------------------------------------------- scan outputs ----
-
-# A slice drives each scan output straight from its last scan flop, whose
-# delay grows steeply with load, and the run to the west edge is long. Each
-# output east of the first slice gets a small buffer in the south band
-# below its pin, and then a repeater every 70 um along the band. Repair
-# alone left up to 226 um of this run to one buffer after hold repair, so
-# the repeaters are set here, ahead of global placement, whose resizer
-# otherwise buffers the bare run first: its two buffers at 229 and 129 um
-# stayed on the run west of the last repeater and added 270 ps (R29). They
-# are fixed while the placer runs. The repeaters and the runs
-# between them are held from the resizer: its buffer removal took two of
-# slice 3's four repeaters on scan_out[14], and the buffers that repair put
-# back ran 341 um west, 103 um east and 88 um west again, which missed
-# setup by 153 ps at global route (R28). Held, they are given the size that
-# repair chose for them before (BUFx12f).
-set buffer   [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set repeater [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set dbu      [$block getDbUnitsPerMicron]
-set spacing  [expr {round(70.0 * $dbu)}]
-set repeaters 0
-set held_insts {}
-set held_nets  {}
-foreach index {1 2 3} {
-  set slice  [$block findInst u_slice$index]
-  set bottom [[$slice getBBox] yMin]
-  for {set bit 0} {$bit < 4} {incr bit} {
-    set iterm  [$slice findITerm "scan_out\[$bit\]"]
-    set output [$iterm getNet]
-    set box    [$iterm getBBox]
-    set input  [odb::dbNet_create $block u_slice${index}_scan_out${bit}]
-    set inst   [odb::dbInst_create $block $buffer u_slice${index}_scan_out${bit}_buffer]
-    set x      [expr {[$box xMin] - round(3.0 * $dbu)}]
-    set y      [expr {$bottom - round((3.0 + 0.54 * $bit) * $dbu)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    $iterm disconnect
-    $iterm connect $input
-    [$inst findITerm A] connect $input
-    lappend held_insts $inst
-    lappend held_nets $input
-
-    # Repeaters westward while more than half a spacing is left
-    set stage 0
-    while {$x - $spacing > $spacing / 2} {
-      set x    [expr {$x - $spacing}]
-      set net  [odb::dbNet_create $block u_slice${index}_scan_out${bit}_run$stage]
-      [$inst findITerm Y] connect $net
-      set inst [odb::dbInst_create $block $repeater u_slice${index}_scan_out${bit}_repeater$stage]
-      $inst setLocation $x $y
-      $inst setPlacementStatus FIRM
-      [$inst findITerm A] connect $net
-      lappend held_insts $inst
-      lappend held_nets $net
-      incr stage
-      incr repeaters
-    }
-    [$inst findITerm Y] connect $output
-  }
-}
-global_connect
-# Held once every pin is connected, as a held cell's pins can't be
-foreach object [concat $held_insts $held_nets] {
-  $object setDoNotTouch 1
-}
-puts "global place: $repeaters scan output repeaters"
 
 # ------------------------------------------------------- global placement ----
 
@@ -98,12 +32,55 @@ puts "global place: $regions band regions lifted"
 
 # ------------------------------------------------------- global placement ----
 
-global_placement -timing_driven -density $place_density
+# The resizer's buffering during placement is not kept: it had hung the
+# shared reset gate of the ready registers (rst_n and the reset copy) on a
+# south branch of rst_n's buffer tree, so that the path from rst_n to the
+# ready registers ran down to the south band and back, 35 ps short at SS
+# on global routes (R44). repair_design buffers the placed netlist instead.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
 
-# The repeaters may move again in legalisation
-foreach inst $held_insts {
-  $inst setPlacementStatus PLACED
+# Cells left between the bands, over a slice or in a channel, where there
+# are no rows, go to the band in which most of their pins' partners lie,
+# at the band's edge: the legaliser would take the nearest row, and that
+# put the reset gate in the south band with most of its loads in the north
+# (trial R45).
+set slice_box  [[$block findInst u_slice0] getBBox]
+set band_low   [$slice_box yMin]
+set band_high  [$slice_box yMax]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set moved 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isFixed]} continue
+  set box    [$inst getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$centre <= $band_low || $centre >= $band_high} continue
+  set north 0
+  set south 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set partners [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $partners] > 25} continue
+    foreach partner $partners {
+      if {$partner eq $iterm} continue
+      set y [expr {([[$partner getBBox] yMin] + [[$partner getBBox] yMax]) / 2}]
+      if {$y >= $band_high} {
+        incr north
+      } elseif {$y <= $band_low} {
+        incr south
+      }
+    }
+  }
+  lassign [$inst getLocation] x y
+  if {$north > $south} {
+    $inst setLocation $x [expr {$band_high + round($slice_halo * $dbu) + $row_height}]
+  } else {
+    $inst setLocation $x [expr {$band_low - round($slice_halo * $dbu) - 2 * $row_height}]
+  }
+  incr moved
 }
+puts "global place: $moved cells between the bands moved to a band"
 
 # ------------------------------------------------------------------- scan ----
 

@@ -85,17 +85,33 @@ foreach index {0 1 2 3} column $columns {
   place_row south [bits store_data [expr {64 * $index}] [expr {64 * $index + 63}]] \
     [expr {($west + $east) / 2.0}] 0.96
 }
+
+# The chains through slices 1 to 3 (4s to 4s+3) have both ends on this
+# edge, by the slice's west side, whose lower end holds the slice's own
+# scan pins. From the west edge, slice 3's scan output missed its budget
+# by 53 ps through a run of five repeaters (R46), and its scan inputs had
+# 3 ps to spare after the tree. Slice 2's pins stand east of the
+# handshake, which fills the channel's mouth.
+foreach index {1 2 3} {
+  lassign [lindex $columns $index] west east
+  set pins {}
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set chain [expr {4 * $index + $bit}]
+    lappend pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set offset [expr {$index == 2 ? 9.0 : 2.0}]
+  place_row south $pins [expr {$west + $offset + 0.288 * ([llength $pins] - 1) / 2.0}] 0.288
+}
 set handshake [concat store_valid store_ready [bits store_tag 0 7] result_valid [bits result_tag 0 7] [bits result_data 0 31]]
 place_row south $handshake $middle 0.288
 
 # ------------------------------------------------------------------- west ----
 
 # APB beside the APB registers at the west end of the north band. Below
-# the APB, still level with the band, are scan enable, the scan inputs and
-# the outputs of chains 17 to 19. Chains through the slices so
-# run along the north band to the slices' scan inputs, and back along the
-# south band from their scan outputs, and no scan net has to cross a slice.
-# Chain 16 holds the lowest top flops and keeps both ends in the south.
+# the APB, still level with the band, are scan enable, the scan inputs of
+# chains 0 to 3 and 17 to 19 and the outputs of chains 17 to 19. Slice 0's
+# chains return to the south end of this edge. Chain 16 holds the lowest
+# top flops and keeps both ends in the south.
 lassign [lindex $columns 0] west east bottom top
 set apb [concat [bits apb_prdata 0 31] apb_pslverr apb_pready [bits apb_pprot 0 2] \
   [bits apb_pstrb 0 3] [bits apb_pwdata 0 31] [bits apb_paddr 0 11] \
@@ -103,7 +119,7 @@ set apb [concat [bits apb_prdata 0 31] apb_pslverr apb_pready [bits apb_pprot 0 
 set north_scan [list scan_en]
 set south_scan [list "scan_in\[16\]" "scan_out\[16\]"]
 for {set chain 0} {$chain < 20} {incr chain} {
-  if {$chain == 16} continue
+  if {$chain == 16 || ($chain >= 4 && $chain < 16)} continue
   lappend north_scan "scan_in\[$chain\]"
   if {$chain < 16} {
     lappend south_scan "scan_out\[$chain\]"
