@@ -71,6 +71,31 @@ R32    vpu        route       e3e5e6b     -175.1  -2126   +23.6 SS, n/a    23,21
                                                   -4.9 FF                after       114 minutes (43,499 after pass
                                                                            pass 1      0); extracted; 5,298.1, 38,353;
                                                                                        GDS
+R41    vpu        gpl trials  46cb6c3     n/a     n/a     n/a       n/a    n/a         provisional slice views; densest
+                                                                                       10 um bin 97% with band regions,
+                                                                                       54% without (scratch)
+R42    vpu        groute      uncommitted -17.3   n/a     n/a       0      n/a         no regions, provisional views;
+                                                                                       wire 356,532 um; 22 slew misses
+R43    vpu        groute      1468c55     -131.9  n/a     n/a       n/a    n/a         repair_design at the tree;
+                                                                                       stopped in GRT-0229
+R44    vpu        groute      bb6122a     -35.2   -89.6   +25.3 SS, 0      n/a         one corner a session; shared
+                                                  +11.4 FF                             reset gate in the south band
+R45    vpu        gpl trial   bb6122a     n/a     n/a     n/a       n/a    n/a         placement buffering not kept
+                                                                                       (scratch)
+R46    vpu        groute      uncommitted -53.3   -53.3   +23.4 SS, 0      n/a         one corner a session; slice 3's
+                                                  +1.8 FF                              scan output to the west edge
+R47    vpu_slice  route,      46cb6c3     n/a     n/a     n/a       n/a    2           rebuild of R25: 1 h 55 min at 8
+       vpu_slice  final                                                                threads, same two markers; GDS,
+                                                                                       views
+R48    vpu_slice  route_clean 31f86c7     n/a     n/a     n/a       n/a    2           retries reroute the stopping
+                                                                                       pin's net; round 1 left 2
+                                                                                       markers; stopped in round 2
+R49    vpu        groute      31f86c7     +7.2    0       +21.2 SS, 0      n/a         final slice views (R47), one
+                                                  +19.4 FF                             corner a session
+R50    vpu        route,      31f86c7     -1.7    -1.7    +12.7 SS, n/a    31,320      ROUTE_ITERATIONS=0 (pass 0
+                  final                               -4.3 FF                after       only), 55 min at 8 threads;
+                                                                           pass 0      both corners loaded; wire
+                                                                                       354,136 um; GDS
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -150,3 +175,5 @@ R39    check-rules         top 6_final.odb (R32)                         fail: 0
 * Top global route without overflow (R14, R15): top_groute.rst
 * First full pass, detailed routes of both levels, the slice to GDS and sign-off, the top's first detailed route
   (R16, R17, R19, R21, R22, R24 to R37): full_pass.rst
+* Top placement without band regions, port registers, apb_clk, the scan pin plan, both levels rebuilt and the top's
+  second detailed route (R41 to R51): top_closure.rst

@@ -1,0 +1,134 @@
+=============================================
+Top placement, clocks and second full pass
+=============================================
+
+This record follows the first full pass (full_pass.rst). The build machine was replaced
+before it, so both levels were rebuilt from the committed sources: the slice first
+(R47), and the top on provisional slice views from the slice's global route while the
+slice routed (R41 to R46), then on the slice's final views (R49). Run numbers are those
+of index.rst. Figures at SS are with 5% OCV and 35 ps of setup uncertainty.
+
+1. The dense bin in the north band (R41)
+========================================
+
+Global placement trials on the top's floorplan (scratch copies of
+flow/vpu/global_place.tcl with one option changed, 2 to 4 threads), measured by cell
+area in 10 um bins and by half-perimeter wire length:
+
+=========================================  ==============  ===================
+Trial                                      Densest bin     Wire length (um)
+=========================================  ==============  ===================
+as committed (band regions)                97%             310,919
+-routability_driven                        96%             306,144
+-overflow 0.03                             91%             344,944
+band regions removed before placement      54%             281,650
+=========================================  ==============  ===================
+
+The densest bin (x 180 to 190 um, y 200 to 210 um, right above slice 1) held cells of
+the load staging's control (staged, job, occupied, write and read slots), the
+scoreboard's row counters, dispatch and issue registers and their logic: 2,076 cells in
+three bins, of which 66 were the scoreboard's. The placer initialises each region on
+its own (GPL-0032), and the load staging's region, two boxes either side of the middle,
+had its control registers in the middle among the dispatch region's cells. The first
+pass's marker square of R26 is this bin, not the scoreboard's comparators as section 7
+of full_pass.rst read it. The regions are now lifted before global placement.
+
+2. Placement without regions: the reset path (R42, R44 to R46)
+==============================================================
+
+Without regions the ready registers' reset path came out long three times:
+
+* R42, rst_n at the west edge's north end: rst_n to disp_ready -60.4 ps after the
+  tree's slow-corner repair. The interface description puts rst_n at the north edge's
+  middle, beside clk; the pin plan now does too.
+* R44, rst_n at the north: the gate that the ready registers share (NAND of rst_n and
+  the reset copy, which also feeds a south register) stood in the south band, so the
+  path ran down past the slices and back: -35.2 ps at SS on global routes, in a session
+  of its own. Placement's resizer had hung the gate on a south branch of rst_n's buffer
+  tree; its buffering is no longer kept (-keep_resize_below_overflow 0).
+* R45 (trial): without that buffering the gate was placed in the channel between
+  slices 1 and 2, where the legaliser would take the nearest row, in the south band.
+  Cells left between the bands now go to the band where most of their pins' partners
+  lie (11 cells in R46, 15 in R49).
+
+In R46 the reset path met, and slice 3's scan output missed by 53.3 ps at SS: its run
+from the slice's west side to the west edge went through five repeaters, with 355 ps of
+the 590 ps budget spent inside the slice. The scan ends of the chains through slices 1
+to 3 now stand on the south edge by their slice's west side, and the repeaters built
+before placement are gone (R49: worst placed path +65.9 ps).
+
+3. Port registers and apb_clk
+=============================
+
+R38 found the load staging's port registers 95.6 ps from the port registers' mean at
+SS (limit 62.5 ps). An own diagnostic (clock arrival at SS, placement parasitics, at
+every flop reached combinationally from an input or reaching an output, scan ports
+excluded) showed why: one clock gate, u_load_staging.u_port_gate, clocks 259 of them
+across 370 um, and its tree ran 90 ps later than the others (mean 490.8 ps against
+439.5). That gate now has a root of its own beside it, off the band trunk, which the
+balance loop delays only as far as the band's free registers.
+
+====  ================================================  =================================
+Run   Port flops at SS (own diagnostic)                 Largest distance from their mean
+====  ================================================  =================================
+R42   733 flops, 371.0 to 439.5 ps                      about 38 ps
+R49   737 flops, 391.8 to 455.1 ps, mean 420.1 ps       35.0 ps
+====  ================================================  =================================
+
+The four store output gates, whose enable is store_ready, see the clock about 100 ps
+before the mean, as a clock gate does; the diagnostic lists them apart, and whether
+sign-off counts a gate among the port registers was not read in R38's report.
+
+apb_clk now has a tree of its own from a root buffer at its port (76 registers, 78 to
+80 ps of latency in R42's diagnostic), which also gives the port its buffer.
+
+4. Repair after the global route (R42, R43)
+===========================================
+
+R42's global route left a 400 um run from scan_in[12] to slice 3 with one buffer
+(-17.3 ps) and 22 pins over the slew limit at SS (worst 555 ps, the scan enable's run
+into the south band, which repair passes over while scan_en is held). The slow
+corner's repair passes after the global route now run repair_design first, with wires
+over 100 um buffered and scan_en released: on R42's database, +10.8 ps and no slew or
+capacitance miss (scratch trial). Run at the tree as well (R43), the same repair added
+564 buffers whose global route read 132 ps short, and the repair there stopped in
+GRT-0229; it runs after the global route only.
+
+5. The slice rebuilt (R47, R48)
+===============================
+
+The slice's rebuild repeated R25: its detailed route ended after 1 h 55 min at 8 threads
+with the same two M4 spacing markers (bank 1 and bank 3 against their neighbours'
+read_data[0]), 304,687 um of signal wire and 547,965 vias. route_clean's rounds were
+stopped three times by DRT-1231 on the same scan-enable pin,
+collector.storage[5].slot[0].value[50]/SE, which the retry could not name: the router
+puts the pin in its log line, not in the Tcl error. With the log captured (R48) the
+retries reroute that pin's net too.
+
+6. The top on the slice's final views (R49)
+===========================================
+
+Built from the sources at 31f86c7 with the slice's views of R47. Global route: overflow
+0; one corner a session, SS setup +7.2 ps, hold +21.2 ps SS and +19.4 ps FF.
+
+7. The top's second detailed route (R50)
+========================================
+
+With under two hours of the session left, the full route of R49's global route was
+stopped in pass 0 and run again capped at one pass (ROUTE_ITERATIONS=0, 8 threads,
+55 minutes), to reach a GDS and the sign-off checks that the changes above address.
+
+==========================================  =======================  ======================
+Figure                                      R32 (first pass)         R50
+==========================================  =======================  ======================
+router markers after pass 0                 43,499                   31,320
+signal wire                                 not recorded             354,136 um
+SS setup on the unfinished route            -175.1 ps (after pass 1) -1.7 ps (1 endpoint)
+FF hold on the unfinished route             -4.9 ps (after pass 1)   -4.3 ps (1 endpoint)
+==========================================  =======================  ======================
+
+Both corners were loaded in one session for these slacks. The markers of R50 by kind
+and layer: Metal Spacing on M4 5,937, EOL keep-out on M2 5,250, shorts on M2 4,019,
+Metal Spacing on M6 2,288, rechecks on M2 2,175 and on M3 1,502, EOL keep-out on M4
+1,604 and on M3 1,354. Where they lie was not mapped in this session. The route is
+unfinished; the full route is the next step.

@@ -19,18 +19,17 @@ slice (run R25), with its banks at the west and east edges.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 3976833, with the outlines fixed from the measured cell
-area (specification, section 13). The slice is routed to its final database, GDS and timing views (R25), and its
-full `signoff run` fails on two checks only (R35): `routing`, with two M4 spacing markers between a bank macro and its
-neighbour's first read-data net, and `gatesim`, where the top RTL's lockstep assertions, run around the slice's
-netlists, fire before reset has acted (a simulation-only guard passes in a probe, R34, and waits for the top's next
-rebuild). The top is routed globally with the slice's final views and meets timing there at SS and FF (R31). Its
-detailed route was capped at two passes to reach a first GDS (R32): it left 23,215 markers, a third of them in the
-20 um square of the scoreboard's dense cluster in the north band (R26), and on that unfinished route SS setup is
--175.1 ps. The top's first full `signoff run` (R38) on that GDS passes its function, gate-level, power, grid and
-constraint checks, and fails on slew, slack and shorts from the unfinished route, and on three findings of its own:
-apb_clk has no clock tree, the load staging's port registers spread 95.6 ps against 62.5 at SS, and the static drop
-into the slices is 4.4% against 1.5% (`runs/full_pass.rst`, section 11). Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The
-figures come from commits f887813 to 25b026f.
+area (specification, section 13); one simulation-only change since (46cb6c3) arms the top's lockstep assertions after
+reset, for the slice's gate-level runs. The build machine was replaced, and both levels were rebuilt from the sources
+(`runs/top_closure.rst`). The slice repeats its route (R47, two M4 markers at the banks; route_clean now retries past
+the router's stops, R48). The top's north band no longer holds a 97% bin: the band regions, which the placer ran one
+by one, are lifted before placement (R41). The load staging's port gate has a root of its own, apb_clk has a tree,
+rst_n and the scan ends of slices 1 to 3 moved to where their paths are short, and with the slice's final views the
+top meets timing at global route in one-corner sessions (R49). Its detailed route was capped at one pass to reach a
+GDS in this session (R50): 31,320 markers, SS setup -1.7 ps and FF hold -4.3 ps on that unfinished route, against
+-175.1 ps in R32. Neither level has a full `signoff run` of these databases; the slice's last is R35 and the top's
+R38. Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come
+from commits f887813 to 31f86c7.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,17 +40,17 @@ figures come from commits f887813 to 25b026f.
 | Line / branch coverage, top level | >= 90% / 90% | 100% / 99.7% | R13 |
 | Mutants caught, all / control, top level | >= 85% / 70% | 100% / 90% | R13 |
 | Mutants caught, slice level | >= 85% / 70% | pass / pass | R35 |
-| Gate-level runs of the slice's netlists, random and all-ones starts | 24 of 24 | 0 of 24 (lockstep assertion before reset) | R35 |
+| Gate-level runs of the slice's netlists, random and all-ones starts | 24 of 24 | 0 of 24 before the guard (R35); not run since | R35 |
 | Slice cells after synthesis (LANES = 2 / 1) | <= 78,000 (1.5 x 52,000) | 40,863 / 30,208 | R35, R4 |
-| Top cells after synthesis (slice as black box) | <= 48,000 (1.5 x 32,000) | 26,147 | R14 |
+| Top cells after synthesis (slice as black box) | <= 48,000 (1.5 x 32,000) | 26,118 | R47 |
 | Slice setup / hold, sign-off (extracted) | >= 0 | +105.0 / +8.5 ps | R35 |
-| Slice detailed route, router markers | 0 | 2 | R25, R35 |
+| Slice detailed route, router markers | 0 | 2 | R25, R35, R47 |
 | Slice static IR drop (its share of 3%) | <= 1.5% | 0.42% (2.9 mV) | R35 |
 | Slice power at the workload, typical corner | none set | 37.9 mW | R35 |
-| Top setup / hold after global route, one corner a session | >= 0 | +8.2 / +40.1 SS, +11.1 FF ps | R31 |
-| Top global-route overflow | 0 | 0 | R31 |
-| Top detailed route, router markers (capped at two passes) | 0 | 23,215 (43,499 after pass 0) | R32 |
-| Top setup / hold on the unfinished route, SS and FF loaded together | >= 0 | -175.1 SS / -4.9 FF ps | R32 |
+| Top setup / hold after global route, one corner a session | >= 0 | +7.2 / +21.2 SS, +19.4 FF ps | R49 |
+| Top global-route overflow | 0 | 0 | R49 |
+| Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
+| Top setup / hold on the unfinished route, SS and FF loaded together | >= 0 | -1.7 SS / -4.3 FF ps | R50 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.3% / 10.2% | R7 |
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
