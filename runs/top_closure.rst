@@ -132,3 +132,21 @@ and layer: Metal Spacing on M4 5,937, EOL keep-out on M2 5,250, shorts on M2 4,0
 Metal Spacing on M6 2,288, rechecks on M2 2,175 and on M3 1,502, EOL keep-out on M4
 1,604 and on M3 1,354. Where they lie was not mapped in this session. The route is
 unfinished; the full route is the next step.
+
+8. Sign-off checks on R50 (R51)
+===============================
+
+`signoff run signoff/vpu.toml --only clocks,electrical` and `--only power,ir` (-j 6 each)
+on R50's GDS and database, with the slice's views of R47::
+
+  OPEN  electrical   7 of 13   slew: 17 pins over at SS, worst wire16882/A 0.480 ns (at most
+                               0.32), 3 at TT and FF; every port meets a buffer
+  OPEN  clocks       14 of 16  slew at TT 127.85 ps (at most 60) at g_store[3]'s entry
+                               registers, 43 of 5,573 clock pins; port skew and apb_clk pass
+  PASS  power        4 of 4    37.6 mW
+  OPEN  ir           0 of 2    VDD 2.09% (14.6 mV) at slice 3's load staging macro, VSS
+                               1.97% at slice 2's (at most 1.5%), fed over the M9 pins
+
+Sign-off notes that the power of the macros and the slices is only what their Liberty
+and power.macro_mw state, so the drop is an estimate; R38 had read 4.4% at the slices.
+The rest of the top's sign-off was not run on R50.

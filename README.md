@@ -27,8 +27,9 @@ by one, are lifted before placement (R41). The load staging's port gate has a ro
 rst_n and the scan ends of slices 1 to 3 moved to where their paths are short, and with the slice's final views the
 top meets timing at global route in one-corner sessions (R49). Its detailed route was capped at one pass to reach a
 GDS in this session (R50): 31,320 markers, SS setup -1.7 ps and FF hold -4.3 ps on that unfinished route, against
--175.1 ps in R32. Neither level has a full `signoff run` of these databases; the slice's last is R35 and the top's
-R38. Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come
+-175.1 ps in R32. On it, sign-off's `clocks` passes port skew and apb_clk's tree and fails clock slew at TT, and
+`ir` reads 2.09% against 1.5% (R51). Neither level has a full `signoff run` of these databases; the slice's last is
+R35 and the top's R38. Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come
 from commits f887813 to 31f86c7.
 
 | target | limit | measured | run |
@@ -61,31 +62,30 @@ from commits f887813 to 31f86c7.
 | Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 639 | R39 |
 | Skew within clk over the hierarchy | <= 100 ps | not measured on routed levels | |
 | Flat timing across the hierarchy | no violation | not measured on routed levels | |
-| Static IR drop, top (its share of 3%) | <= 1.5% | 4.43% VDD, 4.36% VSS | R38 |
+| Static IR drop, top (its share of 3%) | <= 1.5% | 2.09% VDD, 1.97% VSS (unfinished route) | R51 |
 | Gate-level runs of the top's netlists | 24 of 24 | 24 of 24 | R38 |
-| Port skew at SS, top's port registers | <= 62.5 ps | 95.6 ps | R38 |
+| Port skew and apb_clk tree, top (`clocks`) | pass | pass; clock slew at TT 127.85 ps (limit 60) fails | R51 |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (doc/), the reference model and its vector cases, the RTL of both levels
 with LANES = 2 and LANES = 1 and its freeze, the top-level bench (twelve runs), coverage and the mutation bars on both
 levels, the constraints by mode, the slice's layout to GDS and views with every sign-off check but two passing (R35),
-the top's flow through global route with timing met at SS and FF on the slice's final views (R31), and the project's
+the top's flow through global route with timing met at SS and FF on the slice's final views (R49), and the project's
 own checks, each seen to fail on a bad input: four-state reset, Vt mix, scan shift, utilisation and aspect, rule
 report, IR total, flat timing and skew across the hierarchy.
 
 Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows):
 
-- the slice's two router markers at the banks and its gate-level runs (the lockstep assertion's guard, which changes
-  the top's netlist and so waits for the top's next rebuild);
+- the slice's two router markers at the banks (R47; route_clean's reroute of their nets left them, R48) and its
+  gate-level runs, whose lockstep guard is committed but whose full sign-off has not been run again;
 - the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 173 places in the
   slice, R37, and 639 at the top, R39);
-- the top's detailed route: the scoreboard cluster has to be spread without losing setup, then a full route, and the
-  top's `signoff run` on a clean GDS (the first, R38, reads the unfinished route of R32);
-- the top's clock tree for apb_clk, the spread of the load staging's port registers, and the grid's drop into the
-  slices (R38);
-- flat timing, skew over the hierarchy, the top's scan shift and the IR total on the final databases (R39; the top's
-  database is the unfinished route of R32).
+- the top's full detailed route (R50 stopped after pass 0 with 31,320 markers) and then the top's full `signoff run`;
+  on R50 only electrical (slew at 17 pins), clocks, power and ir were run in this session (R51);
+- on R50's unfinished route (R51): clock slew at TT (127.85 ps at 43 of 5,573 clock pins, limit 60) and the static
+  drop (2.09% VDD, 1.97% VSS at the load staging macros, limit 1.5%); the port-register spread and apb_clk's tree pass;
+- flat timing, skew over the hierarchy, the top's scan shift and the IR total on final databases of both levels.
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
