@@ -139,6 +139,11 @@ R38    vpu        full run (R32's final database and    e12b1f3     see runs/ful
                   GDS)
 R40    vpu        structure, crossings                  dc5f9fa     PASS: 7 of 7 and 6 of 6 items, with the unread
                                                                     inputs and crossings listed
+R47    vpu        lock, design, bench                   46cb6c3     pass: bench 16 of 16 items with the lockstep guard
+R51    vpu        lock, design, coverage, mutants       31f86c7     pass: coverage 3 of 3, mutants 2 of 2 items
+R51    vpu        clocks, electrical (R50's database)   31f86c7     clocks 14 of 16 (clock slew at TT 127.85 ps),
+                                                                    electrical 7 of 13 (slew, 17 pins at SS)
+R51    vpu        power, ir (R50's database)            31f86c7     power pass (37.6 mW); ir 2.09% VDD, 1.97% VSS
 =====  =========  ====================================  ==========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
