@@ -38,14 +38,17 @@ FLAT_BUILD      ?= $(CHECKS)/flat
 SKEW_SDC        ?= sdc/vpu_func.sdc
 SKEW_LIMIT      ?= 100
 SKEW_BUILD      ?= $(CHECKS)/skew
+SOURCES_TXT     ?= build/vpu/power_sources.txt
+SOURCES_TOML    ?= signoff/vpu_power_sources.toml
 
 .PHONY: checks checks-bad \
         check-fourstate check-fourstate-bad check-vt check-vt-bad check-scan check-scan-bad \
         check-rules check-rules-bad check-util check-util-bad check-ir check-ir-bad \
-        check-flat-timing check-flat-timing-bad check-skew check-skew-bad check-scan-levels check-rules-levels
+        check-flat-timing check-flat-timing-bad check-skew check-skew-bad check-scan-levels check-rules-levels \
+        check-power-sources check-power-sources-bad
 
 checks: check-fourstate check-vt check-scan-levels check-rules-levels check-util check-ir check-flat-timing \
-        check-skew
+        check-skew check-power-sources
 
 # Scan shift and the rule report on each level's final database
 check-scan-levels:
@@ -61,7 +64,7 @@ check-rules-levels:
 	exit $$status
 
 checks-bad: check-fourstate-bad check-vt-bad check-scan-bad check-rules-bad check-util-bad check-ir-bad \
-            check-flat-timing-bad check-skew-bad
+            check-flat-timing-bad check-skew-bad check-power-sources-bad
 
 # A bad-input target runs the check itself on its bad input, and passes only
 # when the check fails with the expected line: $(1) target, $(2) log,
@@ -294,3 +297,18 @@ check-skew-bad:
 	 } > $(CHECKS)/bad/skew_func.sdc
 	$(call expect_failure,check-skew-bad,$(CHECKS)/bad/skew.log,clock_skew: FAIL ss func. spread, \
 	  SKEW_SDC=$(CHECKS)/bad/skew_func.sdc SKEW_BUILD=$(CHECKS)/bad/skew)
+
+# ------------------------------------------------------------ feed points ----
+
+# Sign-off's feed points (signoff/vpu_power_sources.toml) are those that the
+# top's power grid stage wrote for this build
+check-power-sources:
+	@python3 scripts/power_sources.py $(SOURCES_TXT) $(SOURCES_TOML) --check
+
+# A copy of the feed points with one bump moved by 50 um
+check-power-sources-bad:
+	@mkdir -p $(CHECKS)/bad
+	@test -f $(SOURCES_TXT) || { echo "check-power-sources-bad: FAIL, $(SOURCES_TXT) is missing"; exit 1; }
+	@awk 'NR == 2 { $$4 = $$4 + 50 } { print }' $(SOURCES_TXT) > $(CHECKS)/bad/power_sources.txt
+	$(call expect_failure,check-power-sources-bad,$(CHECKS)/bad/power_sources.log,differs from what, \
+	  SOURCES_TXT=$(CHECKS)/bad/power_sources.txt)

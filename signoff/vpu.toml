@@ -2,7 +2,7 @@
 # vpu.toml : sign-off configuration of the pool's top level
 # -----------------------------------------------------------------------------
 
-include = "signoff/vpu.limits.toml"
+include = ["signoff/vpu.limits.toml", "signoff/vpu_power_sources.toml"]
 design  = "design.json"
 patience = 4
 
