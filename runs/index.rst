@@ -96,6 +96,10 @@ R50    vpu        route,      31f86c7     -1.7    -1.7    +12.7 SS, n/a    31,32
                   final                               -4.3 FF                after       only), 55 min at 8 threads;
                                                                            pass 0      both corners loaded; wire
                                                                                        354,136 um; GDS
+R52    vpu        route       03e6395     n/a     n/a     n/a       n/a    31,549      full route from R49's global
+                                                                           after pass  route, 8 threads; 10,485
+                                                                           0           after pass 1; still running
+                                                                                       when this pass landed
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -144,6 +148,14 @@ R51    vpu        lock, design, coverage, mutants       31f86c7     pass: covera
 R51    vpu        clocks, electrical (R50's database)   31f86c7     clocks 14 of 16 (clock slew at TT 127.85 ps),
                                                                     electrical 7 of 13 (slew, 17 pins at SS)
 R51    vpu        power, ir (R50's database)            31f86c7     power pass (37.6 mW); ir 2.09% VDD, 1.97% VSS
+R53    vpu_slice  full run (R47's database and views)   03e6395     FAIL: gatesim passes 24 of 24 runs and fails only
+                                                                    on its stale pending row (dropped since);
+                                                                    routing open (2 M4 markers); slack +105.0 /
+                                                                    +8.5 ps, ir 0.42%, power 37.9 mW, drc and lvs
+                                                                    pass; 38 minutes at -j 6
+R54    vpu        power, ir (R50's database, bump       8d02b7f     power pass (189.1 mW, slices at their own run's
+                  feed points)                                      37.89 mW); ir 5.34% VDD, 5.29% VSS at the slices
+R55    both       make ci on a fresh clone, empty HOME  8d02b7f     pass in 37 minutes, niced beside the top's route
 =====  =========  ====================================  ==========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
@@ -169,6 +181,9 @@ R37    check-scan          slice 6_final.odb netlist (R25)               pass, 4
 R39    check-rules         top 6_final.odb (R32)                         fail: 0 unpadded pin-dense cells, 0 shapes on
                                                                          1,774 reserved M7 tracks, 639 clock-trunk
                                                                          segments below M6
+R54    check-power-        build/vpu/power_sources.txt and the TOML      pass; its "-bad" target failed on a moved
+       sources                                                           bump, as intended
+R56    check-ir            sign-off reports R53 (slice) and R54 (top)    fail: 5.76% VDD, 5.71% VSS (limit 3%)
 =====  ==================  ============================================  ===========================================
 
 2. Records
@@ -181,4 +196,5 @@ R39    check-rules         top 6_final.odb (R32)                         fail: 0
 * First full pass, detailed routes of both levels, the slice to GDS and sign-off, the top's first detailed route
   (R16, R17, R19, R21, R22, R24 to R37): full_pass.rst
 * Top placement without band regions, port registers, apb_clk, the scan pin plan, both levels rebuilt and the top's
-  second detailed route (R41 to R51): top_closure.rst
+  second detailed route (R41 to R51), the slice's full sign-off, the top's feed points and full route (R52 to R56):
+  top_closure.rst

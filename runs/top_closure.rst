@@ -150,3 +150,61 @@ on R50's GDS and database, with the slice's views of R47::
 Sign-off notes that the power of the macros and the slices is only what their Liberty
 and power.macro_mw state, so the drop is an estimate; R38 had read 4.4% at the slices.
 The rest of the top's sign-off was not run on R50.
+
+9. Third pass: the slice's sign-off, the top's feed points and its full route (R52 to R56)
+==========================================================================================
+
+The build of the second pass was still on the machine, so nothing was rebuilt.
+
+**Slice, full sign-off (R53).** `signoff run signoff/vpu_slice.toml -j 6` on R47's
+database, GDS and views, with the lockstep guard (38 minutes)::
+
+  FAIL  gatesim      24 of 25  all 24 gate-level runs pass (synthesised and final
+                               netlists, four starts each); the pending row for them had
+                               to go
+  OPEN  routing      5 of 6    the two M4 spacing markers at bank[1] and bank[3]
+  PASS  slack        36 of 36  setup +105.0 ps (SS), hold +8.5 ps (FF)
+  PASS  drc, lvs, ir, power, electrical, clocks, equiv, crossings, coverage,
+        mutants and the rest; ir 0.42% (2.9 mV), power 37.9 mW, wire 304,687 um
+
+The gatesim row is removed from the pending list, so the slice's verdict is now OPEN on
+its two markers alone.
+
+**Top feed points (R54).** The top's power grid stage writes the feed points that stand
+for bumps (build/vpu/power_sources.txt: 50 um grid for each rail, VSS offset by half a
+pitch, each point on an M9 strap under a 16 um pad). scripts/power_sources.py writes them
+into signoff/vpu_power_sources.toml, which signoff/vpu.toml includes as power.sources;
+`make check-power-sources` keeps the two equal and fails on a moved bump
+(check-power-sources-bad). `signoff run signoff/vpu.toml --only power,ir -j 1` on R50::
+
+  PASS  power        4 of 4    189.1 mW; each vpu_slice counts with the 37.89 mW of its own
+                               run (R53)
+  OPEN  ir           0 of 2    VDD 5.34% (37.4 mV) at u_slice3 (398.6, 104.6), VSS 5.29%
+                               at u_slice2; 115 VDD and 92 VSS feed points
+
+R51 read 37.6 mW and 2.09%: then the slices counted only by their Liberty, as sign-off
+noted, since the slice had no sign-off report of its own on this machine. Read from R54's
+current file (ir/VDD.current.csv), each slice's current is drawn at the slice's centre
+(x 398.637 for slice 3) through its 33 M6 pin stripes, which are 0.032 um wide and 106 um
+long: the current along them, at 0.38 ohm a square, accounts for about 36 of the 37 mV.
+In the slice's own run those stripes are its ideal supplies. Of the top's own cells, the
+load staging macros (also drawn at their centres) read 16 to 22 mV; the worst standard
+cells read 6.6 mV on VDD and 14.2 mV (2.0%) on VSS, beside slice 2's load staging macro.
+So the top's grid misses 1.5% in the north band even apart from the point loads.
+scripts/ir_total.py on R53 and R54 (R56): 5.76% VDD and 5.71% VSS against 3%.
+
+**Top, full detailed route (R52).** `make vpu-final` from R49's global route, 8 threads,
+no pass cap. Pass 0 ended at 31,549 markers (R50, capped at that pass on the same global route,
+reported 31,320 at its end; why the two counts differ was not looked into), pass 1 at
+10,485, and pass 2 was running
+when this pass landed (9,122 markers at 60% of it). Sign-off of this section read R50's
+database.
+
+**Clock slew at TT (R51's item, read on R50).** The 43 registers over 60 ps hang on leaf
+nets such as clknet_3_0__leaf_clock_gated38: a BUFx12 driving 8 of g_store[3]'s entry
+registers spread over 111 um of the south band (x 190.6 to 301.8 um). The tree's sink
+clustering groups the gated clock's registers across the whole store word register;
+whether the full route brings the slew under the limit is not yet known.
+
+**CI (R55).** .ci/run on a fresh clone of 8d02b7f with an empty HOME: pass in 37
+minutes, niced beside the top's route.

@@ -27,10 +27,14 @@ by one, are lifted before placement (R41). The load staging's port gate has a ro
 rst_n and the scan ends of slices 1 to 3 moved to where their paths are short, and with the slice's final views the
 top meets timing at global route in one-corner sessions (R49). Its detailed route was capped at one pass to reach a
 GDS in this session (R50): 31,320 markers, SS setup -1.7 ps and FF hold -4.3 ps on that unfinished route, against
--175.1 ps in R32. On it, sign-off's `clocks` passes port skew and apb_clk's tree and fails clock slew at TT, and
-`ir` reads 2.09% against 1.5% (R51). Neither level has a full `signoff run` of these databases; the slice's last is
-R35 and the top's R38. Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come
-from commits f887813 to 31f86c7.
+-175.1 ps in R32. On it, sign-off's `clocks` passes port skew and apb_clk's tree and fails clock slew at TT (R51).
+The slice's full `signoff run` on these sources (R53) passes every check but routing (its two markers): its
+gate-level runs pass 24 of 24 with the guard. Sign-off now feeds the top's rails at the bump feed points that its
+power grid writes (`signoff/vpu_power_sources.toml`), and with each slice counted at its own run's power the top's
+static drop reads 5.34% (R54); most of it lies along the slices' 32 nm M6 pin stripes, through which sign-off draws
+each slice's current at its centre, and the north band's own cells still reach 2.0% on VSS. The top's full detailed
+route (R52) was still running when this pass landed; its last full `signoff run` is R38. Each figure below names the
+run that made it, and `runs/index.rst` gives each run's commit. The figures come from commits f887813 to 8d02b7f.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,17 +44,18 @@ from commits f887813 to 31f86c7.
 | Bench runs passing on the RTL | 12 of 12 | 12 of 12 | R13 |
 | Line / branch coverage, top level | >= 90% / 90% | 100% / 99.7% | R13 |
 | Mutants caught, all / control, top level | >= 85% / 70% | 100% / 90% | R13 |
-| Mutants caught, slice level | >= 85% / 70% | pass / pass | R35 |
-| Gate-level runs of the slice's netlists, random and all-ones starts | 24 of 24 | 0 of 24 before the guard (R35); not run since | R35 |
+| Mutants caught, slice level | >= 85% / 70% | 93.3% / 90% | R53 |
+| Gate-level runs of the slice's netlists, random and all-ones starts | 24 of 24 | 24 of 24 | R53 |
 | Slice cells after synthesis (LANES = 2 / 1) | <= 78,000 (1.5 x 52,000) | 40,863 / 30,208 | R35, R4 |
 | Top cells after synthesis (slice as black box) | <= 48,000 (1.5 x 32,000) | 26,118 | R47 |
-| Slice setup / hold, sign-off (extracted) | >= 0 | +105.0 / +8.5 ps | R35 |
-| Slice detailed route, router markers | 0 | 2 | R25, R35, R47 |
-| Slice static IR drop (its share of 3%) | <= 1.5% | 0.42% (2.9 mV) | R35 |
-| Slice power at the workload, typical corner | none set | 37.9 mW | R35 |
+| Slice setup / hold, sign-off (extracted) | >= 0 | +105.0 / +8.5 ps | R35, R53 |
+| Slice detailed route, router markers | 0 | 2 | R25, R47, R53 |
+| Slice static IR drop (its share of 3%) | <= 1.5% | 0.42% (2.9 mV) | R35, R53 |
+| Slice power at the workload, typical corner | none set | 37.9 mW | R35, R53 |
 | Top setup / hold after global route, one corner a session | >= 0 | +7.2 / +21.2 SS, +19.4 FF ps | R49 |
 | Top global-route overflow | 0 | 0 | R49 |
 | Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
+| Top detailed route, router markers (full route) | 0 | 10,485 after pass 1; still running at landing | R52 |
 | Top setup / hold on the unfinished route, SS and FF loaded together | >= 0 | -1.7 SS / -4.3 FF ps | R50 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.3% / 10.2% | R7 |
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
@@ -62,7 +67,9 @@ from commits f887813 to 31f86c7.
 | Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 639 | R39 |
 | Skew within clk over the hierarchy | <= 100 ps | not measured on routed levels | |
 | Flat timing across the hierarchy | no violation | not measured on routed levels | |
-| Static IR drop, top (its share of 3%) | <= 1.5% | 2.09% VDD, 1.97% VSS (unfinished route) | R51 |
+| Static IR drop, top (its share of 3%), at the bump feed points | <= 1.5% | 5.34% VDD, 5.29% VSS (R50's unfinished route) | R54 |
+| Static IR drop, slice and top added | <= 3% | 5.76% VDD, 5.71% VSS | R56 |
+| Top power at the workload, slices at their own run's power | none set | 189.1 mW | R54 |
 | Gate-level runs of the top's netlists | 24 of 24 | 24 of 24 | R38 |
 | Port skew and apb_clk tree, top (`clocks`) | pass | pass; clock slew at TT 127.85 ps (limit 60) fails | R51 |
 
@@ -70,21 +77,27 @@ from commits f887813 to 31f86c7.
 
 Closed: the specification and interface (doc/), the reference model and its vector cases, the RTL of both levels
 with LANES = 2 and LANES = 1 and its freeze, the top-level bench (twelve runs), coverage and the mutation bars on both
-levels, the constraints by mode, the slice's layout to GDS and views with every sign-off check but two passing (R35),
+levels, the constraints by mode, the slice's layout to GDS and views with every sign-off check but routing passing (R53),
 the top's flow through global route with timing met at SS and FF on the slice's final views (R49), and the project's
 own checks, each seen to fail on a bad input: four-state reset, Vt mix, scan shift, utilisation and aspect, rule
-report, IR total, flat timing and skew across the hierarchy.
+report, IR total, flat timing and skew across the hierarchy, and the feed points given to sign-off.
 
 Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows):
 
-- the slice's two router markers at the banks (R47; route_clean's reroute of their nets left them, R48) and its
-  gate-level runs, whose lockstep guard is committed but whose full sign-off has not been run again;
+- the slice's two router markers at the banks (R47, R53; route_clean's reroute of their nets left them, R48), the
+  only open item of its full sign-off (R53);
 - the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 173 places in the
   slice, R37, and 639 at the top, R39);
-- the top's full detailed route (R50 stopped after pass 0 with 31,320 markers) and then the top's full `signoff run`;
-  on R50 only electrical (slew at 17 pins), clocks, power and ir were run in this session (R51);
-- on R50's unfinished route (R51): clock slew at TT (127.85 ps at 43 of 5,573 clock pins, limit 60) and the static
-  drop (2.09% VDD, 1.97% VSS at the load staging macros, limit 1.5%); the port-register spread and apb_clk's tree pass;
+- the top's full detailed route (R52, 10,485 markers after pass 1, still running when this pass landed; R50 was
+  capped at pass 0 with 31,320) and then the top's full `signoff run`; on R50 only electrical (slew at 17 pins),
+  clocks, power and ir were run (R51, R54);
+- on R50's unfinished route (R51): clock slew at TT (127.85 ps at 43 of 5,573 clock pins, limit 60), on leaf nets that
+  spread g_store[3]'s entry registers over 111 um; the port-register spread and apb_clk's tree pass;
+- the top's static drop at the bump feed points (R54): 5.34% VDD, 5.29% VSS against 1.5%, and 5.76% with the slice's
+  against 3% (R56). About 36 of the 37 mV lie along the slices' 0.032 um M6 pin stripes, through which sign-off draws
+  each slice's current at its centre; apart from those point loads, the load staging macros read up to 22 mV and the
+  north band's cells up to 14.2 mV (2.0%) on VSS, so the top's grid needs more there (`runs/top_closure.rst`,
+  section 9);
 - flat timing, skew over the hierarchy, the top's scan shift and the IR total on final databases of both levels.
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
