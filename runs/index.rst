@@ -184,6 +184,14 @@ R39    check-rules         top 6_final.odb (R32)                         fail: 0
 R54    check-power-        build/vpu/power_sources.txt and the TOML      pass; its "-bad" target failed on a moved
        sources                                                           bump, as intended
 R56    check-ir            sign-off reports R53 (slice) and R54 (top)    fail: 5.76% VDD, 5.71% VSS (limit 3%)
+R57    check-flat-timing   top 6_final (R50) with the slice of R47       fail: SS setup -1.7 ps, FF hold -4.3 ps, one
+                                                                         endpoint each; TT passes
+R57    check-skew          top 6_final (R50) with the slice of R47       fail: 154.8 ps at SS, 117.8 ps at FF (limit
+                                                                         100); the top's registers spread 152.2 ps
+R57    check-scan          slice 6_final.odb netlist (R47)               pass, 4 chains of 1661 to 1662 flops, 6719
+                                                                         bits
+R57    check-rules         slice 6_final.odb (R47)                       fail: 0 / 0 / 173 clock-trunk segments below
+                                                                         M5
 =====  ==================  ============================================  ===========================================
 
 2. Records

@@ -208,3 +208,34 @@ whether the full route brings the slew under the limit is not yet known.
 
 **CI (R55).** .ci/run on a fresh clone of 8d02b7f with an empty HOME: pass in 37
 minutes, niced beside the top's route.
+
+**Own checks on R50 with the slice of R47 (R57).** Run on the unfinished top route, so
+their figures stand only for it:
+
+* check-flat-timing (both netlists, each slice's SPEF by -path, SS, TT and FF, both
+  modes): fails on one endpoint each, setup -1.7 ps at SS (func) and hold -4.3 ps at FF
+  (func and shift), the figures that the flow's own report gave for R50; TT passes
+  (setup +164.3 ps, hold +9.5 ps).
+* check-skew (clk over all 32,103 register and macro clock pins, flat): fails, 154.8 ps
+  of late spread at SS and 117.8 ps at FF against 100 ps. Each slice spreads 77.3 ps;
+  the top's own registers spread 152.2 ps, from 397.3 ps (load staging port registers)
+  to 549.5 ps (u_reduce.partial[101]). The tree balances the mean latency of each band's
+  free and gated registers and of the slices (build/vpu/4_cts_balance.txt: 423 to 438 ps),
+  not their tails.
+* check-scan on the slice's final netlist (R47): 4 chains of 1,661 to 1,662 flops, 6,719
+  bits, pass. The top's scan shift simulation on R50's netlist was still running in
+  Icarus when this pass landed.
+* check-rules on the slice's final database (R47): 0 unpadded pin-dense cells, 0 shapes
+  on reserved tracks, 173 clock-trunk segments below M5 (as R37).
+
+**Where R50's markers lie (read from build/vpu/6_route_drc.rpt of R50).** Of 31,320
+markers, 19,956 (64%) lie in the south band (y below 20 um; the band is 60 rows, 16.2 um)
+and 11,364 in the north band; x 140 to 300 um, the middle where store control and the
+reduction sit and the four slices' store words meet, holds 21,800 of them. By kind:
+M4 spacing against a supply shape 5,777, M2 end-of-line keep-out 4,716, M2 shorts 3,326
+(690 more against obstructions), M6 spacing against a supply shape 2,107. The south band
+is 36.3% full of cells at global route (R49, flow/vpu/bands.tcl), so the crowding is in
+the band's wiring along its length, which the global route (overflow 0) did not show.
+The supply shapes are the vias and landing pads that join the M7 wires to the rails.
+These are readings of one unfinished route; the next floorplan change to judge at global
+route is a taller south band.

@@ -61,12 +61,12 @@ run that made it, and `runs/index.rst` gives each run's commit. The figures come
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
 | No unknown control output after reset (Icarus) | 0 | 0 of 2,572 samples | R7 |
-| Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R37 |
+| Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R37, R57 |
 | Scan shift through every top chain | 20 of 20 | not run on a routed top | |
-| Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 173 | R37 |
+| Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 173 | R37, R57 |
 | Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 639 | R39 |
-| Skew within clk over the hierarchy | <= 100 ps | not measured on routed levels | |
-| Flat timing across the hierarchy | no violation | not measured on routed levels | |
+| Skew within clk over the hierarchy | <= 100 ps | 154.8 ps SS, 117.8 ps FF (R50's unfinished route) | R57 |
+| Flat timing across the hierarchy | no violation | SS setup -1.7 ps, FF hold -4.3 ps (R50's unfinished route) | R57 |
 | Static IR drop, top (its share of 3%), at the bump feed points | <= 1.5% | 5.34% VDD, 5.29% VSS (R50's unfinished route) | R54 |
 | Static IR drop, slice and top added | <= 3% | 5.76% VDD, 5.71% VSS | R56 |
 | Top power at the workload, slices at their own run's power | none set | 189.1 mW | R54 |
@@ -98,7 +98,11 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
   each slice's current at its centre; apart from those point loads, the load staging macros read up to 22 mV and the
   north band's cells up to 14.2 mV (2.0%) on VSS, so the top's grid needs more there (`runs/top_closure.rst`,
   section 9);
-- flat timing, skew over the hierarchy, the top's scan shift and the IR total on final databases of both levels.
+- on R50's unfinished route with the slice of R47 (R57): flat timing misses by one endpoint at SS (-1.7 ps) and at FF
+  (-4.3 ps hold), and clk's skew over the hierarchy is 154.8 ps against 100, from the top's own registers (152.2 ps);
+  the top's scan shift and all of these on a fully routed top are still to run;
+- R50's router markers crowd the south band's middle (64% of them in the 16.2 um band, 21,800 at x 140 to 300 um),
+  which the global route did not show (`runs/top_closure.rst`, section 9).
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
