@@ -231,7 +231,7 @@ their figures stand only for it:
 **Where R50's markers lie (read from build/vpu/6_route_drc.rpt of R50).** Of 31,320
 markers, 19,956 (64%) lie in the south band (y below 20 um; the band is 60 rows, 16.2 um)
 and 11,364 in the north band; x 140 to 300 um, the middle where store control and the
-reduction sit and the four slices' store words meet, holds 21,800 of them. By kind:
+reduction sit and the four slices' store words meet, holds 24,787 of them. By kind:
 M4 spacing against a supply shape 5,777, M2 end-of-line keep-out 4,716, M2 shorts 3,326
 (690 more against obstructions), M6 spacing against a supply shape 2,107. The south band
 is 36.3% full of cells at global route (R49, flow/vpu/bands.tcl), so the crowding is in

@@ -101,7 +101,7 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
 - on R50's unfinished route with the slice of R47 (R57): flat timing misses by one endpoint at SS (-1.7 ps) and at FF
   (-4.3 ps hold), and clk's skew over the hierarchy is 154.8 ps against 100, from the top's own registers (152.2 ps);
   the top's scan shift and all of these on a fully routed top are still to run;
-- R50's router markers crowd the south band's middle (64% of them in the 16.2 um band, 21,800 at x 140 to 300 um),
+- R50's router markers crowd the south band's middle (64% of them in the 16.2 um band, 24,787 at x 140 to 300 um),
   which the global route did not show (`runs/top_closure.rst`, section 9).
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
