@@ -236,6 +236,11 @@ M4 spacing against a supply shape 5,777, M2 end-of-line keep-out 4,716, M2 short
 (690 more against obstructions), M6 spacing against a supply shape 2,107. The south band
 is 36.3% full of cells at global route (R49, flow/vpu/bands.tcl), so the crowding is in
 the band's wiring along its length, which the global route (overflow 0) did not show.
-The supply shapes are the vias and landing pads that join the M7 wires to the rails.
-These are readings of one unfinished route; the next floorplan change to judge at global
-route is a taller south band.
+The supply shapes are the via stacks that join the M7 supply wires to the row rails:
+R50's DEF holds 20,182 of them in the bands, one at each crossing of an M7 supply wire
+with a rail, each with an M4 landing shape 46 nm wide on a 48 nm track pitch. The global
+route's demand was 23% on M2 and 24% on M4 over the whole block, and its M2 to M6
+adjustment (0.25) is lower than the slice's (0.5 on M2, 0.4 on M3). These are readings
+of one unfinished route. The changes to judge at global route next are fewer via stacks
+in the bands (the rails joined at every few rows), the slice's layer adjustments, and a
+taller south band.
