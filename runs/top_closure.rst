@@ -221,7 +221,12 @@ their figures stand only for it:
   the top's own registers spread 152.2 ps, from 397.3 ps (load staging port registers)
   to 549.5 ps (u_reduce.partial[101]). The tree balances the mean latency of each band's
   free and gated registers and of the slices (build/vpu/4_cts_balance.txt: 423 to 438 ps),
-  not their tails.
+  not their tails. The latest, u_reduce.partial[101], sits below the reduction's partial
+  gate (u_reduce.u_partial_gate, on the south band's gated root): at SS on R50's SPEF the
+  gate's clock arrives at 302.2 ps and five BUFx12 levels below it add 172.4 ps
+  (474.6 ps at the register, without derating; a scratch report_checks in OpenROAD). Its
+  data from the slices then needs a 185 ps hold buffer (hold11701). The tree below such a
+  wide gate is the first place to shorten.
 * check-scan on the slice's final netlist (R47): 4 chains of 1,661 to 1,662 flops, 6,719
   bits, pass. The top's scan shift simulation on R50's netlist was still running in
   Icarus when this pass landed.
