@@ -190,6 +190,8 @@ R57    check-skew          top 6_final (R50) with the slice of R47       fail: 1
                                                                          100); the top's registers spread 152.2 ps
 R57    check-scan          slice 6_final.odb netlist (R47)               pass, 4 chains of 1661 to 1662 flops, 6719
                                                                          bits
+R57    check-scan (vpu)    top 6_final.odb (R50), slice 6_final.odb      pass, 20 chains of 76 to 1833 flops, 41507
+                           (R47)                                         bits
 R57    check-rules         slice 6_final.odb (R47)                       fail: 0 / 0 / 173 clock-trunk segments below
                                                                          M5
 =====  ==================  ============================================  ===========================================

@@ -228,8 +228,9 @@ their figures stand only for it:
   data from the slices then needs a 185 ps hold buffer (hold11701). The tree below such a
   wide gate is the first place to shorten.
 * check-scan on the slice's final netlist (R47): 4 chains of 1,661 to 1,662 flops, 6,719
-  bits, pass. The top's scan shift simulation on R50's netlist was still running in
-  Icarus when this pass landed.
+  bits, pass. check-scan at the top on R50's netlist with the slice's (Icarus, 49 minutes): 20
+  chains of 76 to 1,833 flops, 41,507 bits shifted through with the expected latency and
+  polarity, pass.
 * check-rules on the slice's final database (R47): 0 unpadded pin-dense cells, 0 shapes
   on reserved tracks, 173 clock-trunk segments below M5 (as R37).
 

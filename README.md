@@ -62,7 +62,7 @@ run that made it, and `runs/index.rst` gives each run's commit. The figures come
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
 | No unknown control output after reset (Icarus) | 0 | 0 of 2,572 samples | R7 |
 | Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R37, R57 |
-| Scan shift through every top chain | 20 of 20 | not run on a routed top | |
+| Scan shift through every top chain | 20 of 20 | 20 of 20 (R50's unfinished route) | R57 |
 | Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 173 | R37, R57 |
 | Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 639 | R39 |
 | Skew within clk over the hierarchy | <= 100 ps | 154.8 ps SS, 117.8 ps FF (R50's unfinished route) | R57 |
@@ -100,7 +100,7 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
   section 9);
 - on R50's unfinished route with the slice of R47 (R57): flat timing misses by one endpoint at SS (-1.7 ps) and at FF
   (-4.3 ps hold), and clk's skew over the hierarchy is 154.8 ps against 100, from the top's own registers (152.2 ps);
-  the top's scan shift and all of these on a fully routed top are still to run;
+  the top's scan shift passes there (20 chains); all of these are still to run on a fully routed top;
 - R50's router markers crowd the south band's middle (64% of them in the 16.2 um band, 24,787 at x 140 to 300 um),
   which the global route did not show (`runs/top_closure.rst`, section 9).
 
