@@ -34,7 +34,7 @@ power grid writes (`signoff/vpu_power_sources.toml`), and with each slice counte
 static drop reads 5.34% (R54); most of it lies along the slices' 32 nm M6 pin stripes, through which sign-off draws
 each slice's current at its centre, and the north band's own cells still reach 2.0% on VSS. The top's full detailed
 route (R52) was still running when this pass landed; its last full `signoff run` is R38. Each figure below names the
-run that made it, and `runs/index.rst` gives each run's commit. The figures come from commits f887813 to c9c0b78.
+run that made it, and `runs/index.rst` gives each run's commit. The figures come from commits f887813 to aa4e4ab.
 
 | target | limit | measured | run |
 |---|---|---|---|
