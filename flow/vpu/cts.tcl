@@ -202,7 +202,8 @@ clock_tree_synthesis \
   -clk_nets $tree_nets \
   -root_buf $cts_root_buffer \
   -buf_list $cts_buffers \
-  -sink_clustering_enable
+  -sink_clustering_enable \
+  -sink_clustering_max_diameter $cts_cluster_diameter
 
 # Each register file gets a buffer of its own beside its clock pins, fed
 # from the net that feeds the nearest leaf buffer of the free registers. It
@@ -243,8 +244,127 @@ dict for {name pins} $file_pins {
   }
 }
 
-estimate_parasitics -placement
-repair_clock_nets
+# ------------------------------------------------------------ wide leaves ----
+
+# The tree builder leaves leaf nets that spread their registers along a
+# band: R50's tree had a BUFx12 driving 8 of a store word's entry registers
+# over 111 um, whose clock slew read 127.85 ps at TT against 60 (R51). A
+# leaf net whose registers (or clock gates) span more than cts_leaf_span um
+# across x, or that drives more than cts_leaf_sinks of them, is cut into
+# groups, west to east, each within both. The group nearest the
+# leaf buffer keeps it; each other group gets a copy of the buffer at its
+# centre, fed from the leaf buffer's own input. On the slice's global-route
+# views (R58, placement parasitics, TT) the tree without this step had 197
+# of 5,640 register and gate clock pins over 60 ps, the worst 165.3 ps; with
+# it none, the worst 46.8 ps.
+proc split_leaves {span most} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set limit [expr {round($span * $dbu)}]
+  set split 0
+  set added 0
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set head [$driver getInst]
+    if {![string match BUF* [[$head getMaster] getName]]} continue
+    set sinks {}
+    set registers 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      # The tree builder's dummy loads stay where they are
+      if {[string match clkload* [[$iterm getInst] getName]]} continue
+      if {![string match {SDF*} [[[$iterm getInst] getMaster] getName]] &&
+          ![string match {ICG*} [[[$iterm getInst] getMaster] getName]]} {
+        set registers 0
+        break
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+    if {!$registers || [llength $sinks] < 2} continue
+    set sinks [lsort -integer -index 0 $sinks]
+    if {[lindex $sinks end 0] - [lindex $sinks 0 0] <= $limit && [llength $sinks] <= $most} {
+      # A leaf buffer far from its registers moves to their centre, and the
+      # long wire moves up to the stronger level above, where
+      # repair_clock_nets can buffer it
+      lassign [$head getLocation] head_x head_y
+      set sum_x 0
+      set sum_y 0
+      foreach sink $sinks {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+      }
+      set centre_x [expr {$sum_x / [llength $sinks]}]
+      set centre_y [expr {$sum_y / [llength $sinks]}]
+      if {abs($centre_x - $head_x) + abs($centre_y - $head_y) > $limit} {
+        $head setLocation $centre_x $centre_y
+        incr moved
+      }
+      continue
+    }
+
+    set groups {}
+    set group  {}
+    foreach sink $sinks {
+      if {[llength $group] && ([lindex $sink 0] - [lindex $group 0 0] > $limit ||
+                               [llength $group] >= $most)} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+    }
+    lappend groups $group
+
+    lassign [$head getLocation] head_x head_y
+    set keep     0
+    set distance 1e18
+    set centres  {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 0]
+        incr sum_y [lindex $sink 1]
+      }
+      set centre [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+      lappend centres $centre
+      set d [expr {abs([lindex $centre 0] - $head_x) + abs([lindex $centre 1] - $head_y)}]
+      if {$d < $distance} {
+        set distance $d
+        set keep [expr {[llength $centres] - 1}]
+      }
+    }
+    set input [[$head findITerm A] getNet]
+    set index 0
+    foreach group $groups centre $centres {
+      if {$index != $keep} {
+        set name  [$net getName]_split$index
+        set piece [add_net $name]
+        add_buffer [[$head getMaster] getName] ${name}_driver \
+          [expr {[lindex $centre 0] / double($dbu)}] [expr {[lindex $centre 1] / double($dbu)}] $input $piece
+        foreach sink $group {
+          set iterm [lindex $sink 2]
+          $iterm disconnect
+          $iterm connect $piece
+        }
+        incr added
+      }
+      incr index
+    }
+    incr split
+  }
+  puts "cts: $split leaf nets wider than $span um or with more than $most sinks split, $added buffers added, $moved leaf buffers moved"
+}
+
+# Twice, as repair_clock_nets buffers long wires into new leaf nets
+foreach pass {1 2} {
+  split_leaves $cts_leaf_span $cts_leaf_sinks
+  estimate_parasitics -placement
+  repair_clock_nets
+}
 global_connect
 detailed_placement
 

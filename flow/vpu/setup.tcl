@@ -83,6 +83,15 @@ set cts_buffers     {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 # Clock gates of port registers across the block's width, each on a root
 # of its own (cts.tcl)
 set cts_port_gates  {u_load_staging.u_port_gate.gate}
+# Widest cluster of the tree builder's sink clustering, um. R50's tree left
+# a BUFx12 driving 8 of a store word's entry registers over 111 um, whose
+# clock slew read 127.85 ps at TT against 60 (R51); this setting alone left
+# such leaves (R58), which cts.tcl then splits.
+set cts_cluster_diameter 40
+# Widest span of a leaf net's registers across x, um (cts.tcl)
+set cts_leaf_span        40
+# Most registers or clock gates on one leaf buffer (cts.tcl)
+set cts_leaf_sinks       16
 set hold_margin     20
 set setup_margin    10
 # Longest wire that the slow corner's repair leaves unbuffered, um
