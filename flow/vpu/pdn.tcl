@@ -60,6 +60,127 @@ add_pdn_connect -grid register_files -layers {M4 M7}
 
 pdngen
 
+# ------------------------------------------------------------ rail stacks ----
+
+# pdngen joins each row rail to every M7 wire of its net that crosses it,
+# through a stack of vias from M2 to M7. The stack's landings on M4 and M6
+# (46 nm on tracks of 48 and 64 nm pitch) cut the horizontal tracks beside
+# every rail, every 4.1 um along the bands: the top's first full route
+# (R50) read 5,777 M4 and 2,107 M6 spacing markers against them, most in the
+# south band, where the store words run along the band to its middle.
+# Here only every rail_stack_step-th rail of a net keeps its stack, and the
+# first and last rail of each run of rails under an M7 wire keep theirs.
+# At the other rails the V2 cut stays, and an M3 strap under the M7 wire
+# joins those cuts to the kept stacks. The strap is vertical, as M3 is, and
+# takes one M3 track of 114 under each M7 supply wire. Each kept stack then
+# carries the cells of 6 rails over 4.1 um, about 21 uA at the top's mean
+# of about 1.6 uA a square um of band (27 mW of cells over 24,600 square
+# um); the drop that this adds is read by sign-off's ir check. On the
+# slice's global-route views (R58, 6 threads) pass 0 of the detailed route
+# ended at 18,072 markers, M4 spacing 812 and M6 spacing 444, against
+# 31,320, 5,937 and 2,288 with a stack at every rail (R50, 8 threads).
+set rail_stack_step 6
+set rail_pitch      0.54
+set rail_gap        [expr {round(1.5 * $rail_pitch * $dbu)}]
+
+set block [ord::get_db_block]
+set tech  [[ord::get_db] getTech]
+set m3    [$tech findLayer M3]
+
+proc via_of {box} {
+  set via [$box getTechVia]
+  if {$via eq "NULL"} {
+    set via [$box getBlockVia]
+  }
+  return $via
+}
+
+foreach name {VDD VSS} {
+  set net   [$block findNet $name]
+  set swire [lindex [$net getSWires] 0]
+  array unset at
+  array unset v2
+  array unset patch
+  foreach wire [$net getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia]} {
+        # Small patches that pdngen lays on a stack's middle layers
+        if {[[$box getTechLayer] getName] in {M3 M4 M5 M6} &&
+            [$box getDX] < 200 && [$box getDY] < 200} {
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+          lappend patch($x,$y) $box
+        }
+        continue
+      }
+      set bottom [[[via_of $box] getBottomLayer] getName]
+      if {$bottom ni {M2 M3 M4 M5 M6}} continue
+      lassign [$box getViaXY] x y
+      lappend at($x,$y) $box
+      if {$bottom eq "M2"} {
+        lappend v2($x) [list $y $box]
+      }
+    }
+  }
+  set removed 0
+  set patches 0
+  set straps  0
+  foreach x [array names v2] {
+    # Runs of rails under this M7 wire, split where a rail is missing
+    set runs {}
+    set run  {}
+    set last {}
+    foreach entry [lsort -integer -index 0 $v2($x)] {
+      set y [lindex $entry 0]
+      if {$last ne {} && $y - $last > $rail_gap} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $entry
+      set last $y
+    }
+    lappend runs $run
+    foreach run $runs {
+      set count [llength $run]
+      if {$count < 3} continue
+      set index 0
+      foreach entry $run {
+        lassign $entry y box
+        set row [expr {round($y / ($rail_pitch * $dbu))}]
+        set keep [expr {$index == 0 || $index == $count - 1 || $row % $rail_stack_step == 0}]
+        if {!$keep} {
+          foreach other $at($x,$y) {
+            if {[[[via_of $other] getBottomLayer] getName] ne "M2"} {
+              odb::dbSBox_destroy $other
+              incr removed
+            }
+          }
+          if {[info exists patch($x,$y)]} {
+            foreach other $patch($x,$y) {
+              odb::dbSBox_destroy $other
+              incr patches
+            }
+          }
+        }
+        incr index
+      }
+      # The strap has the width of the V2 cut's M3 landing
+      set first [lindex $run 0 1]
+      foreach shape [[via_of $first] getBoxes] {
+        if {[$shape getTechLayer] eq $m3} {
+          set x1 [expr {$x + [$shape xMin]}]
+          set x2 [expr {$x + [$shape xMax]}]
+          set y1 [expr {[lindex $run 0 0] + [$shape yMin]}]
+          set y2 [expr {[lindex $run end 0] + [$shape yMax]}]
+        }
+      }
+      odb::dbSBox_create $swire $m3 $x1 $y1 $x2 $y2 STRIPE
+      incr straps
+    }
+  }
+  puts "pdn: $name keeps every ${rail_stack_step}th rail stack, removes $removed vias above V2 and $patches patches, adds $straps M3 straps"
+}
+
 # ------------------------------------------------------------ slice pins ----
 
 # pdngen finds no V6 that it accepts between a minimum-width M7 wire and a
