@@ -250,3 +250,52 @@ adjustment (0.25) is lower than the slice's (0.5 on M2, 0.4 on M3). These are re
 of one unfinished route. The changes to judge at global route next are fewer via stacks
 in the bands (the rails joined at every few rows), the slice's layer adjustments, and a
 taller south band.
+
+10. Fourth pass: rail stacks, wide clock leaves, both levels rebuilt (R58 to R60)
+================================================================================
+
+The build of the third pass did not survive on the machine, so both levels were rebuilt
+from the sources.
+
+**Trial on the slice's global-route views (R58).** While the slice rebuilt, the top was
+taken from its floorplan through global route and into detailed routing in a separate
+work tree, with timing views written from the slice's global-route database (the slice's
+placement database, tried first, has no clock tree, and its view put the slice's insertion
+delay at 3,461 ps, which the top's balance then chased; that attempt was stopped). These
+figures judge the changes below and stand for no result of the design.
+
+* Rail stacks. R50's markers were mostly spacing against the via stacks that join every
+  row rail to every M7 supply wire crossing it (section 9). flow/vpu/pdn.tcl now keeps the
+  stack at every sixth rail of a net and at the first and last rail under each M7 wire; at
+  the others the V2 cut stays and an M3 strap (18 nm, under the M7 wire) joins them. The
+  floorplan's log: 32,212 VDD and 32,224 VSS vias above V2 removed with their M4 and M6
+  patches, 220 M3 straps per net; check_power_grid at placement finds each net connected.
+  Detailed route, 6 threads, pass 0::
+
+    Figure after pass 0         R50 (stack at every rail, 8 threads)   R58 (every sixth)
+    all markers                 31,320                                 18,072
+    M4 spacing                  5,937                                  812
+    M6 spacing                  2,288                                  444
+    M2 end-of-line keep-out     5,250                                  4,425
+    M2 shorts                   4,019                                  3,030
+    signal wire                 354,136 um                             348,607 um
+
+  M2 remains the largest part, at the cells' pins. The slice's global-route adjustment
+  (M2 0.5, M3 0.4) was tried at the top's global route as well: the router could not
+  remove the overflow and went on through rounds of 50 extra iterations, disabling the
+  clock nets' NDR one at a time, and was stopped; the top keeps 0.25 on
+  M2 to M6. With it, R58's global route has overflow 0, and one corner a session gives
+  SS setup +16.5 ps and hold +30.0 ps (on the provisional views).
+
+* Wide clock leaves. A scratch script (the clock slew of every register and clock-gate
+  clock pin of the top, TT, placement parasitics) on R58's tree read 197 of 5,640 pins over
+  60 ps, the worst 165.3 ps at the load staging's port registers. The tree builder's leaf
+  nets spread their registers over 100 to 144 um of a band (sink clustering kept to 40 um
+  did not change that). flow/vpu/cts.tcl now cuts each leaf net whose registers span more
+  than 40 um across x, or that drives more than 16 registers or gates, into groups with a
+  copy of the leaf buffer at each group's centre, moves a leaf buffer that lies more than
+  40 um from its registers to their centre, and runs repair_clock_nets after each of two
+  such passes. On R58's placement: 95 leaf nets split, 104 buffers added, 4 moved; no pin
+  over 60 ps, the worst 46.8 ps. The top's own registers then spread 143.8 ps at SS
+  (381.2 to 525.0 ps, placement parasitics, slices left out) against 154.4 ps before: the
+  skew over the hierarchy is not addressed by this change.
