@@ -299,3 +299,13 @@ figures judge the changes below and stand for no result of the design.
   over 60 ps, the worst 46.8 ps. The top's own registers then spread 143.8 ps at SS
   (381.2 to 525.0 ps, placement parasitics, slices left out) against 154.4 ps before: the
   skew over the hierarchy is not addressed by this change.
+
+* Clock gates balanced one by one (tried, not adopted). A further step in a scratch copy
+  of cts.tcl fed each band clock gate whose registers' mean lay more than 20 ps after the
+  slices' registers from the net one buffer nearer its root, and gave those more than
+  20 ps early a delay buffer (four rounds on R58's placement: 29 gates fed from above, 33
+  delayed). The reduction's partial registers then left the late end (519 ps before), yet
+  the top's spread stayed 143.8 ps, from the free registers of u_issue at 381.2 ps to the
+  load staging's port registers at 525.0 ps (port gate on its own root). The skew over the
+  hierarchy needs the free trees' early end and the port tree's late end brought in as
+  well; the step was left out of the flow.
