@@ -280,7 +280,9 @@ figures judge the changes below and stand for no result of the design.
     M2 shorts                   4,019                                  3,030
     signal wire                 354,136 um                             348,607 um
 
-  M2 remains the largest part, at the cells' pins. The slice's global-route adjustment
+  Pass 1 ended at 2,993 markers (R52, the full route of R49 with a stack at every rail:
+  10,485), 350 of them M4 and 212 M6 spacing; the trial was then stopped, to free its
+  threads for the rebuild. M2 remains the largest part, at the cells' pins. The slice's global-route adjustment
   (M2 0.5, M3 0.4) was tried at the top's global route as well: the router could not
   remove the overflow and went on through rounds of 50 extra iterations, disabling the
   clock nets' NDR one at a time, and was stopped; the top keeps 0.25 on
