@@ -100,6 +100,12 @@ R52    vpu        route       03e6395     n/a     n/a     n/a       n/a    31,54
                                                                            after pass  route, 8 threads; 10,485
                                                                            0           after pass 1; still running
                                                                                        when this pass landed
+R58    vpu        groute      uncommitted +16.5   0       +30.0 SS, 0      n/a         trial on the slice's global-route
+                                                  +18.2 FF                             views; rail stacks at every sixth
+                                                                                       rail, clusters of 40 um
+R58    vpu        route       uncommitted n/a     n/a     n/a       n/a    18,072      trial, 6 threads; 2,993 after
+                                                                           after pass  pass 1, then stopped
+                                                                           0
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -156,6 +162,8 @@ R53    vpu_slice  full run (R47's database and views)   03e6395     FAIL: gatesi
 R54    vpu        power, ir (R50's database, bump       8d02b7f     power pass (189.1 mW, slices at their own run's
                   feed points)                                      37.89 mW); ir 5.34% VDD, 5.29% VSS at the slices
 R55    both       make ci on a fresh clone, empty HOME  8d02b7f     pass in 37 minutes, niced beside the top's route
+R61    both       make ci on a fresh clone, empty HOME  55e14ea     pass in 30 minutes, niced beside the slice's
+                                                                    route_clean
 =====  =========  ====================================  ==========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.

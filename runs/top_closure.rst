@@ -287,7 +287,9 @@ figures judge the changes below and stand for no result of the design.
   remove the overflow and went on through rounds of 50 extra iterations, disabling the
   clock nets' NDR one at a time, and was stopped; the top keeps 0.25 on
   M2 to M6. With it, R58's global route has overflow 0, and one corner a session gives
-  SS setup +16.5 ps and hold +30.0 ps (on the provisional views).
+  SS setup +16.5 ps, hold +30.0 ps at SS and +18.2 ps at FF (on the provisional views).
+  R58's global and detailed route ran on a tree built with sink clustering kept to 40 um
+  and without the leaf split below, which was tried afterwards on R58's placement.
 
 * Wide clock leaves. A scratch script (the clock slew of every register and clock-gate
   clock pin of the top, TT, placement parasitics) on R58's tree read 197 of 5,640 pins over
