@@ -106,6 +106,10 @@ R58    vpu        groute      uncommitted +16.5   0       +30.0 SS, 0      n/a  
 R58    vpu        route       uncommitted n/a     n/a     n/a       n/a    18,072      trial, 6 threads; 2,993 after
                                                                            after pass  pass 1, then stopped
                                                                            0
+R59    vpu_slice  route,      602a143     n/a     n/a     n/a       n/a    2           rebuild of R47: 9,221 s at 8
+                  route_clean                                                          threads beside the trial; same
+                                                                                       wire and vias as R47;
+                                                                                       route_clean running at landing
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.

@@ -313,3 +313,15 @@ figures judge the changes below and stand for no result of the design.
   load staging's port registers at 525.0 ps (port gate on its own root). The skew over the
   hierarchy needs the free trees' early end and the port tree's late end brought in as
   well; the step was left out of the flow.
+
+**Slice rebuilt (R59).** `make slice` from the sources at 602a143 (the slice's sources are
+those of R47), 8 threads, beside the trial: the detailed route ended after 9,221 s with
+the two M4 spacing markers of R47 (bank[3] and bank[1] against their neighbours'
+read_data[0]), 304,687 um of signal wire and 547,965 vias, the same figures as R47, so
+the route repeats at a fixed thread count. route_clean's first two attempts were stopped
+by DRT-1231 (collector.storage[5].slot[0].value[50]/SE, then
+collector.storage[0].slot[2].value[18]/SE); the third rerouted both nets in round 1 and
+left the 2 markers, and its round 2 was running when this pass landed.
+
+**Top rebuilt on the slice's final views (R60)** waits for the slice's views; it had not
+started when this pass landed.

@@ -20,21 +20,22 @@ slice (run R25), with its banks at the west and east edges.
 
 The design is **not signed off**. The RTL is frozen at commit 3976833, with the outlines fixed from the measured cell
 area (specification, section 13); one simulation-only change since (46cb6c3) arms the top's lockstep assertions after
-reset, for the slice's gate-level runs. The build machine was replaced, and both levels were rebuilt from the sources
-(`runs/top_closure.rst`). The slice repeats its route (R47, two M4 markers at the banks; route_clean now retries past
-the router's stops, R48). The top's north band no longer holds a 97% bin: the band regions, which the placer ran one
-by one, are lifted before placement (R41). The load staging's port gate has a root of its own, apb_clk has a tree,
-rst_n and the scan ends of slices 1 to 3 moved to where their paths are short, and with the slice's final views the
-top meets timing at global route in one-corner sessions (R49). Its detailed route was capped at one pass to reach a
-GDS in this session (R50): 31,320 markers, SS setup -1.7 ps and FF hold -4.3 ps on that unfinished route, against
--175.1 ps in R32. On it, sign-off's `clocks` passes port skew and apb_clk's tree and fails clock slew at TT (R51).
-The slice's full `signoff run` on these sources (R53) passes every check but routing (its two markers): its
-gate-level runs pass 24 of 24 with the guard. Sign-off now feeds the top's rails at the bump feed points that its
-power grid writes (`signoff/vpu_power_sources.toml`), and with each slice counted at its own run's power the top's
-static drop reads 5.34% (R54); most of it lies along the slices' 32 nm M6 pin stripes, through which sign-off draws
-each slice's current at its centre, and the north band's own cells still reach 2.0% on VSS. The top's full detailed
-route (R52) was still running when this pass landed; its last full `signoff run` is R38. Each figure below names the
-run that made it, and `runs/index.rst` gives each run's commit. The figures come from commits f887813 to aa4e4ab.
+reset, for the slice's gate-level runs. The slice's full `signoff run` on these sources (R53) passes every check but
+routing (its two M4 markers at the banks): its gate-level runs pass 24 of 24 with the guard. The top meets timing at
+global route on the slice's final views (R49); its only detailed routes so far are R50, capped at one pass (31,320
+markers), and R52, whose full route did not finish within its session. Sign-off feeds the top's rails at the bump
+feed points that its power grid writes (`signoff/vpu_power_sources.toml`); with each slice counted at its own run's
+power the top's static drop reads 5.34% (R54), most of it along the slices' 32 nm M6 pin stripes, through which
+sign-off draws each slice's current at its centre.
+
+The fourth pass found the build machine's results gone and rebuilt both levels from the sources. Two flow changes
+came from R50's readings and were judged on the slice's global-route views in a trial (R58, `runs/top_closure.rst`,
+section 10): the top's power grid keeps its rail-to-M7 via stacks at every sixth rail, joined by M3 straps, which
+took pass 0 of the detailed route from 31,320 markers to 18,072 and pass 1 from 10,485 (R52) to 2,993; and the top's
+clock tree splits leaf nets wider than 40 um or with more than 16 sinks, which took the clock pins over 60 ps at TT
+(placement parasitics) from 197 to none. The slice's rebuild (R59) and the top's rebuild on its final views (R60)
+were still running when this pass landed. Each figure below names the run that made it, and `runs/index.rst` gives
+each run's commit. The figures come from commits f887813 to 55e14ea.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -55,7 +56,8 @@ run that made it, and `runs/index.rst` gives each run's commit. The figures come
 | Top setup / hold after global route, one corner a session | >= 0 | +7.2 / +21.2 SS, +19.4 FF ps | R49 |
 | Top global-route overflow | 0 | 0 | R49 |
 | Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
-| Top detailed route, router markers (full route) | 0 | 10,485 after pass 1; still running at landing | R52 |
+| Top detailed route, router markers (full route) | 0 | 10,485 after pass 1; not finished | R52 |
+| Top detailed route, trial on the slice's global-route views, rail stacks at every sixth rail | 0 | 18,072 after pass 0, 2,993 after pass 1; stopped | R58 |
 | Top setup / hold on the unfinished route, SS and FF loaded together | >= 0 | -1.7 SS / -4.3 FF ps | R50 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.3% / 10.2% | R7 |
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
@@ -72,6 +74,7 @@ run that made it, and `runs/index.rst` gives each run's commit. The figures come
 | Top power at the workload, slices at their own run's power | none set | 189.1 mW | R54 |
 | Gate-level runs of the top's netlists | 24 of 24 | 24 of 24 | R38 |
 | Port skew and apb_clk tree, top (`clocks`) | pass | pass; clock slew at TT 127.85 ps (limit 60) fails | R51 |
+| Top clock pins over 60 ps at TT, split leaves (scratch estimate, placement parasitics) | 0 | 0 of 5,640 (197 before the split) | R58 |
 
 ## What is closed and what is open
 
@@ -88,11 +91,13 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
   only open item of its full sign-off (R53);
 - the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 173 places in the
   slice, R37, and 639 at the top, R39);
-- the top's full detailed route (R52, 10,485 markers after pass 1, still running when this pass landed; R50 was
-  capped at pass 0 with 31,320) and then the top's full `signoff run`; on R50 only electrical (slew at 17 pins),
-  clocks, power and ir were run (R51, R54);
-- on R50's unfinished route (R51): clock slew at TT (127.85 ps at 43 of 5,573 clock pins, limit 60), on leaf nets that
-  spread g_store[3]'s entry registers over 111 um; the port-register spread and apb_clk's tree pass;
+- the top's full detailed route and then its full `signoff run`: R52 did not finish (10,485 markers after pass 1),
+  R50 was capped at pass 0 (31,320); with the rail stacks thinned, the trial R58 on provisional views reached 2,993
+  after pass 1; the rebuild on the final views (R60) had not reached its detailed route at landing. On R50 only
+  electrical (slew at 17 pins), clocks, power and ir were run (R51, R54);
+- clock slew at TT (R51, on R50: 127.85 ps at 43 of 5,573 clock pins, limit 60), on leaf nets that spread g_store[3]'s
+  entry registers over 111 um. The tree now splits such leaves; a scratch estimate at placement finds no pin over
+  60 ps (R58), which sign-off has still to confirm on a routed top;
 - the top's static drop at the bump feed points (R54): 5.34% VDD, 5.29% VSS against 1.5%, and 5.76% with the slice's
   against 3% (R56). About 36 of the 37 mV lie along the slices' 0.032 um M6 pin stripes, through which sign-off draws
   each slice's current at its centre; apart from those point loads, the load staging macros read up to 22 mV and the
@@ -100,9 +105,14 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
   section 9);
 - on R50's unfinished route with the slice of R47 (R57): flat timing misses by one endpoint at SS (-1.7 ps) and at FF
   (-4.3 ps hold), and clk's skew over the hierarchy is 154.8 ps against 100, from the top's own registers (152.2 ps);
-  the top's scan shift passes there (20 chains); all of these are still to run on a fully routed top;
+  the top's scan shift passes there (20 chains); all of these are still to run on a fully routed top. A per-gate
+  clock balance, tried on R58's placement, left the top's own spread at 143.8 ps and was not adopted
+  (`runs/top_closure.rst`, section 10);
 - R50's router markers crowd the south band's middle (64% of them in the 16.2 um band, 24,787 at x 140 to 300 um),
-  which the global route did not show (`runs/top_closure.rst`, section 9).
+  which the global route did not show (`runs/top_closure.rst`, section 9); with the rail stacks thinned, M2 end-of-line
+  and short markers at the cells' pins are the largest part left (R58), and the slice's M2 and M3 adjustments made
+  the top's global route overflow (R58);
+- the rail stacks' effect on the top's static drop has not been read: sign-off's ir has not run on a grid with them.
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
