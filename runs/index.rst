@@ -109,7 +109,8 @@ R58    vpu        route       uncommitted n/a     n/a     n/a       n/a    18,07
 R59    vpu_slice  route,      602a143     n/a     n/a     n/a       n/a    2           rebuild of R47: 9,221 s at 8
                   route_clean                                                          threads beside the trial; same
                                                                                        wire and vias as R47;
-                                                                                       route_clean running at landing
+                                                                                       route_clean 8,591 s, same 2
+                                                                                       markers; GDS, views
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.

@@ -321,7 +321,9 @@ read_data[0]), 304,687 um of signal wire and 547,965 vias, the same figures as R
 the route repeats at a fixed thread count. route_clean's first two attempts were stopped
 by DRT-1231 (collector.storage[5].slot[0].value[50]/SE, then
 collector.storage[0].slot[2].value[18]/SE); the third rerouted both nets in round 1 and
-left the 2 markers, and its round 2 was running when this pass landed.
+left the 2 markers, and its round 2 rerouted no net and reported "4 markers", the same two
+listed twice in build/vpu_slice/6_route_clean_2.rpt. route_clean took 8,591 s in all;
+then the ECO (78 s), the final database (112 s), GDS, picture and the three views.
 
-**Top rebuilt on the slice's final views (R60)** waits for the slice's views; it had not
-started when this pass landed.
+**Top rebuilt on the slice's final views (R60)** started from the slice's views at 00:35
+and had not reached its global route when this pass landed.

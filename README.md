@@ -33,8 +33,9 @@ came from R50's readings and were judged on the slice's global-route views in a 
 section 10): the top's power grid keeps its rail-to-M7 via stacks at every sixth rail, joined by M3 straps, which
 took pass 0 of the detailed route from 31,320 markers to 18,072 and pass 1 from 10,485 (R52) to 2,993; and the top's
 clock tree splits leaf nets wider than 40 um or with more than 16 sinks, which took the clock pins over 60 ps at TT
-(placement parasitics) from 197 to none. The slice's rebuild (R59) and the top's rebuild on its final views (R60)
-were still running when this pass landed. Each figure below names the run that made it, and `runs/index.rst` gives
+(placement parasitics) from 197 to none. The slice's rebuild (R59) repeated R47's route exactly, with its two
+markers, to GDS and views; the top's rebuild on those views (R60) had not reached its global route when this pass
+landed. Each figure below names the run that made it, and `runs/index.rst` gives
 each run's commit. The figures come from commits f887813 to 55e14ea.
 
 | target | limit | measured | run |
