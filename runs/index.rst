@@ -111,6 +111,10 @@ R59    vpu_slice  route,      602a143     n/a     n/a     n/a       n/a    2    
                                                                                        wire and vias as R47;
                                                                                        route_clean 8,591 s, same 2
                                                                                        markers; GDS, views
+R60    vpu        groute      86dbd3f     -11.3   -22.1   +28.8 SS, 0      n/a         slice views of R59, one corner a
+                                                  +20.0 FF                             session; split clock leaves; SS
+                                                                                       miss at a store clock gate's
+                                                                                       enable from store_ready
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.

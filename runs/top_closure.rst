@@ -325,5 +325,21 @@ left the 2 markers, and its round 2 rerouted no net and reported "4 markers", th
 listed twice in build/vpu_slice/6_route_clean_2.rpt. route_clean took 8,591 s in all;
 then the ECO (78 s), the final database (112 s), GDS, picture and the three views.
 
-**Top rebuilt on the slice's final views (R60)** started from the slice's views at 00:35
-and had not reached its global route when this pass landed.
+**Top rebuilt on the slice's final views (R60).** `make vpu-groute vpu-groute-corners` at
+86dbd3f with the slice's views of R59. The tree split 95 leaf nets (104 buffers, 4 moved),
+as on R58's placement; the balance file reads 418.8 to 438.2 ps for the bands' groups and
+426.9 ps for the slices' registers. Global route: overflow 0, M2 22.1%, M4 25.2% of their
+capacity. One corner a session: SS setup -11.3 ps (TNS -22.1 ps, three endpoints), hold
++28.8 ps at SS and +20.0 ps at FF. The scratch clock-slew script at TT on global-route
+parasitics: no clock pin over 60 ps, the worst 55.3 ps at a g_store[0] entry gate (R58's
+tree without the split, same script: 258 pins over 60 ps, the worst 240.7 ps).
+
+The worst setup path (report_checks at SS on global-route parasitics) runs from the port
+store_ready, whose 625 ps budget counts from the register at the tree's mean arrival
+(u_reduce.partial[122], 496.9 ps), through 285 ps of logic and wire buffers to the enable
+of g_store[0]'s output clock gate, whose own clock arrives at 261.5 ps, one split leaf
+below the south band's gate tree. R49, with the unsplit tree, met setup by 7.2 ps. The
+route stage's entry check refuses a global route with setup below zero, so the top's
+detailed route waits on this path; the next step is the clock of that gate (it may take
+its clock later, from deeper in the tree) or the enable logic's place.
+

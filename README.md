@@ -34,9 +34,10 @@ section 10): the top's power grid keeps its rail-to-M7 via stacks at every sixth
 took pass 0 of the detailed route from 31,320 markers to 18,072 and pass 1 from 10,485 (R52) to 2,993; and the top's
 clock tree splits leaf nets wider than 40 um or with more than 16 sinks, which took the clock pins over 60 ps at TT
 (placement parasitics) from 197 to none. The slice's rebuild (R59) repeated R47's route exactly, with its two
-markers, to GDS and views; the top's rebuild on those views (R60) had not reached its global route when this pass
-landed. Each figure below names the run that made it, and `runs/index.rst` gives
-each run's commit. The figures come from commits f887813 to 55e14ea.
+markers, to GDS and views. The top rebuilt on those views (R60) reaches global route with overflow 0 and no clock
+pin over 60 ps at TT (scratch estimate), but misses setup at SS by 11.3 ps, at the enable of a store word's output
+clock gate that the split leaves made early, so its detailed route has not started. Each figure below names the run that made it, and `runs/index.rst` gives
+each run's commit. The figures come from commits f887813 to 86dbd3f.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -54,8 +55,8 @@ each run's commit. The figures come from commits f887813 to 55e14ea.
 | Slice detailed route, router markers | 0 | 2 | R25, R47, R53 |
 | Slice static IR drop (its share of 3%) | <= 1.5% | 0.42% (2.9 mV) | R35, R53 |
 | Slice power at the workload, typical corner | none set | 37.9 mW | R35, R53 |
-| Top setup / hold after global route, one corner a session | >= 0 | +7.2 / +21.2 SS, +19.4 FF ps | R49 |
-| Top global-route overflow | 0 | 0 | R49 |
+| Top setup / hold after global route, one corner a session | >= 0 | -11.3 / +28.8 SS, +20.0 FF ps (R49: +7.2 / +21.2 SS, +19.4 FF) | R60 |
+| Top global-route overflow | 0 | 0 | R49, R60 |
 | Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
 | Top detailed route, router markers (full route) | 0 | 10,485 after pass 1; not finished | R52 |
 | Top detailed route, trial on the slice's global-route views, rail stacks at every sixth rail | 0 | 18,072 after pass 0, 2,993 after pass 1; stopped | R58 |
@@ -75,7 +76,7 @@ each run's commit. The figures come from commits f887813 to 55e14ea.
 | Top power at the workload, slices at their own run's power | none set | 189.1 mW | R54 |
 | Gate-level runs of the top's netlists | 24 of 24 | 24 of 24 | R38 |
 | Port skew and apb_clk tree, top (`clocks`) | pass | pass; clock slew at TT 127.85 ps (limit 60) fails | R51 |
-| Top clock pins over 60 ps at TT, split leaves (scratch estimate, placement parasitics) | 0 | 0 of 5,640 (197 before the split) | R58 |
+| Top clock pins over 60 ps at TT, split leaves (scratch estimate) | 0 | 0 of 5,640, worst 55.3 ps on global-route parasitics (R60); 197 before the split at placement (R58) | R58, R60 |
 
 ## What is closed and what is open
 
@@ -94,7 +95,8 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
   slice, R37, and 639 at the top, R39);
 - the top's full detailed route and then its full `signoff run`: R52 did not finish (10,485 markers after pass 1),
   R50 was capped at pass 0 (31,320); with the rail stacks thinned, the trial R58 on provisional views reached 2,993
-  after pass 1; the rebuild on the final views (R60) had not reached its detailed route at landing. On R50 only
+  after pass 1; the rebuild on the final views (R60) misses setup at SS by 11.3 ps at global route (a store clock
+  gate's enable from store_ready), which the route stage's entry check refuses. On R50 only
   electrical (slew at 17 pins), clocks, power and ir were run (R51, R54);
 - clock slew at TT (R51, on R50: 127.85 ps at 43 of 5,573 clock pins, limit 60), on leaf nets that spread g_store[3]'s
   entry registers over 111 um. The tree now splits such leaves; a scratch estimate at placement finds no pin over
