@@ -115,6 +115,9 @@ R60    vpu        groute      86dbd3f     -11.3   -22.1   +28.8 SS, 0      n/a  
                                                   +20.0 FF                             session; split clock leaves; SS
                                                                                        miss at a store clock gate's
                                                                                        enable from store_ready
+R62    vpu        groute      uncommitted +11.0   0       +20.7 SS, 0      n/a         R60's placement; clock gates'
+                                                  +7.6 FF                              leaves not split; 28 gate clock
+                                                                                       pins over 60 ps at TT (scratch)
 =====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.

@@ -251,7 +251,7 @@ of one unfinished route. The changes to judge at global route next are fewer via
 in the bands (the rails joined at every few rows), the slice's layer adjustments, and a
 taller south band.
 
-10. Fourth pass: rail stacks, wide clock leaves, both levels rebuilt (R58 to R60)
+10. Fourth pass: rail stacks, wide clock leaves, both levels rebuilt (R58 to R62)
 ================================================================================
 
 The build of the third pass did not survive on the machine, so both levels were rebuilt
@@ -339,7 +339,17 @@ store_ready, whose 625 ps budget counts from the register at the tree's mean arr
 (u_reduce.partial[122], 496.9 ps), through 285 ps of logic and wire buffers to the enable
 of g_store[0]'s output clock gate, whose own clock arrives at 261.5 ps, one split leaf
 below the south band's gate tree. R49, with the unsplit tree, met setup by 7.2 ps. The
-route stage's entry check refuses a global route with setup below zero, so the top's
-detailed route waits on this path; the next step is the clock of that gate (it may take
-its clock later, from deeper in the tree) or the enable logic's place.
+route stage's entry check refuses a global route with setup below zero, so R60 was not
+routed.
+
+**Clock gates' leaves left as built (R62).** In a separate work tree with R60's placement,
+cts.tcl was run again with only register leaves split (89 leaf nets, 98 buffers), then the
+global route and the corner reports: overflow 0; SS setup +11.0 ps (worst
+u_scoreboard.clear[2]), hold +20.7 ps at SS and +7.6 ps at FF; the scratch clock-slew
+script at TT on global-route parasitics: 28 of 5,640 clock pins over 60 ps, the worst
+96.0 ps on a north-band leaf of 15 clock gates over 74.5 um. A third variant, gates' leaves
+split by span only, gave R60's figures exactly (the gates' leaves were split by their span
+there). The flow now leaves the clock gates' leaves as built, so that the route's entry
+check passes; the 28 gate clock pins over 60 ps stay open. The top's detailed route on
+the final views is the next step.
 

@@ -249,14 +249,20 @@ dict for {name pins} $file_pins {
 # The tree builder leaves leaf nets that spread their registers along a
 # band: R50's tree had a BUFx12 driving 8 of a store word's entry registers
 # over 111 um, whose clock slew read 127.85 ps at TT against 60 (R51). A
-# leaf net whose registers (or clock gates) span more than cts_leaf_span um
-# across x, or that drives more than cts_leaf_sinks of them, is cut into
-# groups, west to east, each within both. The group nearest the
+# leaf net whose registers span more than cts_leaf_span um across x, or
+# that drives more than cts_leaf_sinks of them, is cut into groups, west to
+# east, each within both. Leaf nets of clock gates are left as built: split
+# too, they brought the gates' clocks earlier, and the enable of a store
+# word's output gate missed setup at SS by 11.3 ps at global route (R60),
+# against +11.0 ps without (R62). The group nearest the
 # leaf buffer keeps it; each other group gets a copy of the buffer at its
 # centre, fed from the leaf buffer's own input. On the slice's global-route
 # views (R58, placement parasitics, TT) the tree without this step had 197
-# of 5,640 register and gate clock pins over 60 ps, the worst 165.3 ps; with
-# it none, the worst 46.8 ps.
+# of 5,640 register and gate clock pins over 60 ps, the worst 165.3 ps. On
+# the slice's final views at global route (TT, global-route parasitics)
+# none were over with the gates' leaves split too (R60, worst 55.3 ps) and
+# 28 without (R62, worst 96.0 ps, a leaf of 15 clock gates over 74.5 um in
+# the north band), which stay open.
 proc split_leaves {span most} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -276,8 +282,7 @@ proc split_leaves {span most} {
       if {[$iterm getIoType] ne "INPUT"} continue
       # The tree builder's dummy loads stay where they are
       if {[string match clkload* [[$iterm getInst] getName]]} continue
-      if {![string match {SDF*} [[[$iterm getInst] getMaster] getName]] &&
-          ![string match {ICG*} [[[$iterm getInst] getMaster] getName]]} {
+      if {![string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
         set registers 0
         break
       }

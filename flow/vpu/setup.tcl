@@ -90,7 +90,7 @@ set cts_port_gates  {u_load_staging.u_port_gate.gate}
 set cts_cluster_diameter 40
 # Widest span of a leaf net's registers across x, um (cts.tcl)
 set cts_leaf_span        40
-# Most registers or clock gates on one leaf buffer (cts.tcl)
+# Most registers on one leaf buffer (cts.tcl)
 set cts_leaf_sinks       16
 set hold_margin     20
 set setup_margin    10

@@ -36,7 +36,8 @@ clock tree splits leaf nets wider than 40 um or with more than 16 sinks, which t
 (placement parasitics) from 197 to none. The slice's rebuild (R59) repeated R47's route exactly, with its two
 markers, to GDS and views. The top rebuilt on those views (R60) reaches global route with overflow 0 and no clock
 pin over 60 ps at TT (scratch estimate), but misses setup at SS by 11.3 ps, at the enable of a store word's output
-clock gate that the split leaves made early, so its detailed route has not started. Each figure below names the run that made it, and `runs/index.rst` gives
+clock gate that the split leaves made early, so its detailed route has not started. With the clock gates' own
+leaves left as built (R62, now the flow's), setup is met at SS by 11.0 ps and 28 gate clock pins read over 60 ps. Each figure below names the run that made it, and `runs/index.rst` gives
 each run's commit. The figures come from commits f887813 to 86dbd3f.
 
 | target | limit | measured | run |
@@ -55,7 +56,7 @@ each run's commit. The figures come from commits f887813 to 86dbd3f.
 | Slice detailed route, router markers | 0 | 2 | R25, R47, R53 |
 | Slice static IR drop (its share of 3%) | <= 1.5% | 0.42% (2.9 mV) | R35, R53 |
 | Slice power at the workload, typical corner | none set | 37.9 mW | R35, R53 |
-| Top setup / hold after global route, one corner a session | >= 0 | -11.3 / +28.8 SS, +20.0 FF ps (R49: +7.2 / +21.2 SS, +19.4 FF) | R60 |
+| Top setup / hold after global route, one corner a session | >= 0 | +11.0 / +20.7 SS, +7.6 FF ps (R60, gates' leaves split too: -11.3 / +28.8 SS, +20.0 FF) | R62, R60 |
 | Top global-route overflow | 0 | 0 | R49, R60 |
 | Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
 | Top detailed route, router markers (full route) | 0 | 10,485 after pass 1; not finished | R52 |
@@ -76,7 +77,7 @@ each run's commit. The figures come from commits f887813 to 86dbd3f.
 | Top power at the workload, slices at their own run's power | none set | 189.1 mW | R54 |
 | Gate-level runs of the top's netlists | 24 of 24 | 24 of 24 | R38 |
 | Port skew and apb_clk tree, top (`clocks`) | pass | pass; clock slew at TT 127.85 ps (limit 60) fails | R51 |
-| Top clock pins over 60 ps at TT, split leaves (scratch estimate) | 0 | 0 of 5,640, worst 55.3 ps on global-route parasitics (R60); 197 before the split at placement (R58) | R58, R60 |
+| Top clock pins over 60 ps at TT, split leaves (scratch estimate, global-route parasitics) | 0 | 28 of 5,640, worst 96.0 ps, gates' leaves as built (R62); 0 with them split (R60); 197 before any split, at placement (R58) | R58, R60, R62 |
 
 ## What is closed and what is open
 
@@ -95,12 +96,13 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
   slice, R37, and 639 at the top, R39);
 - the top's full detailed route and then its full `signoff run`: R52 did not finish (10,485 markers after pass 1),
   R50 was capped at pass 0 (31,320); with the rail stacks thinned, the trial R58 on provisional views reached 2,993
-  after pass 1; the rebuild on the final views (R60) misses setup at SS by 11.3 ps at global route (a store clock
-  gate's enable from store_ready), which the route stage's entry check refuses. On R50 only
+  after pass 1; on the final views the top meets setup at global route again with the clock gates' leaves left as
+  built (R62: +11.0 ps SS), and its detailed route is the next step. On R50 only
   electrical (slew at 17 pins), clocks, power and ir were run (R51, R54);
 - clock slew at TT (R51, on R50: 127.85 ps at 43 of 5,573 clock pins, limit 60), on leaf nets that spread g_store[3]'s
-  entry registers over 111 um. The tree now splits such leaves; a scratch estimate at placement finds no pin over
-  60 ps (R58), which sign-off has still to confirm on a routed top;
+  entry registers over 111 um. The tree now splits register leaves; a scratch estimate at global route still finds
+  28 clock-gate pins over 60 ps (R62, worst 96.0 ps on a leaf of 15 gates over 74.5 um), and sign-off has still to
+  read a routed top;
 - the top's static drop at the bump feed points (R54): 5.34% VDD, 5.29% VSS against 1.5%, and 5.76% with the slice's
   against 3% (R56). About 36 of the 37 mV lie along the slices' 0.032 um M6 pin stripes, through which sign-off draws
   each slice's current at its centre; apart from those point loads, the load staging macros read up to 22 mV and the
