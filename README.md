@@ -33,12 +33,12 @@ came from R50's readings and were judged on the slice's global-route views in a 
 section 10): the top's power grid keeps its rail-to-M7 via stacks at every sixth rail, joined by M3 straps, which
 took pass 0 of the detailed route from 31,320 markers to 18,072 and pass 1 from 10,485 (R52) to 2,993; and the top's
 clock tree splits leaf nets wider than 40 um or with more than 16 sinks, which took the clock pins over 60 ps at TT
-(placement parasitics) from 197 to none. The slice's rebuild (R59) repeated R47's route exactly, with its two
+(placement parasitics) from 197 to none, and now splits register leaves only (below). The slice's rebuild (R59) repeated R47's route exactly, with its two
 markers, to GDS and views. The top rebuilt on those views (R60) reaches global route with overflow 0 and no clock
 pin over 60 ps at TT (scratch estimate), but misses setup at SS by 11.3 ps, at the enable of a store word's output
 clock gate that the split leaves made early, so its detailed route has not started. With the clock gates' own
 leaves left as built (R62, now the flow's), setup is met at SS by 11.0 ps and 28 gate clock pins read over 60 ps. Each figure below names the run that made it, and `runs/index.rst` gives
-each run's commit. The figures come from commits f887813 to 86dbd3f.
+each run's commit. The figures come from commits f887813 to 9e5054d.
 
 | target | limit | measured | run |
 |---|---|---|---|
