@@ -176,6 +176,7 @@ R54    vpu        power, ir (R50's database, bump       8d02b7f     power pass (
 R55    both       make ci on a fresh clone, empty HOME  8d02b7f     pass in 37 minutes, niced beside the top's route
 R61    both       make ci on a fresh clone, empty HOME  55e14ea     pass in 30 minutes, niced beside the slice's
                                                                     route_clean
+R63    both       make ci on a fresh clone, empty HOME  29941be     pass (exit 0) in about 30 minutes
 =====  =========  ====================================  ==========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
