@@ -312,3 +312,44 @@ check-power-sources-bad:
 	@awk 'NR == 2 { $$4 = $$4 + 50 } { print }' $(SOURCES_TXT) > $(CHECKS)/bad/power_sources.txt
 	$(call expect_failure,check-power-sources-bad,$(CHECKS)/bad/power_sources.log,differs from what, \
 	  SOURCES_TXT=$(CHECKS)/bad/power_sources.txt)
+
+# ------------------------------------------------------------ top IR drop ----
+
+# PSM on the top's grid with sign-off's inputs, fed at sign-off's feed
+# points, each slice and register file drawing its power evenly along its
+# supply pins. IR_TOP_POWER=sta takes OpenSTA's power at default activity
+# for development, and such a run always ends in FAIL.
+IR_TOP_DB           ?= build/vpu/6_final.odb
+IR_TOP_SOURCES      ?= signoff/vpu_power_sources.toml
+IR_TOP_POWER        ?= build/signoff/vpu/power/instances.tsv
+IR_TOP_SLICE_REPORT ?= build/signoff/vpu_slice/report.json
+IR_TOP_BUILD        ?= $(CHECKS)/ir_top
+IR_TOP_ROAD         := timeout 3600 openroad -exit -no_init -threads 2
+
+.PHONY: check-ir-top check-ir-top-bad
+
+# The database is copied first, as a running flow may replace it
+check-ir-top:
+	@rm -rf $(IR_TOP_BUILD)
+	@mkdir -p $(IR_TOP_BUILD)
+	@test -f $(IR_TOP_DB) || { echo "ir_top: FAIL $(IR_TOP_DB) is missing"; exit 1; }
+	@cp -a $(IR_TOP_DB) $(IR_TOP_BUILD)/design.odb
+	@status=0; \
+	DESIGN=vpu CORNERS=tt DATABASE=$(IR_TOP_BUILD)/design.odb SOURCES=$(IR_TOP_SOURCES) BUILD=$(IR_TOP_BUILD) \
+	  POWER=$(IR_TOP_POWER) SLICE_REPORT=$(IR_TOP_SLICE_REPORT) \
+	  $(IR_TOP_ROAD) scripts/ir_top.tcl > $(IR_TOP_BUILD)/ir_top.log 2>&1 || status=$$?; \
+	grep '^ir_top: \(PASS\|FAIL\)' $(IR_TOP_BUILD)/ir_top.log || \
+	  { tail -n 5 $(IR_TOP_BUILD)/ir_top.log; echo "ir_top: FAIL, no verdict (exit $$status), see $(IR_TOP_BUILD)/ir_top.log"; exit 1; }; \
+	test $$status -eq 0 && test $$(grep -c '^ir_top: PASS' $(IR_TOP_BUILD)/report.txt) -eq 2 || \
+	  { echo "ir_top: FAIL, see $(IR_TOP_BUILD)/report.txt"; exit 1; }
+
+# Sign-off's feed points cut to the first of each rail
+check-ir-top-bad:
+	@mkdir -p $(CHECKS)/bad
+	@test -f $(IR_TOP_SOURCES) || { echo "check-ir-top-bad: FAIL, $(IR_TOP_SOURCES) is missing"; exit 1; }
+	@awk '/^sources\./ { first = 1; print; next } /^ *\[ *"/ { if (first) print; first = 0; next } { print }' \
+	  $(IR_TOP_SOURCES) > $(CHECKS)/bad/ir_top_sources.toml
+	@test $$(grep -c '^ *\[ *"' $(CHECKS)/bad/ir_top_sources.toml) -eq 2 || \
+	  { echo "check-ir-top-bad: FAIL, no single feed point per rail"; exit 1; }
+	$(call expect_failure,check-ir-top-bad,$(CHECKS)/bad/ir_top.log,ir_top: FAIL VDD .* over 1.5%, \
+	  IR_TOP_SOURCES=$(CHECKS)/bad/ir_top_sources.toml IR_TOP_BUILD=$(CHECKS)/bad/ir_top)
