@@ -8,176 +8,180 @@ Runs
 The layout runs below are listed in order. Slack is at SS with 5% OCV and 35 ps setup uncertainty, in ps. Area is
 standard-cell area without fill or taps.
 
-=====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
-Run    Level      Stage       Commit      WNS     TNS     Hold      Ovfl   DRC         Area (um2), cells
-=====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
-R4     vpu_slice  place       f887813     0       0       n/a       n/a    n/a         8,984 (50%), 40,562
-R4     vpu_slice  cts         f887813     0       0       +20       n/a    n/a         9,407 (52%)
-R4     vpu_slice  groute      f887813     0       0       +19       0      not run     9,466 (52%), 44,640
-R9     vpu_slice  groute      3dea21c     0       0       +35 SS,   0      n/a         7,114 (55.3%), 51,236
-                                                  +19 FF
-R9     vpu_slice  route       3dea21c     n/a     n/a     n/a       n/a    3,269 after  ended in pass 2, no database
-                                                                           pass 1
-R6     vpu        place       6dcee7d     -156    -843    n/a       n/a    n/a         4,410 in the bands
-R6     vpu        cts         6dcee7d     -51     -212    +17       n/a    n/a         n/a
-R6     vpu        groute      6dcee7d     n/a     n/a     n/a       5,500  n/a         stopped in overflow removal
-R11    vpu_slice  route       623ba52     n/a     n/a     n/a       n/a    2 after     116 minutes, database lost to a
-                                                                           pass 31     summary error
-R14    vpu        cts         2720b60     +4.5    0       +19 SS,   n/a    n/a         FF hold not repaired
-                                                  -61 FF
-R14    vpu        groute      2720b60     -142    n/a     +19 SS,   0      n/a         usage 15%
-                                                  -42 FF
-R15    vpu        cts         7a3cd46     +8.2    0       +33 SS,   n/a    n/a         5,418 hold buffers
-                                                  -9.5 FF
-R15    vpu        groute      7a3cd46     +12.8   0       +36 SS,   0      n/a         one corner a session
-                                                  +20 FF
-R17    vpu        route       7a3cd46     n/a     n/a     n/a       n/a    39,774      stopped in pass 1; pass 0 took
-                                                                           after       54 minutes
-                                                                           pass 0
-R16    vpu_slice  route       17a94ea     n/a     n/a     n/a       n/a    2 after     137 minutes, database deleted
-                                                                           pass 31     after the script stopped
-R19    vpu        route       77a4a76     n/a     n/a     n/a       n/a    34,732 at   ROUTE_ITERATIONS=1; stopped in
-                                                                           30% of      pass 1 to free cores for R24
-                                                                           pass 1
-R21    vpu_slice  groute      bd4ad9d     0       0       +19.8     0      n/a         M2 0.5, M3 0.4, M4-M6 0.15
-R22    vpu_slice  route       bd4ad9d     n/a     n/a     n/a       n/a    15,613      stopped at 50% of pass 1
-                                                                           after       (11,287)
-                                                                           pass 0
-R24    vpu        route test  378db2d     n/a     n/a     n/a       n/a    8,948 at    grid's M2-to-M7 stacks taken off,
-                                                                           30% of      against 9,311 in R17
-                                                                           pass 0
-R25    vpu_slice  route       b244e73     n/a     n/a     n/a       n/a    2 after     143 minutes at 8 threads, from
-                                                                           pass 32     R21's global route
-R25    vpu_slice  final       e3e5e6b     +105.0  0       +22.4 SS, n/a    2           extracted, both corners loaded;
-                                                  +10.0 FF                             7,072.7 (55.0%), 50,932; GDS,
-                                                                                       views
-R26    vpu        route test  b244e73     n/a     n/a     n/a       n/a    35,266      pass 0 of R15 with its marker
-                                                                           after       report, scratch script
-                                                                           pass 0
-R27    vpu        gpl trials  b244e73     n/a     n/a     n/a       n/a    n/a         densest 10 um bin 98% as in R15,
-                                                                                       68% with padding 4 and overflow
-                                                                                       0.05 (scratch)
-R28    vpu        groute      uncommitted -152.7  -157.8  +23.1 SS, 0      n/a         padding 4; scan_out[14] repeaters
-                                                  +19.8 FF                             removed by repair
-R29    vpu        cts         uncommitted -202.2  -241.4  +26.8     n/a    n/a         repeaters held, placed after
-                                                                                       global placement; stopped
-R30    vpu        groute      uncommitted -28.5   n/a     n/a       >0     n/a         padding 4, repeaters fixed;
-                                                                                       overflow after repair, stopped
-R31    vpu        cts         e3e5e6b     -6.8    -6.8    +29.1     n/a    n/a         5,339 hold buffers; final slice
-                                                                                       views (R25)
-R31    vpu        groute      e3e5e6b     +8.2    0       +40.1 SS, 0      n/a         one corner a session
-                                                  +11.1 FF
-R32    vpu        route       e3e5e6b     -175.1  -2126   +23.6 SS, n/a    23,215      ROUTE_ITERATIONS=1, 8 threads,
-                                                  -4.9 FF                after       114 minutes (43,499 after pass
-                                                                           pass 1      0); extracted; 5,298.1, 38,353;
-                                                                                       GDS
-R41    vpu        gpl trials  46cb6c3     n/a     n/a     n/a       n/a    n/a         provisional slice views; densest
-                                                                                       10 um bin 97% with band regions,
-                                                                                       54% without (scratch)
-R42    vpu        groute      uncommitted -17.3   n/a     n/a       0      n/a         no regions, provisional views;
-                                                                                       wire 356,532 um; 22 slew misses
-R43    vpu        groute      1468c55     -131.9  n/a     n/a       n/a    n/a         repair_design at the tree;
-                                                                                       stopped in GRT-0229
-R44    vpu        groute      bb6122a     -35.2   -89.6   +25.3 SS, 0      n/a         one corner a session; shared
-                                                  +11.4 FF                             reset gate in the south band
-R45    vpu        gpl trial   bb6122a     n/a     n/a     n/a       n/a    n/a         placement buffering not kept
-                                                                                       (scratch)
-R46    vpu        groute      uncommitted -53.3   -53.3   +23.4 SS, 0      n/a         one corner a session; slice 3's
-                                                  +1.8 FF                              scan output to the west edge
-R47    vpu_slice  route,      46cb6c3     n/a     n/a     n/a       n/a    2           rebuild of R25: 1 h 55 min at 8
-       vpu_slice  final                                                                threads, same two markers; GDS,
-                                                                                       views
-R48    vpu_slice  route_clean 31f86c7     n/a     n/a     n/a       n/a    2           retries reroute the stopping
-                                                                                       pin's net; round 1 left 2
-                                                                                       markers; stopped in round 2
-R49    vpu        groute      31f86c7     +7.2    0       +21.2 SS, 0      n/a         final slice views (R47), one
-                                                  +19.4 FF                             corner a session
-R50    vpu        route,      31f86c7     -1.7    -1.7    +12.7 SS, n/a    31,320      ROUTE_ITERATIONS=0 (pass 0
-                  final                               -4.3 FF                after       only), 55 min at 8 threads;
-                                                                           pass 0      both corners loaded; wire
-                                                                                       354,136 um; GDS
-R52    vpu        route       03e6395     n/a     n/a     n/a       n/a    31,549      full route from R49's global
-                                                                           after pass  route, 8 threads; 10,485
-                                                                           0           after pass 1; still running
-                                                                                       when this pass landed
-R58    vpu        groute      uncommitted +16.5   0       +30.0 SS, 0      n/a         trial on the slice's global-route
-                                                  +18.2 FF                             views; rail stacks at every sixth
-                                                                                       rail, clusters of 40 um
-R58    vpu        route       uncommitted n/a     n/a     n/a       n/a    18,072      trial, 6 threads; 2,993 after
-                                                                           after pass  pass 1, then stopped
-                                                                           0
-R59    vpu_slice  route,      602a143     n/a     n/a     n/a       n/a    2           rebuild of R47: 9,221 s at 8
-                  route_clean                                                          threads beside the trial; same
-                                                                                       wire and vias as R47;
-                                                                                       route_clean 8,591 s, same 2
-                                                                                       markers; GDS, views
-R60    vpu        groute      86dbd3f     -11.3   -22.1   +28.8 SS, 0      n/a         slice views of R59, one corner a
-                                                  +20.0 FF                             session; split clock leaves; SS
-                                                                                       miss at a store clock gate's
-                                                                                       enable from store_ready
-R62    vpu        groute      uncommitted +11.0   0       +20.7 SS, 0      n/a         R60's placement; clock gates'
-                                                  +7.6 FF                              leaves not split; 28 gate clock
-                                                                                       pins over 60 ps at TT (scratch)
-=====  =========  ==========  ==========  ======  ======  ========  =====  ==========  ====================================
+=====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
+Run    Level      Stage        Commit       WNS     TNS       Hold       Ovfl     DRC           Area (um2), cells
+=====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
+R4     vpu_slice  place        f887813      0       0         n/a        n/a      n/a           8,984 (50%), 40,562
+R4     vpu_slice  cts          f887813      0       0         +20        n/a      n/a           9,407 (52%)
+R4     vpu_slice  groute       f887813      0       0         +19        0        not run       9,466 (52%), 44,640
+R9     vpu_slice  groute       3dea21c      0       0         +35 SS,    0        n/a           7,114 (55.3%), 51,236
+                                                    +19 FF
+R9     vpu_slice  route        3dea21c      n/a     n/a       n/a        n/a      3,269 after    ended in pass 2, no database
+                                                                                  pass 1
+R6     vpu        place        6dcee7d      -156    -843      n/a        n/a      n/a           4,410 in the bands
+R6     vpu        cts          6dcee7d      -51     -212      +17        n/a      n/a           n/a
+R6     vpu        groute       6dcee7d      n/a     n/a       n/a        5,500    n/a           stopped in overflow removal
+R11    vpu_slice  route        623ba52      n/a     n/a       n/a        n/a      2 after       116 minutes, database lost to a
+                                                                                  pass 31       summary error
+R14    vpu        cts          2720b60      +4.5    0         +19 SS,    n/a      n/a           FF hold not repaired
+                                                    -61 FF
+R14    vpu        groute       2720b60      -142    n/a       +19 SS,    0        n/a           usage 15%
+                                                    -42 FF
+R15    vpu        cts          7a3cd46      +8.2    0         +33 SS,    n/a      n/a           5,418 hold buffers
+                                                    -9.5 FF
+R15    vpu        groute       7a3cd46      +12.8   0         +36 SS,    0        n/a           one corner a session
+                                                    +20 FF
+R17    vpu        route        7a3cd46      n/a     n/a       n/a        n/a      39,774        stopped in pass 1; pass 0 took
+                                                                                  after         54 minutes
+                                                                                  pass 0
+R16    vpu_slice  route        17a94ea      n/a     n/a       n/a        n/a      2 after       137 minutes, database deleted
+                                                                                  pass 31       after the script stopped
+R19    vpu        route        77a4a76      n/a     n/a       n/a        n/a      34,732 at     ROUTE_ITERATIONS=1; stopped in
+                                                                                  30% of        pass 1 to free cores for R24
+                                                                                  pass 1
+R21    vpu_slice  groute       bd4ad9d      0       0         +19.8      0        n/a           M2 0.5, M3 0.4, M4-M6 0.15
+R22    vpu_slice  route        bd4ad9d      n/a     n/a       n/a        n/a      15,613        stopped at 50% of pass 1
+                                                                                  after         (11,287)
+                                                                                  pass 0
+R24    vpu        route test   378db2d      n/a     n/a       n/a        n/a      8,948 at      grid's M2-to-M7 stacks taken off,
+                                                                                  30% of        against 9,311 in R17
+                                                                                  pass 0
+R25    vpu_slice  route        b244e73      n/a     n/a       n/a        n/a      2 after       143 minutes at 8 threads, from
+                                                                                  pass 32       R21's global route
+R25    vpu_slice  final        e3e5e6b      +105.0  0         +22.4 SS,  n/a      2             extracted, both corners loaded;
+                                                    +10.0 FF                                    7,072.7 (55.0%), 50,932; GDS,
+                                                                                                views
+R26    vpu        route test   b244e73      n/a     n/a       n/a        n/a      35,266        pass 0 of R15 with its marker
+                                                                                  after         report, scratch script
+                                                                                  pass 0
+R27    vpu        gpl trials   b244e73      n/a     n/a       n/a        n/a      n/a           densest 10 um bin 98% as in R15,
+                                                                                                68% with padding 4 and overflow
+                                                                                                0.05 (scratch)
+R28    vpu        groute       uncommitted  -152.7  -157.8    +23.1 SS,  0        n/a           padding 4; scan_out[14] repeaters
+                                                    +19.8 FF                                    removed by repair
+R29    vpu        cts          uncommitted  -202.2  -241.4    +26.8      n/a      n/a           repeaters held, placed after
+                                                                                                global placement; stopped
+R30    vpu        groute       uncommitted  -28.5   n/a       n/a        >0       n/a           padding 4, repeaters fixed;
+                                                                                                overflow after repair, stopped
+R31    vpu        cts          e3e5e6b      -6.8    -6.8      +29.1      n/a      n/a           5,339 hold buffers; final slice
+                                                                                                views (R25)
+R31    vpu        groute       e3e5e6b      +8.2    0         +40.1 SS,  0        n/a           one corner a session
+                                                    +11.1 FF
+R32    vpu        route        e3e5e6b      -175.1  -2126     +23.6 SS,  n/a      23,215        ROUTE_ITERATIONS=1, 8 threads,
+                                                    -4.9 FF                   af  ter       11  4 minutes (43,499 after pass
+                                                                                  pass 1        0); extracted; 5,298.1, 38,353;
+                                                                                                GDS
+R41    vpu        gpl trials   46cb6c3      n/a     n/a       n/a        n/a      n/a           provisional slice views; densest
+                                                                                                10 um bin 97% with band regions,
+                                                                                                54% without (scratch)
+R42    vpu        groute       uncommitted  -17.3   n/a       n/a        0        n/a           no regions, provisional views;
+                                                                                                wire 356,532 um; 22 slew misses
+R43    vpu        groute       1468c55      -131.9  n/a       n/a        n/a      n/a           repair_design at the tree;
+                                                                                                stopped in GRT-0229
+R44    vpu        groute       bb6122a      -35.2   -89.6     +25.3 SS,  0        n/a           one corner a session; shared
+                                                    +11.4 FF                                    reset gate in the south band
+R45    vpu        gpl trial    bb6122a      n/a     n/a       n/a        n/a      n/a           placement buffering not kept
+                                                                                                (scratch)
+R46    vpu        groute       uncommitted  -53.3   -53.3     +23.4 SS,  0        n/a           one corner a session; slice 3's
+                                                    +1.8 FF                                     scan output to the west edge
+R47    vpu_slice  route,       46cb6c3      n/a     n/a       n/a        n/a      2             rebuild of R25: 1 h 55 min at 8
+       vpu_slice  final                                                                         threads, same two markers; GDS,
+                                                                                                views
+R48    vpu_slice  route_clean  31f86c7      n/a     n/a       n/a        n/a      2             retries reroute the stopping
+                                                                                                pin's net; round 1 left 2
+                                                                                                markers; stopped in round 2
+R49    vpu        groute       31f86c7      +7.2    0         +21.2 SS,  0        n/a           final slice views (R47), one
+                                                    +19.4 FF                                    corner a session
+R50    vpu        route,       31f86c7      -1.7    -1.7      +12.7 SS,  n/a      31,320        ROUTE_ITERATIONS=0 (pass 0
+                  final                                 -4.3   FF                   after         only), 55 min at 8 threads;
+                                                                                  pass 0        both corners loaded; wire
+                                                                                                354,136 um; GDS
+R52    vpu        route        03e6395      n/a     n/a       n/a        n/a      31,549        full route from R49's global
+                                                                                  after pass    route, 8 threads; 10,485
+                                                                                  0             after pass 1; still running
+                                                                                                when this pass landed
+R58    vpu        groute       uncommitted  +16.5   0         +30.0 SS,  0        n/a           trial on the slice's global-route
+                                                    +18.2 FF                                    views; rail stacks at every sixth
+                                                                                                rail, clusters of 40 um
+R58    vpu        route        uncommitted  n/a     n/a       n/a        n/a      18,072        trial, 6 threads; 2,993 after
+                                                                                  after pass    pass 1, then stopped
+                                                                                  0
+R59    vpu_slice  route,       602a143      n/a     n/a       n/a        n/a      2             rebuild of R47: 9,221 s at 8
+                  route_clean                                                                   threads beside the trial; same
+                                                                                                wire and vias as R47;
+                                                                                                route_clean 8,591 s, same 2
+                                                                                                markers; GDS, views
+R60    vpu        groute       86dbd3f      -11.3   -22.1     +28.8 SS,  0        n/a           slice views of R59, one corner a
+                                                    +20.0 FF                                    session; split clock leaves; SS
+                                                                                                miss at a store clock gate's
+                                                                                                enable from store_ready
+R62    vpu        groute       uncommitted  +11.0   0         +20.7 SS,  0        n/a           R60's placement; clock gates'
+                                                    +7.6 FF                                     leaves not split; 28 gate clock
+                                                                                                pins over 60 ps at TT (scratch)
+=====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
 
-=====  =========  ====================================  ==========  ==================================================
-Run    Level      Checks                                Commit      Result
-=====  =========  ====================================  ==========  ==================================================
-R1     vpu        lock, design, bench                   3d1a8dc     bench 16 of 16 items; fma_per_cycle 7.96,
-                                                                    store_latency_cycles 11 (design failed on a
-                                                                    missing macro entry, fixed in 2006a25)
-R2     vpu        lock, design, bench, mutants,         2006a25     mutants 24 of 30 (80%, bar 85%), control 18 of 20;
-                  coverage                                          lines 100%, branches 99.7%
-R3     vpu_slice  lock, design, bench, mutants          f887813     bench 15 of 15 items, mutants pass both bars
-R5     both       --early (slice on 3_place.odb, top    f887813     PARTIAL, no failure: sdc, constrained,
-                  on 1_synth.v)                                     exceptions, taps
-R8     vpu        lock, design, bench, coverage,        bea512e     pass: mutants 29 of 30 (96.7%), control 18 of 20;
-                  mutants                                           lines 100%, branches 99.7%; rtl_simulation_s 5.6
-R8     vpu_slice  lock, design, bench, coverage,        bea512e     pass: survivors 6, 20, 98 and 107 remain, each
-                  mutants                                           explained in the specification's known weaknesses
-R10    both       make ci on a fresh clone, empty HOME  7823e87     pass (exit 0) in 39 minutes on a loaded machine
-R12    vpu        lock, design, bench, coverage,        3976833     pass: mutants 29 of 30, control 18 of 20; lines
-                  mutants                                           100%, branches 99.7%; fma_per_cycle 7.96,
-                                                                    store_latency_cycles 11
-R13    vpu        lock, design, bench, coverage,        a510909     pass: mutants 30 of 30, control 18 of 20 (survivors
-                  mutants                                           95 and 100, see the specification's known
-                                                                    weaknesses)
-R18    both       make ci on a fresh clone, empty HOME  c12c4aa     pass (exit 0) in 29 minutes, niced beside two
-                                                                    detailed routes
-R23    both       make ci on a fresh clone, empty HOME  1d15464     pass (exit 0) in 37 minutes, niced beside two
-                                                                    detailed routes
-R33    vpu_slice  full run (R25's final database,       e3e5e6b     FAIL: gatesim 0 of 24, routing (2 markers); power
-                  GDS and views)                                    and ir stopped on the workload's name
-R34    vpu_slice  gatesim, with a simulation-only       uncommitted PASS 24 of 24 (probe of the lockstep guard)
+=====  =========  ====================================  ===========  ==================================================
+Run    Level      Checks                                Commit       Result
+=====  =========  ====================================  ===========  ==================================================
+R1     vpu        lock, design, bench                   3d1a8dc      bench 16 of 16 items; fma_per_cycle 7.96,
+                                                                     store_latency_cycles 11 (design failed on a
+                                                                     missing macro entry, fixed in 2006a25)
+R2     vpu        lock, design, bench, mutants,         2006a25      mutants 24 of 30 (80%, bar 85%), control 18 of 20;
+                  coverage                                           lines 100%, branches 99.7%
+R3     vpu_slice  lock, design, bench, mutants          f887813      bench 15 of 15 items, mutants pass both bars
+R5     both       --early (slice on 3_place.odb, top    f887813      PARTIAL, no failure: sdc, constrained,
+                  on 1_synth.v)                                      exceptions, taps
+R8     vpu        lock, design, bench, coverage,        bea512e      pass: mutants 29 of 30 (96.7%), control 18 of 20;
+                  mutants                                            lines 100%, branches 99.7%; rtl_simulation_s 5.6
+R8     vpu_slice  lock, design, bench, coverage,        bea512e      pass: survivors 6, 20, 98 and 107 remain, each
+                  mutants                                            explained in the specification's known weaknesses
+R10    both       make ci on a fresh clone, empty HOME  7823e87      pass (exit 0) in 39 minutes on a loaded machine
+R12    vpu        lock, design, bench, coverage,        3976833      pass: mutants 29 of 30, control 18 of 20; lines
+                  mutants                                            100%, branches 99.7%; fma_per_cycle 7.96,
+                                                                     store_latency_cycles 11
+R13    vpu        lock, design, bench, coverage,        a510909      pass: mutants 30 of 30, control 18 of 20 (survivors
+                  mutants                                            95 and 100, see the specification's known
+                                                                     weaknesses)
+R18    both       make ci on a fresh clone, empty HOME  c12c4aa      pass (exit 0) in 29 minutes, niced beside two
+                                                                     detailed routes
+R23    both       make ci on a fresh clone, empty HOME  1d15464      pass (exit 0) in 37 minutes, niced beside two
+                                                                     detailed routes
+R33    vpu_slice  full run (R25's final database,       e3e5e6b      FAIL: gatesim 0 of 24, routing (2 markers); power
+                  GDS and views)                                     and ir stopped on the workload's name
+R34    vpu_slice  gatesim, with a simulation-only       uncommitted  PASS 24 of 24 (probe of the lockstep guard)
                   guard on the top's lockstep checks
-R35    vpu_slice  full run, --record                    0b58e40     FAIL: gatesim 0 of 24, routing (2 markers); 25
-                                                                    checks pass; setup +105.0 ps, hold +8.5 ps, IR
-                                                                    0.42%, 37.9 mW; figures in runs/signoff.csv
-R36    both       make ci on a fresh clone, empty HOME  0b58e40     pass (exit 0) in 34 minutes, niced beside the
-                                                                    top's detailed route and a sign-off run
-R38    vpu        full run (R32's final database and    e12b1f3     see runs/full_pass.rst, section 11
+R35    vpu_slice  full run, --record                    0b58e40      FAIL: gatesim 0 of 24, routing (2 markers); 25
+                                                                     checks pass; setup +105.0 ps, hold +8.5 ps, IR
+                                                                     0.42%, 37.9 mW; figures in runs/signoff.csv
+R36    both       make ci on a fresh clone, empty HOME  0b58e40      pass (exit 0) in 34 minutes, niced beside the
+                                                                     top's detailed route and a sign-off run
+R38    vpu        full run (R32's final database and    e12b1f3      see runs/full_pass.rst, section 11
                   GDS)
-R40    vpu        structure, crossings                  dc5f9fa     PASS: 7 of 7 and 6 of 6 items, with the unread
-                                                                    inputs and crossings listed
-R47    vpu        lock, design, bench                   46cb6c3     pass: bench 16 of 16 items with the lockstep guard
-R51    vpu        lock, design, coverage, mutants       31f86c7     pass: coverage 3 of 3, mutants 2 of 2 items
-R51    vpu        clocks, electrical (R50's database)   31f86c7     clocks 14 of 16 (clock slew at TT 127.85 ps),
-                                                                    electrical 7 of 13 (slew, 17 pins at SS)
-R51    vpu        power, ir (R50's database)            31f86c7     power pass (37.6 mW); ir 2.09% VDD, 1.97% VSS
-R53    vpu_slice  full run (R47's database and views)   03e6395     FAIL: gatesim passes 24 of 24 runs and fails only
-                                                                    on its stale pending row (dropped since);
-                                                                    routing open (2 M4 markers); slack +105.0 /
-                                                                    +8.5 ps, ir 0.42%, power 37.9 mW, drc and lvs
-                                                                    pass; 38 minutes at -j 6
-R54    vpu        power, ir (R50's database, bump       8d02b7f     power pass (189.1 mW, slices at their own run's
-                  feed points)                                      37.89 mW); ir 5.34% VDD, 5.29% VSS at the slices
-R55    both       make ci on a fresh clone, empty HOME  8d02b7f     pass in 37 minutes, niced beside the top's route
-R61    both       make ci on a fresh clone, empty HOME  55e14ea     pass in 30 minutes, niced beside the slice's
-                                                                    route_clean
-R63    both       make ci on a fresh clone, empty HOME  29941be     pass (exit 0) in about 30 minutes
-=====  =========  ====================================  ==========  ==================================================
+R40    vpu        structure, crossings                  dc5f9fa      PASS: 7 of 7 and 6 of 6 items, with the unread
+                                                                     inputs and crossings listed
+R47    vpu        lock, design, bench                   46cb6c3      pass: bench 16 of 16 items with the lockstep guard
+R51    vpu        lock, design, coverage, mutants       31f86c7      pass: coverage 3 of 3, mutants 2 of 2 items
+R51    vpu        clocks, electrical (R50's database)   31f86c7      clocks 14 of 16 (clock slew at TT 127.85 ps),
+                                                                     electrical 7 of 13 (slew, 17 pins at SS)
+R51    vpu        power, ir (R50's database)            31f86c7      power pass (37.6 mW); ir 2.09% VDD, 1.97% VSS
+R53    vpu_slice  full run (R47's database and views)   03e6395      FAIL: gatesim passes 24 of 24 runs and fails only
+                                                                     on its stale pending row (dropped since);
+                                                                     routing open (2 M4 markers); slack +105.0 /
+                                                                     +8.5 ps, ir 0.42%, power 37.9 mW, drc and lvs
+                                                                     pass; 38 minutes at -j 6
+R54    vpu        power, ir (R50's database, bump       8d02b7f      power pass (189.1 mW, slices at their own run's
+                  feed points)                                       37.89 mW); ir 5.34% VDD, 5.29% VSS at the slices
+R55    both       make ci on a fresh clone, empty HOME  8d02b7f      pass in 37 minutes, niced beside the top's route
+R61    both       make ci on a fresh clone, empty HOME  55e14ea      pass in 30 minutes, niced beside the slice's
+                                                                     route_clean
+R63    both       make ci on a fresh clone, empty HOME  29941be      pass (exit 0) in about 30 minutes
+R64    vpu_slice  full run (R59's database and views)   7291571      OPEN: 27 checks pass, routing fails on the two M4
+                                                                     markers at the banks; setup +105.0 ps, hold
+                                                                     +8.3 ps, ir 0.42%, power 37.89 mW; 41 minutes
+                                                                     at -j 4 beside the top's route
+=====  =========  ====================================  ===========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
 
@@ -215,6 +219,14 @@ R57    check-scan (vpu)    top 6_final.odb (R50), slice 6_final.odb      pass, 2
                            (R47)                                         bits
 R57    check-rules         slice 6_final.odb (R47)                       fail: 0 / 0 / 173 clock-trunk segments below
                                                                          M5
+R65    check-scan          slice 6_final.odb netlist (R59)               pass, 4 chains of 1661 to 1662 flops, 6719
+                                                                         bits; its "-bad" target failed as intended
+R65    check-rules         slice 6_final.odb (R59)                       fail: 0 / 0 / 183 clock-trunk segments below
+                                                                         M5 on 209 trunk nets
+R65    check-fourstate,    RTL (Icarus); both 1_synth.v; both            pass: 2572 samples, 0 unknown; SLVT 10.1%
+       check-vt,           2_floorplan.odb (slice R59, top of this       slice, 10.2% top and overall; slice 52.0%
+       check-util          pass)                                         padded, 1:1.59, block 1.99:1; each "-bad"
+                                                                         target failed as intended
 =====  ==================  ============================================  ===========================================
 
 2. Records

@@ -118,14 +118,14 @@ With under two hours of the session left, the full route of R49's global route w
 stopped in pass 0 and run again capped at one pass (ROUTE_ITERATIONS=0, 8 threads,
 55 minutes), to reach a GDS and the sign-off checks that the changes above address.
 
-==========================================  =======================  ======================
-Figure                                      R32 (first pass)         R50
-==========================================  =======================  ======================
-router markers after pass 0                 43,499                   31,320
-signal wire                                 not recorded             354,136 um
-SS setup on the unfinished route            -175.1 ps (after pass 1) -1.7 ps (1 endpoint)
-FF hold on the unfinished route             -4.9 ps (after pass 1)   -4.3 ps (1 endpoint)
-==========================================  =======================  ======================
+==========================================  ========================  ======================
+Figure                                      R32 (first pass)          R50
+==========================================  ========================  ======================
+router markers after pass 0                 43,499                    31,320
+signal wire                                 not recorded              354,136 um
+SS setup on the unfinished route            -175.1 ps (after pass 1)  -1.7 ps (1 endpoint)
+FF hold on the unfinished route             -4.9 ps (after pass 1)    -4.3 ps (1 endpoint)
+==========================================  ========================  ======================
 
 Both corners were loaded in one session for these slacks. The markers of R50 by kind
 and layer: Metal Spacing on M4 5,937, EOL keep-out on M2 5,250, shorts on M2 4,019,
@@ -252,7 +252,7 @@ in the bands (the rails joined at every few rows), the slice's layer adjustments
 taller south band.
 
 10. Fourth pass: rail stacks, wide clock leaves, both levels rebuilt (R58 to R62)
-================================================================================
+=================================================================================
 
 The build of the third pass did not survive on the machine, so both levels were rebuilt
 from the sources.
