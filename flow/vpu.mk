@@ -148,3 +148,22 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb $(call stamp,vpu_3_place_png)
 $(eval $(call content_rule,vpu_3_place_bands_txt,flow/load.tcl $(VPU_SETUP) flow/vpu/bands.tcl))
 $(TOP)/3_place_bands.txt: $(TOP)/3_place.odb $(KIT)/padding.tcl $(call stamp,vpu_3_place_bands_txt)
 	$(call stage,DESIGN=vpu DATABASE=$< REPORT=$@ $(VPU_OPENROAD) flow/vpu/bands.tcl,$(TOP)/3_place_bands.log)
+
+# ------------------------------------------------------ clock ECO, trial ----
+
+# The tree and hold edits of flow/vpu/eco.tcl on a copy of the global route,
+# without the incremental route, one corner a session. Not yet a stage of
+# the flow: the edits have not been routed.
+VPU_TRIAL := $(TOP)/trial
+
+.PHONY: vpu-clock-trial
+
+vpu-clock-trial: $(TOP)/5_groute.odb
+	@mkdir -p $(VPU_TRIAL)
+	@cp -a $< $(VPU_TRIAL)/5_groute.odb
+	$(call stage,DESIGN=vpu DATABASE=$(VPU_TRIAL)/5_groute.odb CORNERS=ss PHASE=clock ECO_ROUTE=0 \
+	  OUTPUT=$(VPU_TRIAL)/7_1_eco.odb $(VPU_OPENROAD) flow/vpu/eco.tcl,$(VPU_TRIAL)/7_1_eco.log)
+	$(call stage,DESIGN=vpu DATABASE=$(VPU_TRIAL)/7_1_eco.odb CORNERS=ff PHASE=hold ECO_ROUTE=0 \
+	  OUTPUT=$(VPU_TRIAL)/7_2_eco.odb $(VPU_OPENROAD) flow/vpu/eco.tcl,$(VPU_TRIAL)/7_2_eco.log)
+	$(call stage,DESIGN=vpu DATABASE=$(VPU_TRIAL)/7_2_eco.odb CORNERS=ss PHASE=route ECO_ROUTE=0 \
+	  OUTPUT=$(VPU_TRIAL)/7_eco.odb $(VPU_OPENROAD) flow/vpu/eco.tcl,$(VPU_TRIAL)/7_eco.log)
