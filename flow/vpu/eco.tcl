@@ -47,7 +47,7 @@ set feeds_per_net  3
 set eco_rounds     6
 set hold_room      120
 
-# ----------------------------------------------------------------- helpers ----
+# --------------------------------------------------------------- procedures ----
 
 proc add_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
