@@ -110,11 +110,18 @@ $(TOP)/5_groute_corner_%.rpt: $(TOP)/5_groute.odb $(KIT)/padding.tcl $(call stam
 
 VPU_ROUTED    := flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/routed_timing.tcl
 
+# The router stops after pass 13 (passes count from 0). On the final views
+# (R66) pass 13 ended at 7 markers after about four hours, and each later
+# pair of passes took about 20 minutes for two or three markers; route_clean
+# reroutes the nets that the last markers name.
+VPU_ROUTE_LAST_PASS := 13
+
 $(eval $(call content_rule,vpu_6_1_route_odb,$(VPU_ROUTED) flow/route.tcl))
 # The entry check reads setup from each corner timed alone
 $(TOP)/6_1_route.odb: $(TOP)/5_groute.odb $(TOP)/5_groute_corner_ss.rpt $(TOP)/5_groute_corner_ff.rpt \
                       $(KIT)/padding.tcl $(call stamp,vpu_6_1_route_odb)
-	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" $(VPU_ROUTER) flow/route.tcl,$(TOP)/6_1_route.log)
+	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" ROUTE_ITERATIONS=$(or $(ROUTE_ITERATIONS),$(VPU_ROUTE_LAST_PASS)) \
+	  $(VPU_ROUTER) flow/route.tcl,$(TOP)/6_1_route.log)
 
 $(eval $(call content_rule,vpu_6_route_odb,$(VPU_ROUTED) flow/route_clean.tcl flow/route_clean.sh))
 $(TOP)/6_route.odb: $(TOP)/6_1_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_route_odb)

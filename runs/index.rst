@@ -15,7 +15,7 @@ R4     vpu_slice  place        f887813      0       0         n/a        n/a    
 R4     vpu_slice  cts          f887813      0       0         +20        n/a      n/a           9,407 (52%)
 R4     vpu_slice  groute       f887813      0       0         +19        0        not run       9,466 (52%), 44,640
 R9     vpu_slice  groute       3dea21c      0       0         +35 SS,    0        n/a           7,114 (55.3%), 51,236
-                                                    +19 FF
+                                                              +19 FF
 R9     vpu_slice  route        3dea21c      n/a     n/a       n/a        n/a      3,269 after    ended in pass 2, no database
                                                                                   pass 1
 R6     vpu        place        6dcee7d      -156    -843      n/a        n/a      n/a           4,410 in the bands
@@ -24,13 +24,13 @@ R6     vpu        groute       6dcee7d      n/a     n/a       n/a        5,500  
 R11    vpu_slice  route        623ba52      n/a     n/a       n/a        n/a      2 after       116 minutes, database lost to a
                                                                                   pass 31       summary error
 R14    vpu        cts          2720b60      +4.5    0         +19 SS,    n/a      n/a           FF hold not repaired
-                                                    -61 FF
+                                                              -61 FF
 R14    vpu        groute       2720b60      -142    n/a       +19 SS,    0        n/a           usage 15%
-                                                    -42 FF
+                                                              -42 FF
 R15    vpu        cts          7a3cd46      +8.2    0         +33 SS,    n/a      n/a           5,418 hold buffers
-                                                    -9.5 FF
+                                                              -9.5 FF
 R15    vpu        groute       7a3cd46      +12.8   0         +36 SS,    0        n/a           one corner a session
-                                                    +20 FF
+                                                              +20 FF
 R17    vpu        route        7a3cd46      n/a     n/a       n/a        n/a      39,774        stopped in pass 1; pass 0 took
                                                                                   after         54 minutes
                                                                                   pass 0
@@ -49,7 +49,7 @@ R24    vpu        route test   378db2d      n/a     n/a       n/a        n/a    
 R25    vpu_slice  route        b244e73      n/a     n/a       n/a        n/a      2 after       143 minutes at 8 threads, from
                                                                                   pass 32       R21's global route
 R25    vpu_slice  final        e3e5e6b      +105.0  0         +22.4 SS,  n/a      2             extracted, both corners loaded;
-                                                    +10.0 FF                                    7,072.7 (55.0%), 50,932; GDS,
+                                                              +10.0 FF                          7,072.7 (55.0%), 50,932; GDS,
                                                                                                 views
 R26    vpu        route test   b244e73      n/a     n/a       n/a        n/a      35,266        pass 0 of R15 with its marker
                                                                                   after         report, scratch script
@@ -58,7 +58,7 @@ R27    vpu        gpl trials   b244e73      n/a     n/a       n/a        n/a    
                                                                                                 68% with padding 4 and overflow
                                                                                                 0.05 (scratch)
 R28    vpu        groute       uncommitted  -152.7  -157.8    +23.1 SS,  0        n/a           padding 4; scan_out[14] repeaters
-                                                    +19.8 FF                                    removed by repair
+                                                              +19.8 FF                          removed by repair
 R29    vpu        cts          uncommitted  -202.2  -241.4    +26.8      n/a      n/a           repeaters held, placed after
                                                                                                 global placement; stopped
 R30    vpu        groute       uncommitted  -28.5   n/a       n/a        >0       n/a           padding 4, repeaters fixed;
@@ -66,9 +66,9 @@ R30    vpu        groute       uncommitted  -28.5   n/a       n/a        >0     
 R31    vpu        cts          e3e5e6b      -6.8    -6.8      +29.1      n/a      n/a           5,339 hold buffers; final slice
                                                                                                 views (R25)
 R31    vpu        groute       e3e5e6b      +8.2    0         +40.1 SS,  0        n/a           one corner a session
-                                                    +11.1 FF
+                                                              +11.1 FF
 R32    vpu        route        e3e5e6b      -175.1  -2126     +23.6 SS,  n/a      23,215        ROUTE_ITERATIONS=1, 8 threads,
-                                                    -4.9 FF                   af  ter       11  4 minutes (43,499 after pass
+                                                              -4.9 FF         af  ter       11  4 minutes (43,499 after pass
                                                                                   pass 1        0); extracted; 5,298.1, 38,353;
                                                                                                 GDS
 R41    vpu        gpl trials   46cb6c3      n/a     n/a       n/a        n/a      n/a           provisional slice views; densest
@@ -79,11 +79,11 @@ R42    vpu        groute       uncommitted  -17.3   n/a       n/a        0      
 R43    vpu        groute       1468c55      -131.9  n/a       n/a        n/a      n/a           repair_design at the tree;
                                                                                                 stopped in GRT-0229
 R44    vpu        groute       bb6122a      -35.2   -89.6     +25.3 SS,  0        n/a           one corner a session; shared
-                                                    +11.4 FF                                    reset gate in the south band
+                                                              +11.4 FF                          reset gate in the south band
 R45    vpu        gpl trial    bb6122a      n/a     n/a       n/a        n/a      n/a           placement buffering not kept
                                                                                                 (scratch)
 R46    vpu        groute       uncommitted  -53.3   -53.3     +23.4 SS,  0        n/a           one corner a session; slice 3's
-                                                    +1.8 FF                                     scan output to the west edge
+                                                              +1.8 FF                           scan output to the west edge
 R47    vpu_slice  route,       46cb6c3      n/a     n/a       n/a        n/a      2             rebuild of R25: 1 h 55 min at 8
        vpu_slice  final                                                                         threads, same two markers; GDS,
                                                                                                 views
@@ -91,9 +91,9 @@ R48    vpu_slice  route_clean  31f86c7      n/a     n/a       n/a        n/a    
                                                                                                 pin's net; round 1 left 2
                                                                                                 markers; stopped in round 2
 R49    vpu        groute       31f86c7      +7.2    0         +21.2 SS,  0        n/a           final slice views (R47), one
-                                                    +19.4 FF                                    corner a session
+                                                              +19.4 FF                          corner a session
 R50    vpu        route,       31f86c7      -1.7    -1.7      +12.7 SS,  n/a      31,320        ROUTE_ITERATIONS=0 (pass 0
-                  final                                 -4.3   FF                   after         only), 55 min at 8 threads;
+                  final                                       -4.3 FF             after         only), 55 min at 8 threads;
                                                                                   pass 0        both corners loaded; wire
                                                                                                 354,136 um; GDS
 R52    vpu        route        03e6395      n/a     n/a       n/a        n/a      31,549        full route from R49's global
@@ -101,7 +101,7 @@ R52    vpu        route        03e6395      n/a     n/a       n/a        n/a    
                                                                                   0             after pass 1; still running
                                                                                                 when this pass landed
 R58    vpu        groute       uncommitted  +16.5   0         +30.0 SS,  0        n/a           trial on the slice's global-route
-                                                    +18.2 FF                                    views; rail stacks at every sixth
+                                                              +18.2 FF                          views; rail stacks at every sixth
                                                                                                 rail, clusters of 40 um
 R58    vpu        route        uncommitted  n/a     n/a       n/a        n/a      18,072        trial, 6 threads; 2,993 after
                                                                                   after pass    pass 1, then stopped
@@ -112,12 +112,21 @@ R59    vpu_slice  route,       602a143      n/a     n/a       n/a        n/a    
                                                                                                 route_clean 8,591 s, same 2
                                                                                                 markers; GDS, views
 R60    vpu        groute       86dbd3f      -11.3   -22.1     +28.8 SS,  0        n/a           slice views of R59, one corner a
-                                                    +20.0 FF                                    session; split clock leaves; SS
+                                                              +20.0 FF                          session; split clock leaves; SS
                                                                                                 miss at a store clock gate's
                                                                                                 enable from store_ready
 R62    vpu        groute       uncommitted  +11.0   0         +20.7 SS,  0        n/a           R60's placement; clock gates'
-                                                    +7.6 FF                                     leaves not split; 28 gate clock
+                                                              +7.6 FF                           leaves not split; 28 gate clock
                                                                                                 pins over 60 ps at TT (scratch)
+R66    vpu        groute       7291571      +11.0   0         +20.7 SS,  0        n/a           slice views of R59, tree of R62
+                                                              +7.6 FF                           (register leaves split)
+R66    vpu        route        7291571      n/a     n/a       n/a        n/a      7 after       8 threads, no cap: 17,034 after
+                                                                                  pass 13       pass 0, 2,721 after pass 1, 98
+                                                                                                after pass 3; about 4 hours to
+                                                                                                pass 13; running at landing
+R67    vpu        clock ECO    c28c551      +14.6   0         +25.6 SS,  n/a      n/a           trial on R66's global route, no
+                  trial                                       +16.6 FF                          route: top registers 98.4 ps at
+                                                                                                SS, no clock pin over 60 ps
 =====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -227,6 +236,12 @@ R65    check-fourstate,    RTL (Icarus); both 1_synth.v; both            pass: 2
        check-vt,           2_floorplan.odb (slice R59, top of this       slice, 10.2% top and overall; slice 52.0%
        check-util          pass)                                         padded, 1:1.59, block 1.99:1; each "-bad"
                                                                          target failed as intended
+R65    check-power-        build/vpu/power_sources.txt (R66) and the     pass; its "-bad" target failed on a moved
+       sources             TOML                                          bump, as intended
+R68    check-ir-top        copy of R66's 3_place.odb, POWER=sta          development run, FAIL by design: VDD 1.23%,
+                           (OpenSTA power, not sign-off's)               VSS 1.79% (limit 1.5%), 1.65% and 2.20% with
+                                                                         the slice's; "-bad" failed at 83% as
+                                                                         intended
 =====  ==================  ============================================  ===========================================
 
 2. Records
@@ -239,5 +254,6 @@ R65    check-fourstate,    RTL (Icarus); both 1_synth.v; both            pass: 2
 * First full pass, detailed routes of both levels, the slice to GDS and sign-off, the top's first detailed route
   (R16, R17, R19, R21, R22, R24 to R37): full_pass.rst
 * Top placement without band regions, port registers, apb_clk, the scan pin plan, both levels rebuilt and the top's
-  second detailed route (R41 to R51), the slice's full sign-off, the top's feed points and full route (R52 to R56):
-  top_closure.rst
+  second detailed route (R41 to R51), the slice's full sign-off, the top's feed points and full route (R52 to R56),
+  rail stacks and split clock leaves (R58 to R63), the top's full detailed route on the final views, the clock ECO
+  trial and the own IR check (R64 to R69): top_closure.rst

@@ -353,3 +353,99 @@ there). The flow now leaves the clock gates' leaves as built, so that the route'
 check passes; the 28 gate clock pins over 60 ps stay open. The top's detailed route on
 the final views is the next step.
 
+
+11. Fifth pass: the top's full detailed route, an own IR check (R64 to R68)
+===========================================================================
+
+**Slice sign-off again (R64).** The previous pass's build held no sign-off reports, and
+the top's power and levels checks read the slice's. `signoff run signoff/vpu_slice.toml
+-j 4` on R59's database and views at 7291571 (41 minutes, beside the top's route)::
+
+  OPEN  routing      5 of 6    rules/Metal_Spacing/M4: 2, bank[0] and bank[2]'s
+                               read_data[0] against their neighbours' obstructions
+  PASS  the other 27 checks    setup +105.0 ps, hold +8.3 ps, ir 0.42%, power 37.89 mW
+
+The slice's own checks on the same database (R65) repeat R57: 4 chains shifted, no
+unknown control output, SLVT 10.1%, 52.0% padded at 1:1.59; the rule report counts 183
+clock-trunk segments below M5 on 209 trunk nets (173 on R47's route in R37).
+
+**Top's full detailed route (R66).** `make vpu-final` at 7291571 rebuilt the top from its
+floorplan (the previous pass's databases held the split gate leaves of R60), with the
+tree of R62: global route overflow 0, one corner a session SS setup +11.0 ps, hold
++20.7 ps at SS and +7.6 ps at FF, as on R62. The detailed route (8 threads, at most 32
+passes) then ran as follows (markers at the end of each pass, minutes per pass)::
+
+  Pass      0       1      2      3    4    5    6    7    8    9    10   11   12   13
+  Markers   17,034  2,721  1,885  98   41   38   38   17   17   11   10   10   7    7
+  Minutes   34      44     30     18   18   9    10   29   5    18   4    4    15   2
+
+Passes 1 to 3 are the router's optimisation passes, 4 to 6 guide-tile passes, and from
+pass 7 stubborn-tile passes (7, 9, 12) alternate with short guide-tile passes. Against
+R58's trial (18,072 and 2,993 after passes 0 and 1) and R52 (10,485 after pass 1), the
+rail stacks at every sixth rail hold. After pass 6 the 38 markers were 29 M6 and 5 M3
+spacing, 2 M5 spacing and 2 M6 shorts. The route was in pass 14 when this pass landed,
+so the top has no routed database, GDS or sign-off run of its own yet. The top's route
+now stops after pass 13 (flow/vpu.mk), about four hours in, and route_clean reroutes
+the nets that the last markers name.
+
+**Clock ECO trial (R67).** flow/vpu/eco.tcl edits the top's tree on a copy of R66's
+global route (make vpu-clock-trial; here run by hand with the same settings) in three
+sessions, one corner each:
+
+* clock, at SS: the two buffers that each feed a pair of slice clock drivers move to the
+  middle of their pair (slices 1 and 2 were clocked 19 ps before 0 and 3); leaves slower
+  than 62 ps at SS are split (three gate leaves) or their driver upsized (one); the highest
+  cell whose registers are all early gets a BUFx4 delay buffer (26 of them); cells whose
+  registers are late are fed from one level up where the net above is within 20 um (11
+  moves). Each move must keep 10 ps of setup and 12 ps of hold at SS on paths that leave
+  its group. Five rounds of incremental global route.
+* hold, at FF: repair_timing -hold with the flow's 20 ps margin, with the 1,540 nets of
+  less than 120 ps SS setup slack held; 118 buffers. Unprotected, a first attempt put an
+  HB4xp67 on store_ready for 3.4 ps at FF and left SS setup at -67.2 ps.
+* route, at SS: timing must be met, then fill and (not in the trial) the incremental
+  route of the 280 changed nets.
+
+Figures, one corner a session, global-route parasitics, from a scratch script that reads
+the arrival at every register and clock-gate clock pin::
+
+  Figure                                    before (R66)      after the trial
+  SS setup WNS                              +11.0 ps          +14.6 ps
+  Hold WNS, SS / FF / TT                    +20.7 / +7.6 /    +25.6 / +16.6 /
+                                            +21.4 ps          +19.5 ps
+  Top registers, SS late arrival spread     181.3 ps          98.4 ps
+                                            (358.1 to 539.4)  (386.8 to 485.2)
+  Slice clock pins, SS late                 142.5 to 162.2    174.7 to 176.3
+  Clock pins over 60 ps at TT               28 (96.0 ps)      0 (47.2 ps)
+
+The top's mean arrival moved from 429.7 to 429.3 ps, so the port budgets stay. The trial
+leaves a buffer without load (wire6284, after a move), and its edits have not been routed:
+the incremental detailed route of the top has not run, so the ECO is not yet a stage of
+the flow. The skew over the hierarchy has not been read by check-skew: with the slices'
+own 77.3 ps spread, 100 ps over the whole design needs the slices' registers to fall
+inside the top's window.
+
+**Own IR check standing in for sign-off's (R68).** Sign-off's ir check draws a hardened
+block's whole current at its centre. For a slice, that point lies on its 33 M6 pin
+stripes per net, 0.032 um wide, and most of the 5.34% of R54 lies along them within 2 um
+of it. PSM does the same by default (one node at the block's centre, tied to the nearest
+point of each pin shape). scripts/ir_top.tcl (make check-ir-top) takes each slice and
+register file off the supply nets in memory, copies its pin shapes into the top's grid,
+and draws its power through taps every 0.512 um along them; standard cells draw theirs
+through taps on their own pins. Feed points are sign-off's (signoff/vpu_power_sources.toml),
+each a source the width of its M9 strap. Power per instance comes from sign-off's power
+report of the top, which does not exist yet for this route, so the run below used OpenSTA
+at default activity (POWER=sta, a development mode whose verdict is always FAIL), on a
+copy of R66's placed database, 2 threads, 4 minutes::
+
+  Group                 VDD                        VSS
+  slice pins            5.65 mV at u_slice3, M6    9.76 mV at u_slice0, M6
+  register-file pins    8.29 mV, M4                8.91 mV, M4
+  standard cells        8.63 mV (1.23%)            12.50 mV (1.79%), (247.1, 8.1) M1
+  with the slice's      1.65%                      2.20%
+  0.41% / 0.42%
+
+Current per net: 255.0 mA (slices 151.56 mW, register files 10.00 mW, standard cells
+16.97 mW). The top's cells draw less here than at sign-off's workload (189.1 mW in all on
+R54). Against the top's 1.5% share, VSS misses at the south edge, where the VSS feed
+points lie furthest; within the 3% total both rails pass. check-ir-top-bad (the feed
+points cut to one a rail) failed at 83% as intended.

@@ -47,8 +47,8 @@ SOURCES_TOML    ?= signoff/vpu_power_sources.toml
         check-flat-timing check-flat-timing-bad check-skew check-skew-bad check-scan-levels check-rules-levels \
         check-power-sources check-power-sources-bad
 
-checks: check-fourstate check-vt check-scan-levels check-rules-levels check-util check-ir check-flat-timing \
-        check-skew check-power-sources
+checks: check-fourstate check-vt check-scan-levels check-rules-levels check-util check-ir check-ir-top \
+        check-flat-timing check-skew check-power-sources
 
 # Scan shift and the rule report on each level's final database
 check-scan-levels:
@@ -64,7 +64,7 @@ check-rules-levels:
 	exit $$status
 
 checks-bad: check-fourstate-bad check-vt-bad check-scan-bad check-rules-bad check-util-bad check-ir-bad \
-            check-flat-timing-bad check-skew-bad check-power-sources-bad
+            check-ir-top-bad check-flat-timing-bad check-skew-bad check-power-sources-bad
 
 # A bad-input target runs the check itself on its bad input, and passes only
 # when the check fails with the expected line: $(1) target, $(2) log,
