@@ -11,7 +11,7 @@ under the product's manufacturability rules.
 
 ![vpu_slice after routing](runs/vpu_slice_route.png)
 
-The first picture shows the top level after placement (run R15): the four slices in a row, the north band with the
+The first picture shows the top level after placement (run R66): the four slices in a row, the north band with the
 APB block at the west end, the dispatcher beside the queue macro and a load staging macro above each slice, and the
 south band with each slice's store staging below it and the reduction in the middle. The second shows the routed
 slice (run R25), with its banks at the west and east edges.
