@@ -190,6 +190,8 @@ R64    vpu_slice  full run (R59's database and views)   7291571      OPEN: 27 ch
                                                                      markers at the banks; setup +105.0 ps, hold
                                                                      +8.3 ps, ir 0.42%, power 37.89 mW; 41 minutes
                                                                      at -j 4 beside the top's route
+R69    both       make ci on a fresh clone, empty HOME  0520b34      pass (exit 0) in 32 minutes, beside the top's
+                                                                     route
 =====  =========  ====================================  ===========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
