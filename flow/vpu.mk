@@ -110,11 +110,11 @@ $(TOP)/5_groute_corner_%.rpt: $(TOP)/5_groute.odb $(KIT)/padding.tcl $(call stam
 
 VPU_ROUTED    := flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/routed_timing.tcl
 
-# The router stops after pass 13 (passes count from 0). On the final views
-# (R66) pass 13 ended at 7 markers after about four hours, and each later
-# pair of passes took about 20 minutes for two or three markers; route_clean
-# reroutes the nets that the last markers name.
-VPU_ROUTE_LAST_PASS := 13
+# The router stops after pass 14 (passes count from 0). On the final views
+# (R66) pass 14 ended at 4 M6 spacing markers after about four hours, and
+# passes 15 to 19 removed none of them; route_clean reroutes the nets that
+# the last markers name.
+VPU_ROUTE_LAST_PASS := 14
 
 $(eval $(call content_rule,vpu_6_1_route_odb,$(VPU_ROUTED) flow/route.tcl))
 # The entry check reads setup from each corner timed alone

@@ -120,10 +120,11 @@ R62    vpu        groute       uncommitted  +11.0   0         +20.7 SS,  0      
                                                                                                 pins over 60 ps at TT (scratch)
 R66    vpu        groute       7291571      +11.0   0         +20.7 SS,  0        n/a           slice views of R59, tree of R62
                                                               +7.6 FF                           (register leaves split)
-R66    vpu        route        7291571      n/a     n/a       n/a        n/a      7 after       8 threads, no cap: 17,034 after
-                                                                                  pass 13       pass 0, 2,721 after pass 1, 98
+R66    vpu        route        7291571      n/a     n/a       n/a        n/a      4 after       8 threads, no cap: 17,034 after
+                                                                                  pass 14       pass 0, 2,721 after pass 1, 98
                                                                                                 after pass 3; about 4 hours to
-                                                                                                pass 13; running at landing
+                                                                                                pass 14; none removed by passes
+                                                                                                15 to 19; running at landing
 R67    vpu        clock ECO    c28c551      +14.6   0         +25.6 SS,  n/a      n/a           trial on R66's global route, no
                   trial                                       +16.6 FF                          route: top registers 98.4 ps at
                                                                                                 SS, no clock pin over 60 ps

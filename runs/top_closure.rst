@@ -375,18 +375,19 @@ tree of R62: global route overflow 0, one corner a session SS setup +11.0 ps, ho
 +20.7 ps at SS and +7.6 ps at FF, as on R62. The detailed route (8 threads, at most 32
 passes) then ran as follows (markers at the end of each pass, minutes per pass)::
 
-  Pass      0       1      2      3    4    5    6    7    8    9    10   11   12   13
-  Markers   17,034  2,721  1,885  98   41   38   38   17   17   11   10   10   7    7
-  Minutes   34      44     30     18   18   9    10   29   5    18   4    4    15   2
+  Pass      0       1      2      3    4    5    6    7    8    9    10   11   12   13   14
+  Markers   17,034  2,721  1,885  98   41   38   38   17   17   11   10   10   7    7    4
+  Minutes   34      44     30     18   18   9    10   29   5    18   4    4    15   2    8
 
 Passes 1 to 3 are the router's optimisation passes, 4 to 6 guide-tile passes, and from
-pass 7 stubborn-tile passes (7, 9, 12) alternate with short guide-tile passes. Against
+pass 7 stubborn-tile passes (7, 9, 12, 14) alternate with short guide-tile passes. The
+last 4 markers are M6 spacing, and passes 15 to 19 (about 22 minutes) left them. Against
 R58's trial (18,072 and 2,993 after passes 0 and 1) and R52 (10,485 after pass 1), the
 rail stacks at every sixth rail hold. After pass 6 the 38 markers were 29 M6 and 5 M3
-spacing, 2 M5 spacing and 2 M6 shorts. The route was in pass 14 when this pass landed,
-so the top has no routed database, GDS or sign-off run of its own yet. The top's route
-now stops after pass 13 (flow/vpu.mk), about four hours in, and route_clean reroutes
-the nets that the last markers name.
+spacing, 2 M5 spacing and 2 M6 shorts. The route was in pass 20 when this pass landed, so the
+top has no routed database, GDS or sign-off run of its own yet. The top's route now
+stops after pass 14 (flow/vpu.mk), about four hours in, and route_clean reroutes the
+nets that the last markers name.
 
 **Clock ECO trial (R67).** flow/vpu/eco.tcl edits the top's tree on a copy of R66's
 global route (make vpu-clock-trial; here run by hand with the same settings) in three

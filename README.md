@@ -23,8 +23,9 @@ area (specification, section 13); one simulation-only change since (46cb6c3) arm
 reset, for the slice's gate-level runs. The slice's full `signoff run` on these sources (R64, on the rebuild R59)
 passes every check but routing (its two M4 markers at the banks). The top meets timing at global route on the slice's
 final views (R66: SS setup +11.0 ps, hold +20.7 ps SS and +7.6 ps FF, overflow 0), and its first full detailed route on
-them (R66) went from 17,034 markers after pass 0 to 2,721 after pass 1 and 7 after pass 13. It was still running
-when these figures were written, so the top has no GDS of this pass and its full `signoff run` has not been made.
+them (R66) went from 17,034 markers after pass 0 to 2,721 after pass 1 and 4 after pass 14, which passes 15 to 19
+did not remove. It was still running when these figures were written, so the top has no GDS of this pass and its full
+`signoff run` has not been made.
 
 Sign-off's ir check draws each slice's whole current at the slice's centre, into the slice's 32 nm M6 pin stripes, and
 reads 5.34% at the top (R54). That item is open with a `tool:` reason, and the project's own check `make
@@ -57,7 +58,7 @@ commits f887813 to c28c551.
 | Top setup / hold after global route, one corner a session | >= 0 | +11.0 / +20.7 SS, +7.6 FF ps | R62, R66 |
 | Top global-route overflow | 0 | 0 | R49, R66 |
 | Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
-| Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 98 after pass 3, 7 after pass 13; still running | R66 |
+| Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 98 after pass 3, 4 after pass 14 (M6 spacing), unchanged to pass 19; still running | R66 |
 | Top setup / hold on the unfinished route, SS and FF loaded together | >= 0 | -1.7 SS / -4.3 FF ps | R50 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.2% / 10.2% | R65 |
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
@@ -93,9 +94,10 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
   the only open item of its full sign-off (R64);
 - the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 183 places in the
   slice, R65, and 639 at the top, R39);
-- the top's full detailed route: R66 (8 threads, no cap) reached 7 markers after pass 13, about four hours in,
-  and was still running when this pass landed; R50, capped at pass 0, gave the GDS that sign-off read (31,320
-  markers). The top's route now stops after pass 13 and leaves the rest to route_clean;
+- the top's full detailed route: R66 (8 threads, no cap) reached 4 M6 spacing markers after pass 14, about four
+  hours in, kept them through pass 19, and was still running when this pass landed; R50, capped at pass 0, gave the
+  GDS that sign-off read (31,320 markers). The top's route now stops after pass 14 and leaves the rest to
+  route_clean;
 - the top's full `signoff run` and its own checks on a routed top (flat timing, skew, scan, rules, check-ir-top):
   the last full run is R38, on R32; on R50 only electrical (slew at 17 pins), clocks, power and ir were run (R51,
   R54);
