@@ -120,11 +120,12 @@ R62    vpu        groute       uncommitted  +11.0   0         +20.7 SS,  0      
                                                                                                 pins over 60 ps at TT (scratch)
 R66    vpu        groute       7291571      +11.0   0         +20.7 SS,  0        n/a           slice views of R59, tree of R62
                                                               +7.6 FF                           (register leaves split)
-R66    vpu        route        7291571      n/a     n/a       n/a        n/a      4 after       8 threads, no cap: 17,034 after
-                                                                                  pass 14       pass 0, 2,721 after pass 1, 98
-                                                                                                after pass 3; about 4 hours to
-                                                                                                pass 14; none removed by passes
-                                                                                                15 to 19; running at landing
+R66    vpu        route,       7291571      -7.2    -7.2      met, each  n/a      3 at the      8 threads, no cap, 19,052 s:
+                  final                                       corner              end           17,034 after pass 0, 4 from
+                                                                                                pass 14; route_clean with
+                                                                                                CLEAN_ROUNDS=0; sign-off R70
+                                                                                                figures; cell area 5,590.0, 39,255
+                                                                                                cells
 R67    vpu        clock ECO    c28c551      +14.6   0         +25.6 SS,  n/a      n/a           trial on R66's global route, no
                   trial                                       +16.6 FF                          route: top registers 98.4 ps at
                                                                                                 SS, no clock pin over 60 ps
@@ -193,6 +194,15 @@ R64    vpu_slice  full run (R59's database and views)   7291571      OPEN: 27 ch
                                                                      at -j 4 beside the top's route
 R69    both       make ci on a fresh clone, empty HOME  0520b34      pass (exit 0) in 32 minutes, beside the top's
                                                                      route
+R70    vpu        full run (R66's database and GDS)     6c5aa5a      drc and what follows it still running at landing;
+                                                                     pass: lock, size, design, bench, crossings,
+                                                                     equiv, coverage, parasitics, placement, corners,
+                                                                     grid, rtl, gatesim 24 of 24, macros, constrained,
+                                                                     exceptions, sdc, power, mutants; clocks passes
+                                                                     its 16 items (stale pending row); open:
+                                                                     electrical (16 slew pins, 0.356 ns), slack (SS
+                                                                     setup -7.2 ps, one endpoint), ir (5.34% VDD,
+                                                                     5.29% VSS), lvs (2 shorts), routing (3 markers)
 =====  =========  ====================================  ===========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
@@ -245,6 +255,17 @@ R68    check-ir-top        copy of R66's 3_place.odb, POWER=sta          develop
                            (OpenSTA power, not sign-off's)               VSS 1.79% (limit 1.5%), 1.65% and 2.20% with
                                                                          the slice's; "-bad" failed at 83% as
                                                                          intended
+R71    check-rules         top 6_final.odb (R66)                         fail: 0 / 0 / 743 clock-trunk segments below
+                                                                         M6 on 292 trunk nets
+R71    check-flat-timing   top 6_final (R66) with the slice of R59       fail: SS func setup -13.3 ps at one endpoint;
+                                                                         the other five sessions pass (FF hold +7.5 ps)
+R71    check-skew          top 6_final (R66) with the slice of R59       fail: 166.6 ps at SS, 113.9 ps at FF (limit
+                                                                         100); slices 77.0 ps each
+R71    check-ir-top        top 6_final.odb (R66), power of R70           fail: VDD 3.15%, VSS 3.49% at the load
+                                                                         staging register files' M4 pins (limit 1.5%);
+                                                                         3.57% and 3.91% with the slice's (limit 3%)
+R71    check-scan (vpu)    top 6_final.odb (R66), slice 6_final.odb      still running at landing
+                           (R59)
 =====  ==================  ============================================  ===========================================
 
 2. Records
@@ -259,4 +280,5 @@ R68    check-ir-top        copy of R66's 3_place.odb, POWER=sta          develop
 * Top placement without band regions, port registers, apb_clk, the scan pin plan, both levels rebuilt and the top's
   second detailed route (R41 to R51), the slice's full sign-off, the top's feed points and full route (R52 to R56),
   rail stacks and split clock leaves (R58 to R63), the top's full detailed route on the final views, the clock ECO
-  trial and the own IR check (R64 to R69): top_closure.rst
+  trial and the own IR check (R64 to R69), the top's route to GDS and its full sign-off (R66, R70, R71):
+  top_closure.rst

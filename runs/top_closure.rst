@@ -450,3 +450,60 @@ Current per net: 255.0 mA (slices 151.56 mW, register files 10.00 mW, standard c
 R54). Against the top's 1.5% share, VSS misses at the south edge, where the VSS feed
 points lie furthest; within the 3% total both rails pass. check-ir-top-bad (the feed
 points cut to one a rail) failed at 83% as intended.
+
+12. The top's route to GDS and its full sign-off (R66, R70, R71)
+================================================================
+
+The route of R66 ended after pass 32 (19,052 s at 8 threads) with 3 markers on M6 at
+(274, 198) um in the north band, from passes 15 to 32 left at 3 to 4::
+
+  violation type: Metal Spacing   VDD and net12416
+  violation type: Short           _12504_ and u_dispatch.decoded[13]
+  violation type: Short           u_dispatch.decoded[19] and clknet_3_6__leaf_clock_gated21
+
+To reach sign-off in this pass, route_clean was run with CLEAN_ROUNDS=0 (the route taken
+as it stands, 163 s), then the final database (186 s), GDS and picture. The final stage's
+own report, both corners loaded: SS setup +4.0 ps, FF hold -11.1 ps.
+
+`signoff run signoff/vpu.toml -j 12` on it (R70, 6c5aa5a)::
+
+  OPEN  electrical   7 of 13   slew: 16 pins, worst wire16166/A 0.3559 ns at SS,
+                               g_store[3]'s entry gates' SE 0.349 ns (at most 0.32)
+  OPEN  slack        35 of 36  setup/func/SS -7.23 ps, rst_n to
+                               u_store_control.store_valid, 1 of 12,293 endpoints
+  FAIL  clocks       16 of 17  only the stale pending row vpu:clocks (removed since)
+  OPEN  ir           0 of 2    VDD 5.34% at u_slice3's centre, VSS 5.29% at u_slice2's
+  OPEN  lvs          6 of 7    2 shorts, those of the router
+  OPEN  routing      4 of 7    the 3 markers
+  PASS  lock, size, design, bench, crossings, equiv, coverage, parasitics, placement,
+        corners, grid, rtl, gatesim (24 of 24), macros, constrained, exceptions, sdc,
+        power, mutants
+
+Hold is met at every corner when each is timed alone, and the clock slew at TT, which
+R51 failed at 127.85 ps, now passes. drc and the checks after it were still running when
+this section was written.
+
+The own checks on the same database (R71): the rule report finds 0 unpadded pin-dense
+cells, 0 shapes on the 1,774 reserved M7 tracks and 743 trunk segments below M6; flat
+timing fails only SS func (-13.3 ps at one endpoint, the path above); check-skew reads
+166.6 ps at SS and 113.9 ps at FF, the top's registers from u_issue.stall_event[7]
+(342.3 ps) to u_reduce.partial[102] (508.9 ps), each slice 77.0 ps.
+
+check-ir-top, with sign-off's power report, first stopped on it: the report gives each
+slice no power of its own, as sign-off counts a hardened block at its own run's power.
+The check now takes each slice's power from the slice's report (37.888 mW) and adds the
+configuration's macro_mw to each register file, as sign-off does, and its sum, 188.76 mW,
+agrees with sign-off's workload power. Its verdict::
+
+  VDD slice pins            5.93 mV  0.85%  u_slice3, M6
+  VDD register file pins   22.07 mV  3.15%  u_load_staging.g_slice[3], M4
+  VDD standard cells        7.26 mV  1.04%
+  VSS slice pins            9.53 mV  1.36%  u_slice0, M6
+  VSS register file pins   24.45 mV  3.49%  u_load_staging.g_slice[2], M4
+  VSS standard cells       10.94 mV  1.56%
+
+Each register file draws 6.4 mW (its Liberty's 4.4 mW and the configuration's 2.0 mW)
+through its M4 rails, which the top reaches through a macro grid to M7. Even with the
+slices' current spread, that connection misses the top's 1.5%, so the top's grid needs
+more there. The development run of R68 (OpenSTA power, 17 mW of cells, 2 mW register
+files) had not shown it.

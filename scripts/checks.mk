@@ -323,6 +323,7 @@ IR_TOP_DB           ?= build/vpu/6_final.odb
 IR_TOP_SOURCES      ?= signoff/vpu_power_sources.toml
 IR_TOP_POWER        ?= build/signoff/vpu/power/instances.tsv
 IR_TOP_SLICE_REPORT ?= build/signoff/vpu_slice/report.json
+IR_TOP_LIMITS       ?= signoff/vpu.limits.toml
 IR_TOP_BUILD        ?= $(CHECKS)/ir_top
 IR_TOP_ROAD         := timeout 3600 openroad -exit -no_init -threads 2
 
@@ -336,7 +337,7 @@ check-ir-top:
 	@cp -a $(IR_TOP_DB) $(IR_TOP_BUILD)/design.odb
 	@status=0; \
 	DESIGN=vpu CORNERS=tt DATABASE=$(IR_TOP_BUILD)/design.odb SOURCES=$(IR_TOP_SOURCES) BUILD=$(IR_TOP_BUILD) \
-	  POWER=$(IR_TOP_POWER) SLICE_REPORT=$(IR_TOP_SLICE_REPORT) \
+	  POWER=$(IR_TOP_POWER) SLICE_REPORT=$(IR_TOP_SLICE_REPORT) LIMITS=$(IR_TOP_LIMITS) \
 	  $(IR_TOP_ROAD) scripts/ir_top.tcl > $(IR_TOP_BUILD)/ir_top.log 2>&1 || status=$$?; \
 	grep '^ir_top: \(PASS\|FAIL\)' $(IR_TOP_BUILD)/ir_top.log || \
 	  { tail -n 5 $(IR_TOP_BUILD)/ir_top.log; echo "ir_top: FAIL, no verdict (exit $$status), see $(IR_TOP_BUILD)/ir_top.log"; exit 1; }; \

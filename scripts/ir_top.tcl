@@ -13,7 +13,7 @@ proc fail {message} {
   exit 1
 }
 
-foreach name {DATABASE SOURCES BUILD POWER SLICE_REPORT CORNERS} {
+foreach name {DATABASE SOURCES BUILD POWER SLICE_REPORT LIMITS CORNERS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name is not set"
   }
@@ -209,6 +209,39 @@ if {$development} {
     dict set power $name [expr {double([lindex $fields 5])}]
   }
   close $in
+
+  # Sign-off's instance report gives a hardened slice no power of its own
+  # and counts each at its own run's power, and adds the configuration's
+  # macro_mw to each register file. The same is done here.
+  if {[catch {dict get $slice_json figures power_mw} slice_mw] || ![string is double -strict $slice_mw] ||
+      !($slice_mw > 0.0)} {
+    fail "$slice_report holds no power_mw figure"
+  }
+  set limits    $::env(LIMITS)
+  set macro_mw  {}
+  set section   ""
+  set in [open $limits]
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*\[([^]]+)\]\s*$} $line -> section]} continue
+    if {$section eq "power.macro_mw" && [regexp {^\s*(\w+)\s*=\s*([0-9.]+)\s*(#.*)?$} $line -> master value]} {
+      dict set macro_mw $master $value
+    }
+  }
+  close $in
+  foreach inst $partitions {
+    set name   [string map {\\ ""} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {$master eq "vpu_slice"} {
+      if {[dict exists $power $name] && [dict get $power $name] != 0.0} {
+        fail "$power_file gives $name power of its own, [dict get $power $name] W"
+      }
+      dict set power $name [expr {$slice_mw * 1e-3}]
+    } elseif {[dict exists $macro_mw $master] && [dict exists $power $name]} {
+      dict set power $name [expr {[dict get $power $name] + [dict get $macro_mw $master] * 1e-3}]
+    } else {
+      fail "$limits gives $master no macro_mw"
+    }
+  }
 }
 
 foreach inst $partitions {

@@ -24,23 +24,27 @@ grey), routed in full but with 3 router markers left.
 The design is **not signed off**. The RTL is frozen at commit 3976833, with the outlines fixed from the measured cell
 area (specification, section 13); one simulation-only change since (46cb6c3) arms the top's lockstep assertions after
 reset, for the slice's gate-level runs. The slice's full `signoff run` on these sources (R64, on the rebuild R59)
-passes every check but routing (its two M4 markers at the banks). The top meets timing at global route on the slice's
-final views (R66: SS setup +11.0 ps, hold +20.7 ps SS and +7.6 ps FF, overflow 0), and its first full detailed route on
-them (R66) went from 17,034 markers after pass 0 to 2,721 after pass 1 and 4 after pass 14, which passes 15 to 19
-did not remove. It was still running when these figures were written, so the top has no GDS of this pass and its full
-`signoff run` has not been made.
+passes every check but routing (its two M4 markers at the banks). The top met timing at global route on the slice's
+final views (R66: SS setup +11.0 ps, hold +20.7 ps SS and +7.6 ps FF, overflow 0), and its first full detailed route
+on them (R66, 5 h 18 min at 8 threads) ended with 3 router markers, all on M6 at one place in the north band. For
+time, route_clean took that route as it stood, and the final database and GDS followed. The top's full `signoff
+run` on it (R70) leaves open, apart from the sign-off's own results still running when this was written (drc and
+the checks after it): slew at 16 pins (0.356 ns against 0.32), setup at SS by 7.2 ps at one endpoint (rst_n to
+store_valid), the 3 markers, whose 2 shorts LVS finds too, and the IR drop. Hold is met at every corner, and clocks,
+power, mutants, gate-level runs and the rest pass.
 
 Sign-off's ir check draws each slice's whole current at the slice's centre, into the slice's 32 nm M6 pin stripes, and
-reads 5.34% at the top (R54). That item is open with a `tool:` reason, and the project's own check `make
-check-ir-top` stands in: PSM on the same grid and sign-off's feed points, with each slice's and register file's power
-spread along its pins. A development run on the placed top (R68, OpenSTA power at default activity) reads 1.23% VDD and
-1.79% VSS against the top's 1.5% share, so the top's grid still misses on VSS by the south edge; the check itself needs
-sign-off's power report of a routed top. A clock ECO, tried on the global route (R67, `make vpu-clock-trial`), brings
-the top's own register spread at SS from 181.3 to 98.4 ps and the clock pins over 60 ps at TT from 28 to none, with
-setup and hold met; it has not been routed, so it is not yet a stage of the flow.
+reads 5.34% at the top (R70). That item is open with a `tool:` reason, and the project's own check `make
+check-ir-top` stands in: PSM on the same grid, sign-off's feed points and sign-off's power, with each slice's and
+register file's power spread along its pins. On R66's route (R71) it reads 3.15% VDD and 3.49% VSS against the top's
+1.5%, at the load staging register files' M4 pins (6.4 mW each with the configuration's 2 mW); the slices' pins read
+0.85% and 1.36%. The register files' connection to the top's grid needs more metal. A clock ECO, tried on the global
+route (R67, `make vpu-clock-trial`), brings the top's own register spread at SS from 181.3 to 98.4 ps and the clock
+pins over 60 ps at TT from 28 to none, with setup and hold met; it has not been routed, so it is not yet a stage of
+the flow. On R66's route, check-skew reads 166.6 ps at SS (R71).
 
 Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come from
-commits f887813 to c28c551.
+commits f887813 to 6c5aa5a and the own IR check of the commit that records R71.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -61,8 +65,9 @@ commits f887813 to c28c551.
 | Top setup / hold after global route, one corner a session | >= 0 | +11.0 / +20.7 SS, +7.6 FF ps | R62, R66 |
 | Top global-route overflow | 0 | 0 | R49, R66 |
 | Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
-| Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 98 after pass 3, 4 after pass 14 (M6 spacing), unchanged to pass 19; still running | R66 |
-| Top setup / hold on the unfinished route, SS and FF loaded together | >= 0 | -1.7 SS / -4.3 FF ps | R50 |
+| Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 4 after pass 14; 3 at the end (pass 32), two of them shorts | R66, R70 |
+| Top setup / hold, sign-off (extracted, one corner a session) | >= 0 | -7.2 ps SS setup (one endpoint) / hold met | R70 |
+| Top slew, sign-off | <= 0.32 ns | 16 pins over, worst 0.356 ns | R70 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.2% / 10.2% | R65 |
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
@@ -70,15 +75,15 @@ commits f887813 to c28c551.
 | Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R57, R65 |
 | Scan shift through every top chain | 20 of 20 | 20 of 20 (R50's unfinished route) | R57 |
 | Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 183 | R65 |
-| Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 639 | R39 |
-| Skew within clk over the hierarchy | <= 100 ps | 154.8 ps SS, 117.8 ps FF (R50's unfinished route); the top's own registers 98.4 ps at SS after the clock ECO trial (estimate at global route, not routed) | R57, R67 |
-| Flat timing across the hierarchy | no violation | SS setup -1.7 ps, FF hold -4.3 ps (R50's unfinished route) | R57 |
-| Static IR drop, top (its share of 3%), at the bump feed points | <= 1.5% | 5.34% VDD, 5.29% VSS (R50's unfinished route) | R54 |
-| Static IR drop, top, own check standing in (PSM, slice and macro currents spread along their pins) | <= 1.5% | 1.23% VDD, 1.79% VSS (development run on the placed top, OpenSTA power) | R68 |
-| Static IR drop, slice and top added | <= 3% | 5.76% VDD, 5.71% VSS with sign-off's top figure; 1.65% VDD, 2.20% VSS with the own check's | R56, R68 |
-| Top power at the workload, slices at their own run's power | none set | 189.1 mW | R54 |
+| Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 743 | R71 |
+| Skew within clk over the hierarchy | <= 100 ps | 166.6 ps SS, 113.9 ps FF; the top's own registers 98.4 ps at SS after the clock ECO trial (estimate at global route, not routed) | R71, R67 |
+| Flat timing across the hierarchy | no violation | SS func setup -13.3 ps at one endpoint; the other five sessions pass | R71 |
+| Static IR drop, top (its share of 3%), at the bump feed points, sign-off (`tool:` item) | <= 1.5% | 5.34% VDD, 5.29% VSS | R70 |
+| Static IR drop, top, own check standing in (PSM, slice and macro currents spread along their pins) | <= 1.5% | 3.15% VDD, 3.49% VSS at the register files' pins (R66's route, sign-off's power) | R71 |
+| Static IR drop, slice and top added | <= 3% | 5.76% VDD, 5.71% VSS with sign-off's top figure; 3.57% VDD, 3.91% VSS with the own check's | R70, R71 |
+| Top power at the workload, slices at their own run's power | none set | sign-off's power passes (4 of 4); 188.8 mW per the own IR check's sum of its report | R70, R71 |
 | Gate-level runs of the top's netlists | 24 of 24 | 24 of 24 | R38 |
-| Port skew and apb_clk tree, top (`clocks`) | pass | pass; clock slew at TT 127.85 ps (limit 60) fails | R51 |
+| Port skew, apb_clk tree and clock slew at TT, top (`clocks`) | pass | pass on all 16 measured items; the 17th failed only on the stale pending row, now removed | R70 |
 | Top clock pins over 60 ps at TT (scratch estimate, global-route parasitics) | 0 | 28 of 5,640, worst 96.0 ps, as built (R62, R66's tree); 0, worst 47.2 ps, after the clock ECO trial (R67) | R62, R67 |
 
 ## What is closed and what is open
@@ -95,27 +100,21 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
 
 - the slice's two router markers at the banks (R47, R59, R64; route_clean's reroute of their nets left them, R48),
   the only open item of its full sign-off (R64);
+- the top's 3 router markers at (274, 198) um on M6 (R66, R70), two of them shorts that LVS finds; route_clean was
+  not let reroute them, for time. The flow now stops the top's route after pass 14 (4 markers there, about four
+  hours) and leaves the rest to route_clean;
+- the top's slew at 16 pins (R70, worst 0.356 ns against 0.32: wire16166/A and the scan-enable pins of g_store[3]'s
+  entry clock gates) and its setup at SS, -7.2 ps at one endpoint (rst_n to u_store_control.store_valid; -13.3 ps in
+  flat timing, R71);
+- the sign-off checks of R70 still running when this was written (drc and those after it);
+- clk's skew over the hierarchy, 166.6 ps at SS against 100 (R71), from the top's own registers; the clock ECO trial
+  brings those to 98.4 ps at global route (R67), not yet routed;
+- the top's static drop: sign-off reads 5.34% (R70) with each slice's current drawn at its centre, a `tool:` item; the
+  own check that stands in reads 3.15% VDD and 3.49% VSS (R71) at the load staging register files' M4 pins, against
+  1.5%, so the register files need a stronger connection to the top's grid;
 - the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 183 places in the
-  slice, R65, and 639 at the top, R39);
-- the top's full detailed route: R66 (8 threads, no cap) reached 4 M6 spacing markers after pass 14, about four
-  hours in, kept them through pass 19, and was still running when this pass landed; R50, capped at pass 0, gave the
-  GDS that sign-off read (31,320 markers). The top's route now stops after pass 14 and leaves the rest to
-  route_clean;
-- the top's full `signoff run` and its own checks on a routed top (flat timing, skew, scan, rules, check-ir-top):
-  the last full run is R38, on R32; on R50 only electrical (slew at 17 pins), clocks, power and ir were run (R51,
-  R54);
-- clock slew at TT (R51, on R50: 127.85 ps at 43 of 5,573 clock pins, limit 60): the tree now splits register
-  leaves, and a scratch estimate at global route still finds 28 clock-gate pins over 60 ps (R62, R66's tree, worst
-  96.0 ps on a leaf of 15 gates over 74.5 um); the clock ECO trial removes them at global route (R67), not yet routed;
-- clk's skew over the hierarchy, 154.8 ps against 100 on R50 (R57), from the top's own registers (152.2 ps); the
-  clock ECO trial brings those to 98.4 ps at SS at global route (R67, an estimate from the slices' views), which
-  leaves no room for the slices' own 77.3 ps spread unless the two overlap, as check-skew will show on a routed top;
-- the top's static drop: sign-off reads 5.34% VDD and 5.29% VSS (R54) with each slice's current drawn at its centre,
-  a `tool:` item; the own check that stands in reads 1.79% on VSS against 1.5% (R68, development run on the placed
-  top), at cells by the south edge, so the top's grid needs more there; the IR total with the own check's figure is
-  within 3% (2.20%);
-- on R50's unfinished route with the slice of R47 (R57): flat timing missed by one endpoint at SS (-1.7 ps) and at FF
-  (-4.3 ps hold).
+  slice, R65, and 743 at the top, R71);
+- the top's scan shift on R66's route (R71), still running when this was written.
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
