@@ -194,7 +194,7 @@ R64    vpu_slice  full run (R59's database and views)   7291571      OPEN: 27 ch
                                                                      at -j 4 beside the top's route
 R69    both       make ci on a fresh clone, empty HOME  0520b34      pass (exit 0) in 32 minutes, beside the top's
                                                                      route
-R70    vpu        full run (R66's database and GDS)     6c5aa5a      drc and what follows it still running at landing;
+R70    vpu        full run (R66's database and GDS)     6c5aa5a      FAIL (drc: 40 V7.M7.EN.1; record: no row);
                                                                      pass: lock, size, design, bench, crossings,
                                                                      equiv, coverage, parasitics, placement, corners,
                                                                      grid, rtl, gatesim 24 of 24, macros, constrained,
@@ -264,8 +264,8 @@ R71    check-skew          top 6_final (R66) with the slice of R59       fail: 1
 R71    check-ir-top        top 6_final.odb (R66), power of R70           fail: VDD 3.15%, VSS 3.49% at the load
                                                                          staging register files' M4 pins (limit 1.5%);
                                                                          3.57% and 3.91% with the slice's (limit 3%)
-R71    check-scan (vpu)    top 6_final.odb (R66), slice 6_final.odb      still running at landing
-                           (R59)
+R71    check-scan (vpu)    top 6_final.odb (R66), slice 6_final.odb      pass, 20 chains of 76 to 1833 flops, 41507
+                           (R59)                                         bits (Icarus, 62 minutes)
 =====  ==================  ============================================  ===========================================
 
 2. Records

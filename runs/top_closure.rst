@@ -480,14 +480,25 @@ own report, both corners loaded: SS setup +4.0 ps, FF hold -11.1 ps.
         power, mutants
 
 Hold is met at every corner when each is timed alone, and the clock slew at TT, which
-R51 failed at 127.85 ps, now passes. drc and the checks after it were still running when
-this section was written.
+R51 failed at 127.85 ps, now passes. The run's end (52 minutes in all)::
+
+  FAIL  drc          3 of 4    rule/V7.M7.EN.1: 40 (enclosure of V7 by M7 on two opposite
+                               sides, 11 nm) along y 227.46 um; 212 of 1,058 windows run
+  OPEN  levels       0 of 1    vpu_slice's report says OPEN (its two markers)
+  ERROR record       0 of 1    runs/signoff.csv has no row for vpu
+  PASS  structure, goals
+  SIGNOFF FAIL vpu: 21 passed; failed: drc, clocks, record; open: routing, ir, lvs,
+        slack, electrical, levels
+
+The V7 markers lie where the top's M7 supply wires meet the M8 straps at the block's
+north edge; the grid's V7 enclosure there has not been looked into yet.
 
 The own checks on the same database (R71): the rule report finds 0 unpadded pin-dense
 cells, 0 shapes on the 1,774 reserved M7 tracks and 743 trunk segments below M6; flat
 timing fails only SS func (-13.3 ps at one endpoint, the path above); check-skew reads
 166.6 ps at SS and 113.9 ps at FF, the top's registers from u_issue.stall_event[7]
-(342.3 ps) to u_reduce.partial[102] (508.9 ps), each slice 77.0 ps.
+(342.3 ps) to u_reduce.partial[102] (508.9 ps), each slice 77.0 ps; check-scan at the top passes (20 chains of 76 to 1,833 flops, 41,507
+bits, Icarus, 62 minutes).
 
 check-ir-top, with sign-off's power report, first stopped on it: the report gives each
 slice no power of its own, as sign-off counts a hardened block at its own run's power.

@@ -28,8 +28,8 @@ passes every check but routing (its two M4 markers at the banks). The top met ti
 final views (R66: SS setup +11.0 ps, hold +20.7 ps SS and +7.6 ps FF, overflow 0), and its first full detailed route
 on them (R66, 5 h 18 min at 8 threads) ended with 3 router markers, all on M6 at one place in the north band. For
 time, route_clean took that route as it stood, and the final database and GDS followed. The top's full `signoff
-run` on it (R70) leaves open, apart from the sign-off's own results still running when this was written (drc and
-the checks after it): slew at 16 pins (0.356 ns against 0.32), setup at SS by 7.2 ps at one endpoint (rst_n to
+run` on it (R70) ends in FAIL on drc (40 V7 enclosure markers at the north edge) and record (no row for the top in
+runs/signoff.csv), and leaves open: slew at 16 pins (0.356 ns against 0.32), setup at SS by 7.2 ps at one endpoint (rst_n to
 store_valid), the 3 markers, whose 2 shorts LVS finds too, and the IR drop. Hold is met at every corner, and clocks,
 power, mutants, gate-level runs and the rest pass.
 
@@ -73,7 +73,7 @@ commits f887813 to 6c5aa5a and the own IR check of the commit that records R71.
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
 | No unknown control output after reset (Icarus) | 0 | 0 of 2,572 samples | R7 |
 | Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R57, R65 |
-| Scan shift through every top chain | 20 of 20 | 20 of 20 (R50's unfinished route) | R57 |
+| Scan shift through every top chain | 20 of 20 | 20 of 20 (R66's route) | R71 |
 | Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 183 | R65 |
 | Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 743 | R71 |
 | Skew within clk over the hierarchy | <= 100 ps | 166.6 ps SS, 113.9 ps FF; the top's own registers 98.4 ps at SS after the clock ECO trial (estimate at global route, not routed) | R71, R67 |
@@ -106,7 +106,8 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
 - the top's slew at 16 pins (R70, worst 0.356 ns against 0.32: wire16166/A and the scan-enable pins of g_store[3]'s
   entry clock gates) and its setup at SS, -7.2 ps at one endpoint (rst_n to u_store_control.store_valid; -13.3 ps in
   flat timing, R71);
-- the sign-off checks of R70 still running when this was written (drc and those after it);
+- the top's DRC (R70): 40 V7.M7.EN.1 markers along its north edge, where the M7 supply wires meet the M8 straps, on
+  the 212 of 1,058 windows that the deck ran; and runs/signoff.csv has no row for the top yet (record);
 - clk's skew over the hierarchy, 166.6 ps at SS against 100 (R71), from the top's own registers; the clock ECO trial
   brings those to 98.4 ps at global route (R67), not yet routed;
 - the top's static drop: sign-off reads 5.34% (R70) with each slice's current drawn at its centre, a `tool:` item; the
@@ -114,7 +115,6 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
   1.5%, so the register files need a stronger connection to the top's grid;
 - the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 183 places in the
   slice, R65, and 743 at the top, R71);
-- the top's scan shift on R66's route (R71), still running when this was written.
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
