@@ -129,6 +129,14 @@ R66    vpu        route,       7291571      -7.2    -7.2      met, each  n/a    
 R67    vpu        clock ECO    c28c551      +14.6   0         +25.6 SS,  n/a      n/a           trial on R66's global route, no
                   trial                                       +16.6 FF                          route: top registers 98.4 ps at
                                                                                                 SS, no clock pin over 60 ps
+R72    vpu        route        a893327      n/a     n/a       n/a        n/a      550 after     route repair trial on R66's route:
+                  repair                                                          pass 0, 429   111 M7 line ends, 11 cells; one
+                  trial                                                           after pass 1  incremental route, stopped after
+                                                                                                pass 1 for time, no database
+R74    vpu        clock ECO    a93132f      +25.9   0         -25.6 FF   n/a      n/a           trial on R66's routed database, no
+                  trial                                                                         route: top registers 85.7 ps at SS;
+                                                                                                hold phase without global routes
+                                                                                                (EST-0026), stopped
 =====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -266,6 +274,9 @@ R71    check-ir-top        top 6_final.odb (R66), power of R70           fail: V
                                                                          3.57% and 3.91% with the slice's (limit 3%)
 R71    check-scan (vpu)    top 6_final.odb (R66), slice 6_final.odb      pass, 20 chains of 76 to 1833 flops, 41507
                            (R59)                                         bits (Icarus, 62 minutes)
+R73    check-ir-top        copies of R66's 6_final.odb, power of R70,    development runs, FAIL by design: register
+                           M7's resistance scaled by 1/4 and 1/100       files 2.38% / 2.72% and 2.00% / 2.11%
+                                                                         (VDD / VSS), cells 0.95% / 1.19% at 1/100
 =====  ==================  ============================================  ===========================================
 
 2. Records
@@ -280,5 +291,5 @@ R71    check-scan (vpu)    top 6_final.odb (R66), slice 6_final.odb      pass, 2
 * Top placement without band regions, port registers, apb_clk, the scan pin plan, both levels rebuilt and the top's
   second detailed route (R41 to R51), the slice's full sign-off, the top's feed points and full route (R52 to R56),
   rail stacks and split clock leaves (R58 to R63), the top's full detailed route on the final views, the clock ECO
-  trial and the own IR check (R64 to R69), the top's route to GDS and its full sign-off (R66, R70, R71):
-  top_closure.rst
+  trial and the own IR check (R64 to R69), the top's route to GDS and its full sign-off (R66, R70, R71), the route repair, IR and clock trials on
+  the routed top (R72 to R74): top_closure.rst

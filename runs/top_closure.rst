@@ -518,3 +518,79 @@ through its M4 rails, which the top reaches through a macro grid to M7. Even wit
 slices' current spread, that connection misses the top's 1.5%, so the top's grid needs
 more there. The development run of R68 (OpenSTA power, 17 mW of cells, 2 mW register
 files) had not shown it.
+
+13. Repair on the routed top, IR and clock trials on it (R72 to R74)
+====================================================================
+
+R70's slew, setup, marker and V7 misses are all local, so they are repaired on R66's routed
+database by a scripted stage, flow/vpu/route_repair.tcl (``make vpu-route-repair``, on
+route_clean's database), at the slow corner alone:
+
+* Each M7 supply wire that ends on a V7 array with less than 11 nm of M7 beyond its outer
+  cut gets an M7 patch of its own width that carries it 16 nm past that cut. On R66 these
+  were the 110 VSS wires that end on the last VSS strap at y 227.48 um and one VDD wire at
+  (278.096, 224.280) um.
+* repair_design on the route's own parasitics (route_clean's SPEF), with the scan enable
+  released from case analysis. Each net that still has a load pin over the slew limit is
+  split at the median x of its loads, with a BUFx12f at the centre of each half.
+* Only new cells move. The nets whose pins changed and the nets that the route's last
+  markers name lose their wires, and one incremental detailed route rebuilds them.
+
+Two first attempts (R72) stopped. The first extracted the route in the same session before
+its edits. Extraction drops the router's patches from the database in memory, and the
+incremental route then found them missing everywhere::
+
+  Completing 30% with 589833 violations.
+
+That run also used the flow's 100 um wire limit in repair_design, which buffered 43 long
+nets beside the 8 slew nets, one buffer 88.5 um from its place. The stage now reads the
+route's SPEF, leaves long wires alone and extracts only after its write. The second stopped
+in insert_buffer (signal 11 in the database's name maker) and runs with a buffer and net
+name given.
+
+The third (R72, the stage of a893327) made its edits as intended. It patched
+111 line ends, repair_design buffered 8 nets (among them wire16166's input, the reset's
+run), and the scan enable's last net was split in two: 11 new cells, the farthest placed
+15.2 um from its target. Its incremental route then found far more than its own nets::
+
+  Start 0th optimization iteration.  Number of violations = 550.  42 min
+  Viol/Layer      M1    M2    M3    M4    M6
+  Metal Spacing  127   287     2     4     2
+  Short            0    14    17    17    16
+  Start 1st optimization iteration.  Number of violations = 429.  39 min
+  Metal Spacing  127   286     -     5     1
+
+Pass 1 fixed the shorts but none of the 413 M1 and M2 spacing markers, and each pass of
+the router sweeps the whole block, so the run was stopped after pass 1 for time, without a
+database. The 3 markers of R66 were not even among its nets: the router writes its report
+before its database, so the stage took 6_route_drc.rpt for stale. The stage now reads that
+report always. It stays a trial target outside ``make vpu-final`` until an incremental
+route of it finishes clean.
+
+The IR drop at the load staging register files was split into its parts by scaling M7's
+resistance in development copies of check-ir-top on R66's route (R73, sign-off's power, not
+check results)::
+
+  M7 resistance          VDD reg. files   VSS reg. files   VDD cells   VSS cells
+  kit value (R71)        22.07 mV 3.15%   24.45 mV 3.49%   1.04%       1.56%
+  a quarter              16.63 mV 2.38%   19.07 mV 2.72%   0.99%       1.51%
+  a hundredth            14.02 mV 2.00%   14.74 mV 2.11%   0.95%       1.19%
+
+The M7 wires over the register files (two of each net cross an 8.36 um wide macro) carry
+about 8 to 10 mV of it. The rest, about 14 mV, lies in the M4 rails, the single-cut stacks
+from M4 to M7 and the M8 and M9 mesh, whose share alone is seen at the cells near the north
+edge (0.95% VDD, 1.19% VSS with M7 at a hundredth). Even a lossless M7 leaves the register
+files at 2.0% and 2.1% against the top's 1.5%, though within the 3% total with the slice's
+0.42%. Closing it needs a new grid from the floorplan on: more M7 wires and M8 straps over
+the register files and a stronger mesh, then a new route. That was not run in this pass.
+
+The clock ECO of R67 was also tried on R66's routed database (R74, a scratch copy,
+flow/vpu/eco.tcl as committed). The tree phase ran (127 cells, the top's registers 85.7 ps
+apart at SS on global-route parasitics, setup +25.9 ps), but the fast corner's hold phase
+found no global route for many nets (EST-0026 on the routed database) and stopped::
+
+  eco: after  ff setup 257.4 ps, hold -25.6 ps
+  Error: eco.tcl, 835 after  ff setup 257.4 ps, hold -25.6 ps, not met
+
+The script estimates its parasitics from the global route, which a routed database does not
+keep, so the clock ECO stays a trial and the skew stays open.

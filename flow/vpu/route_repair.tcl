@@ -276,10 +276,15 @@ if {![regexp -line {^router markers\s+(\d+)} [read $summary] -> markers]} {
   error "6_route_summary.txt holds no marker count"
 }
 close $summary
+# The router's report, and any of route_clean's rounds written after it.
+# The router writes its report ahead of its database, so the report is
+# older than 6_1_route.odb (R72 read it as stale and rerouted no marked net).
 set marked {}
 if {$markers} {
-  foreach report [glob $build/6_route_drc.rpt $build/6_route_clean_*.rpt] {
-    if {[file mtime $report] >= [file mtime $build/6_1_route.odb]} {
+  set first $build/6_route_drc.rpt
+  lappend marked {*}[marker_nets $first]
+  foreach report [glob -nocomplain $build/6_route_clean_*.rpt] {
+    if {[file mtime $report] >= [file mtime $first]} {
       lappend marked {*}[marker_nets $report]
     }
   }
