@@ -31,20 +31,30 @@ time, route_clean took that route as it stood, and the final database and GDS fo
 run` on it (R70) ends in FAIL on drc (40 V7 enclosure markers at the north edge) and record (no row for the top in
 runs/signoff.csv), and leaves open: slew at 16 pins (0.356 ns against 0.32), setup at SS by 7.2 ps at one endpoint (rst_n to
 store_valid), the 3 markers, whose 2 shorts LVS finds too, and the IR drop. Hold is met at every corner, and clocks,
-power, mutants, gate-level runs and the rest pass.
+power, mutants, gate-level runs and the rest pass. A repair of that route (`make vpu-route-repair`, R72) buffers
+the slew nets, carries the 111 M7 supply line ends that cause the V7 markers 16 nm past their cuts, and reroutes the
+changed and marked nets in one incremental route. That route left 550 markers after its first pass and 429 after its
+second (413 of them M1 and M2 spacing that the second pass did not reduce) and was stopped for time, so the repair is
+a trial target and not yet a stage of the flow.
 
 Sign-off's ir check draws each slice's whole current at the slice's centre, into the slice's 32 nm M6 pin stripes, and
 reads 5.34% at the top (R70). That item is open with a `tool:` reason, and the project's own check `make
 check-ir-top` stands in: PSM on the same grid, sign-off's feed points and sign-off's power, with each slice's and
 register file's power spread along its pins. On R66's route (R71) it reads 3.15% VDD and 3.49% VSS against the top's
 1.5%, at the load staging register files' M4 pins (6.4 mW each with the configuration's 2 mW); the slices' pins read
-0.85% and 1.36%. The register files' connection to the top's grid needs more metal. A clock ECO, tried on the global
+0.85% and 1.36%. The register files' connection to the top's grid needs more metal. Development copies of the check with M7's
+resistance scaled (R73) put 8 to 10 mV of that drop in the two M7 wires of each net that cross each register file;
+even with M7 at a hundredth of its resistance the register files read 2.00% VDD and 2.11% VSS, so the grid needs
+more M7 and M8 over them and a stronger mesh, which means a new floorplan stage and route. A clock ECO, tried on the global
 route (R67, `make vpu-clock-trial`), brings the top's own register spread at SS from 181.3 to 98.4 ps and the clock
 pins over 60 ps at TT from 28 to none, with setup and hold met; it has not been routed, so it is not yet a stage of
 the flow. On R66's route, check-skew reads 166.6 ps at SS (R71).
+On the routed database the same ECO's tree phase reads 85.7 ps, but its hold phase has no global routes there and
+stops (R74), so the ECO has to run ahead of the detailed route.
 
 Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come from
-commits f887813 to 6c5aa5a and the own IR check of the commit that records R71.
+commits f887813 to 6c5aa5a, the own IR check of the commit that records R71, and the trials R72 to R74 (a93132f and
+a893327, recorded at 9e5718c).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -102,14 +112,17 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
   the only open item of its full sign-off (R64);
 - the top's 3 router markers at (274, 198) um on M6 (R66, R70), two of them shorts that LVS finds; route_clean was
   not let reroute them, for time. The flow now stops the top's route after pass 14 (4 markers there, about four
-  hours) and leaves the rest to route_clean;
+  hours). The route repair trial (R72) was to reroute their nets with its own, but did not take them up (it read
+  the router's report as stale, since fixed) and its route did not finish;
 - the top's slew at 16 pins (R70, worst 0.356 ns against 0.32: wire16166/A and the scan-enable pins of g_store[3]'s
   entry clock gates) and its setup at SS, -7.2 ps at one endpoint (rst_n to u_store_control.store_valid; -13.3 ps in
-  flat timing, R71);
+  flat timing, R71), which is wire16166's 186 ps behind its 0.356 ns input slew. The route repair trial (R72) buffers
+  those nets, but its route did not finish;
 - the top's DRC (R70): 40 V7.M7.EN.1 markers along its north edge, where the M7 supply wires meet the M8 straps, on
-  the 212 of 1,058 windows that the deck ran; and runs/signoff.csv has no row for the top yet (record);
+  the 212 of 1,058 windows that the deck ran. The cuts sit 4 nm from the ends of 111 supply wires; the route repair
+  trial carries those ends 16 nm further (R72), not yet in a finished database; and runs/signoff.csv has no row for the top yet (record);
 - clk's skew over the hierarchy, 166.6 ps at SS against 100 (R71), from the top's own registers; the clock ECO trial
-  brings those to 98.4 ps at global route (R67), not yet routed;
+  brings those to 98.4 ps at global route (R67), not yet routed, and cannot run on the routed database (R74);
 - the top's static drop: sign-off reads 5.34% (R70) with each slice's current drawn at its centre, a `tool:` item; the
   own check that stands in reads 3.15% VDD and 3.49% VSS (R71) at the load staging register files' M4 pins, against
   1.5%, so the register files need a stronger connection to the top's grid;
