@@ -275,8 +275,9 @@ R71    check-ir-top        top 6_final.odb (R66), power of R70           fail: V
 R71    check-scan (vpu)    top 6_final.odb (R66), slice 6_final.odb      pass, 20 chains of 76 to 1833 flops, 41507
                            (R59)                                         bits (Icarus, 62 minutes)
 R73    check-ir-top        copies of R66's 6_final.odb, power of R70,    development runs, FAIL by design: register
-                           M7's resistance scaled by 1/4 and 1/100       files 2.38% / 2.72% and 2.00% / 2.11%
-                                                                         (VDD / VSS), cells 0.95% / 1.19% at 1/100
+                           M7's resistance scaled by 1/4 and 1/100,      files 2.38% / 2.72% and 2.00% / 2.11%
+                           M8 and M9's by 2/3 (with M7's by 1/8 too)     (VDD / VSS), cells 0.95% / 1.19% at 1/100;
+                                                                         2.91% / 3.12% and 2.00% / 2.22%
 =====  ==================  ============================================  ===========================================
 
 2. Records

@@ -575,14 +575,21 @@ check results)::
   kit value (R71)        22.07 mV 3.15%   24.45 mV 3.49%   1.04%       1.56%
   a quarter              16.63 mV 2.38%   19.07 mV 2.72%   0.99%       1.51%
   a hundredth            14.02 mV 2.00%   14.74 mV 2.11%   0.95%       1.19%
+  M8, M9 at 2/3          20.39 mV 2.91%   21.81 mV 3.12%   0.95%       1.32%
+  M8, M9 2/3, M7 1/8     14.00 mV 2.00%   15.53 mV 2.22%   0.90%       1.26%
 
 The M7 wires over the register files (two of each net cross an 8.36 um wide macro) carry
 about 8 to 10 mV of it. The rest, about 14 mV, lies in the M4 rails, the single-cut stacks
 from M4 to M7 and the M8 and M9 mesh, whose share alone is seen at the cells near the north
 edge (0.95% VDD, 1.19% VSS with M7 at a hundredth). Even a lossless M7 leaves the register
 files at 2.0% and 2.1% against the top's 1.5%, though within the 3% total with the slice's
-0.42%. Closing it needs a new grid from the floorplan on: more M7 wires and M8 straps over
-the register files and a stronger mesh, then a new route. That was not run in this pass.
+0.42%. Straps on M8 and M9 half as wide again (their resistance at two thirds) take about 2.6 mV
+off the register files and 1.7 mV off the cells, and with M7 at an eighth as well the
+register files still read 2.00% and 2.22%. What is left, some 14 mV, lies mostly between
+the register files' M4 rails and M7: each rail meets each M7 wire through one cut on each
+of V4, V5 and V6. Closing it needs a new grid from the floorplan on: M5 and M6 straps over
+the register files with via arrays to their rails, more M7 wires there, and a new route.
+That was not run in this pass.
 
 The clock ECO of R67 was also tried on R66's routed database (R74, a scratch copy,
 flow/vpu/eco.tcl as committed). The tree phase ran (127 cells, the top's registers 85.7 ps
