@@ -44,8 +44,10 @@ register file's power spread along its pins. On R66's route (R71) it reads 3.15%
 1.5%, at the load staging register files' M4 pins (6.4 mW each with the configuration's 2 mW); the slices' pins read
 0.85% and 1.36%. The register files' connection to the top's grid needs more metal. Development copies of the check with M7's
 resistance scaled (R73) put 8 to 10 mV of that drop in the two M7 wires of each net that cross each register file;
-even with M7 at a hundredth of its resistance the register files read 2.00% VDD and 2.11% VSS, so the grid needs
-more M7 and M8 over them and a stronger mesh, which means a new floorplan stage and route. A clock ECO, tried on the global
+even with M7 at a hundredth of its resistance the register files read 2.00% VDD and 2.11% VSS, and a mesh half as
+wide again takes little more off. Most of the rest lies between the register files' M4 rails and M7, one cut on each
+of V4 to V6 at each crossing, so the grid needs M5 and M6 straps with via arrays and more M7 wires over them, which
+means a new floorplan stage and route. A clock ECO, tried on the global
 route (R67, `make vpu-clock-trial`), brings the top's own register spread at SS from 181.3 to 98.4 ps and the clock
 pins over 60 ps at TT from 28 to none, with setup and hold met; it has not been routed, so it is not yet a stage of
 the flow. On R66's route, check-skew reads 166.6 ps at SS (R71).
