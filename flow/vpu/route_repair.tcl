@@ -302,15 +302,6 @@ foreach name $names {
 global_route -end_incremental
 m7_kept_grids
 
-set fillers {}
-foreach master $filler_masters {
-  foreach vt {L R SL} {
-    lappend fillers [regsub {_[A-Z]+$} $master _$vt]
-  }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
 lappend lines [format "%-6s %d nets changed, %d named by %d markers, %d wires removed" repair \
   $changed [llength $marked] $markers $cleared]
 
@@ -320,6 +311,19 @@ detailed_route \
   -droute_end_iter $route_iterations \
   -output_drc      $report \
   -verbose 1
+
+# Fill follows the route, as in route.tcl. With fill in place, R72's
+# incremental route read 127 M1 and 286 M2 spacing markers that its second
+# pass did not reduce, where the route of R66 had been made without fill.
+set fillers {}
+foreach master $filler_masters {
+  foreach vt {L R SL} {
+    lappend fillers [regsub {_[A-Z]+$} $master _$vt]
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
 
 set markers 0
 if {[file exists $report]} {
