@@ -302,19 +302,6 @@ foreach name $names {
 global_route -end_incremental
 m7_kept_grids
 
-lappend lines [format "%-6s %d nets changed, %d named by %d markers, %d wires removed" repair \
-  $changed [llength $marked] $markers $cleared]
-
-set report $build/6_repair_drc.rpt
-set_routing_layers -signal $route_bottom_layer-$route_top_layer
-detailed_route \
-  -droute_end_iter $route_iterations \
-  -output_drc      $report \
-  -verbose 1
-
-# Fill follows the route, as in route.tcl. With fill in place, R72's
-# incremental route read 127 M1 and 286 M2 spacing markers that its second
-# pass did not reduce, where the route of R66 had been made without fill.
 set fillers {}
 foreach master $filler_masters {
   foreach vt {L R SL} {
@@ -324,6 +311,15 @@ foreach master $filler_masters {
 filler_placement $fillers
 global_connect
 check_placement -verbose
+lappend lines [format "%-6s %d nets changed, %d named by %d markers, %d wires removed" repair \
+  $changed [llength $marked] $markers $cleared]
+
+set report $build/6_repair_drc.rpt
+set_routing_layers -signal $route_bottom_layer-$route_top_layer
+detailed_route \
+  -droute_end_iter $route_iterations \
+  -output_drc      $report \
+  -verbose 1
 
 set markers 0
 if {[file exists $report]} {
