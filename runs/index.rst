@@ -137,6 +137,10 @@ R74    vpu        clock ECO    a93132f      +25.9   0         -25.6 FF   n/a    
                   trial                                                                         route: top registers 85.7 ps at SS;
                                                                                                 hold phase without global routes
                                                                                                 (EST-0026), stopped
+R75    vpu        route        9e5718c      n/a     n/a       n/a        n/a      629 after     route repair variants on R66's
+                  repair       a39fdd5                                            pass 0; 169   route: GRT settings as DRT has
+                  variants                                                        at 40% of     them; fill after the route; same
+                                                                                  pass 0        M1/M2 markers, stopped
 =====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -293,4 +297,4 @@ R73    check-ir-top        copies of R66's 6_final.odb, power of R70,    develop
   second detailed route (R41 to R51), the slice's full sign-off, the top's feed points and full route (R52 to R56),
   rail stacks and split clock leaves (R58 to R63), the top's full detailed route on the final views, the clock ECO
   trial and the own IR check (R64 to R69), the top's route to GDS and its full sign-off (R66, R70, R71), the route repair, IR and clock trials on
-  the routed top (R72 to R74): top_closure.rst
+  the routed top (R72 to R75): top_closure.rst

@@ -519,7 +519,7 @@ slices' current spread, that connection misses the top's 1.5%, so the top's grid
 more there. The development run of R68 (OpenSTA power, 17 mW of cells, 2 mW register
 files) had not shown it.
 
-13. Repair on the routed top, IR and clock trials on it (R72 to R74)
+13. Repair on the routed top, IR and clock trials on it (R72 to R75)
 ====================================================================
 
 R70's slew, setup, marker and V7 misses are all local, so they are repaired on R66's routed
@@ -566,6 +566,13 @@ database. The 3 markers of R66 were not even among its nets: the router writes i
 before its database, so the stage took 6_route_drc.rpt for stale. The stage now reads that
 report always. It stays a trial target outside ``make vpu-final`` until an incremental
 route of it finishes clean.
+
+Two variants of the third run looked for the source of the M1 and M2 markers (R75). One,
+on a scratch copy, left the M7 track grid and the routing layer adjustment of the global
+route as the detailed router has them: 629 markers after pass 0, among them the same 127
+M1 and 288 M2 spacing. The other, in the build (a39fdd5), placed fill only after the
+route: 164 markers at 20% of pass 0 and 169 at 40%, as in R72, and was stopped. Neither
+the global route's settings nor fill cause them, and their cause is not found yet.
 
 The IR drop at the load staging register files was split into its parts by scaling M7's
 resistance in development copies of check-ir-top on R66's route (R73, sign-off's power, not

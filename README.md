@@ -35,7 +35,8 @@ power, mutants, gate-level runs and the rest pass. A repair of that route (`make
 the slew nets, carries the 111 M7 supply line ends that cause the V7 markers 16 nm past their cuts, and reroutes the
 changed and marked nets in one incremental route. That route left 550 markers after its first pass and 429 after its
 second (413 of them M1 and M2 spacing that the second pass did not reduce) and was stopped for time, so the repair is
-a trial target and not yet a stage of the flow.
+a trial target and not yet a stage of the flow. Neither the global route's settings nor fill cause those markers
+(R75), and their cause is not found yet.
 
 Sign-off's ir check draws each slice's whole current at the slice's centre, into the slice's 32 nm M6 pin stripes, and
 reads 5.34% at the top (R70). That item is open with a `tool:` reason, and the project's own check `make
@@ -55,8 +56,8 @@ On the routed database the same ECO's tree phase reads 85.7 ps, but its hold pha
 stops (R74), so the ECO has to run ahead of the detailed route.
 
 Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come from
-commits f887813 to 6c5aa5a, the own IR check of the commit that records R71, and the trials R72 to R74 (a93132f and
-a893327, recorded at 9e5718c).
+commits f887813 to 6c5aa5a, the own IR check of the commit that records R71, and the trials R72 to R75 (a93132f to
+a39fdd5).
 
 | target | limit | measured | run |
 |---|---|---|---|
