@@ -152,6 +152,19 @@ foreach inst [$block getInsts] {
 # g_store[2] and g_store[3], 73 loads over two store words. Long wires are
 # left alone: with the flow's 100 um limit the repair buffered 43 more
 # nets, one buffer 88.5 um from its place (R72).
+# The tree's non-default rules are taken off. With them, 414 of the 429
+# markers that a variant of R72's incremental route left after pass 1
+# (R75) lay on the 146 clock nets that carry them, against the rails and
+# their neighbours on M1 and M2, where the first route had laid them.
+set rules 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rules
+  }
+}
+lappend lines [format "%-6s %d nets without their non-default rule" repair $rules]
+
 remove_fillers
 m7_single_grid
 set_global_routing_layer_adjustment M2-M6 0.25
