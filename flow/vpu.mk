@@ -21,7 +21,7 @@ SLICE_DATABASE := $(firstword $(wildcard $(SLICE)/6_final.odb $(SLICE)/5_groute.
                                          $(SLICE)/4_cts.odb $(SLICE)/3_place.odb))
 SLICE_NEWER    := $(shell test -n "$(SLICE_DATABASE)" && test $(SLICE_DATABASE) -nt $(TOP)/slice_views/vpu_slice_ss.lib && echo vpu-slice-newer)
 
-.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-image vpu-bands \
+.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-repair vpu-image vpu-bands \
         vpu-slice-newer vpu-cts-corners vpu-groute-corners
 
 vpu-views: $(VPU_VIEWS)/vpu_slice_ff.lib
@@ -32,6 +32,7 @@ vpu-groute: $(TOP)/5_groute.odb
 vpu-cts-corners: $(TOP)/4_cts_corner_ss.rpt $(TOP)/4_cts_corner_ff.rpt
 vpu-groute-corners: $(TOP)/5_groute_corner_ss.rpt $(TOP)/5_groute_corner_ff.rpt
 vpu-route: $(TOP)/6_route.odb
+vpu-repair: $(TOP)/6_repair.odb
 vpu-final: $(TOP)/6_final.gds $(TOP)/6_final.png
 vpu-image: $(TOP)/3_place.png
 vpu-bands: $(TOP)/3_place_bands.txt
@@ -125,15 +126,21 @@ $(TOP)/6_1_route.odb: $(TOP)/5_groute.odb $(TOP)/5_groute_corner_ss.rpt $(TOP)/5
 
 # route_clean takes the route as it stands, as for R66. Each of its rounds
 # is a pass of the router over the whole block, 30 to 40 minutes at the
-# top (R72); the route repair trial below reroutes the marked nets with
-# its own.
+# top (R72); route_repair.tcl reroutes the marked nets with its own.
 $(eval $(call content_rule,vpu_6_route_odb,$(VPU_ROUTED) flow/route_clean.tcl flow/route_clean.sh))
 $(TOP)/6_route.odb: $(TOP)/6_1_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_route_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" CLEAN_ROUNDS=0 \
 	  sh flow/route_clean.sh $(VPU_OPENROAD),$(TOP)/6_route.log)
 
+# Slew repair on the extracted route, M7 supply line ends, and one
+# incremental route of the changed and marked nets, at the slow corner
+# alone
+$(eval $(call content_rule,vpu_6_repair_odb,$(VPU_ROUTED) flow/vpu/route_repair.tcl flow/vpu/m7_grid.tcl))
+$(TOP)/6_repair.odb: $(TOP)/6_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_repair_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< CORNERS=ss $(VPU_ROUTER) flow/vpu/route_repair.tcl,$(TOP)/6_repair.log)
+
 $(eval $(call content_rule,vpu_6_final_odb,$(VPU_ROUTED) flow/final.tcl))
-$(TOP)/6_final.odb: $(TOP)/6_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_final_odb)
+$(TOP)/6_final.odb: $(TOP)/6_repair.odb $(KIT)/padding.tcl $(call stamp,vpu_6_final_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" $(VPU_OPENROAD) flow/final.tcl,$(TOP)/6_final.log)
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;
@@ -179,17 +186,3 @@ vpu-clock-trial: $(TOP)/5_groute.odb
 	  OUTPUT=$(VPU_TRIAL)/7_2_eco.odb $(VPU_OPENROAD) flow/vpu/eco.tcl,$(VPU_TRIAL)/7_2_eco.log)
 	$(call stage,DESIGN=vpu DATABASE=$(VPU_TRIAL)/7_2_eco.odb CORNERS=ss PHASE=route ECO_ROUTE=0 \
 	  OUTPUT=$(VPU_TRIAL)/7_eco.odb $(VPU_OPENROAD) flow/vpu/eco.tcl,$(VPU_TRIAL)/7_eco.log)
-
-# --------------------------------------------------- route repair, trial ----
-
-# Slew repair on the extracted route, M7 supply line ends, and one
-# incremental route of the changed and marked nets, at the slow corner
-# alone. Not yet a stage of the flow: its incremental route on R66 left
-# 550 markers after pass 0 and 429 after pass 1, and did not finish (R72).
-.PHONY: vpu-route-repair
-
-vpu-route-repair: $(TOP)/6_repair.odb
-
-$(eval $(call content_rule,vpu_6_repair_odb,$(VPU_ROUTED) flow/vpu/route_repair.tcl flow/vpu/m7_grid.tcl))
-$(TOP)/6_repair.odb: $(TOP)/6_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_repair_odb)
-	$(call stage,DESIGN=vpu DATABASE=$< CORNERS=ss $(VPU_ROUTER) flow/vpu/route_repair.tcl,$(TOP)/6_repair.log)
