@@ -519,7 +519,7 @@ slices' current spread, that connection misses the top's 1.5%, so the top's grid
 more there. The development run of R68 (OpenSTA power, 17 mW of cells, 2 mW register
 files) had not shown it.
 
-13. Repair on the routed top, IR and clock trials on it (R72 to R75)
+13. Repair on the routed top, IR and clock trials on it (R72 to R76)
 ====================================================================
 
 R70's slew, setup, marker and V7 misses are all local, so they are repaired on R66's routed
@@ -608,3 +608,29 @@ found no global route for many nets (EST-0026 on the routed database) and stoppe
 
 The script estimates its parasitics from the global route, which a routed database does not
 keep, so the clock ECO stays a trial and the skew stays open.
+
+The report of the scratch variant's second pass named the nets: 414 of its 429 markers lay
+on the gated clocks' first nets (clknet_0_clock_gatedN and clock_gatedN), against VDD and
+VSS and their neighbours on M1 and M2. 146 clock nets carry the non-default rules that the
+tree builder gave them, and the incremental route judged their old wires by them. The stage
+now takes those rules off before its global route, as the wires stay where they are.
+
+With that (R76, commit 5d819b7, make vpu-route-repair on R66's route, 2,185 s at 8
+threads), the stage ran as planned::
+
+  VSS    110 M7 line ends carried past their V7 cuts
+  before 16 pins over the slew limit, setup 4.0 ps
+  repair 146 nets without their non-default rule
+  repair net6198 split in two, 73 loads
+  repair 11 cells added
+  repair 19 nets changed, 6 named by 3 markers, 11 wires removed
+  after  0 router markers, 0 unrouted nets
+  after  0 pins over the slew limit, setup 3.8 ps, hold 17.7 ps
+
+Its incremental route took 32 minutes: 180 markers after pass 0, then 12, 9, 2, 2, 1, 1
+and 0 after pass 7. The route repair is now a stage between route_clean and the final
+database. The final stage's own report, both corners loaded, reads SS setup +3.8 ps and
+FF hold -12.0 ps; with both corners in one session the port budgets count from one
+register for both, so sign-off, one corner at a time, decides. 39,266 cells, 5,591.1 um2
+of cell area, 347,008 um of wire and 418,770 vias.
+
