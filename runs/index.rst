@@ -141,6 +141,10 @@ R75    vpu        route        9e5718c      n/a     n/a       n/a        n/a    
                   repair       a39fdd5                                            pass 0; 169   route: GRT settings as DRT has
                   variants                                                        at 40% of     them; fill after the route; same
                                                                                   pass 0        M1/M2 markers, stopped
+R76    vpu        route        5d819b7      +3.8    0         +17.7 SS   n/a      0             route repair on R66's route, tree's
+                  repair,                                                                       rules off: 0 slew pins, 11 cells,
+                  final                                                                         180 markers after pass 0, 0 after
+                                                                                                pass 7; 5,591.1, 39,266 cells
 =====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -297,4 +301,4 @@ R73    check-ir-top        copies of R66's 6_final.odb, power of R70,    develop
   second detailed route (R41 to R51), the slice's full sign-off, the top's feed points and full route (R52 to R56),
   rail stacks and split clock leaves (R58 to R63), the top's full detailed route on the final views, the clock ECO
   trial and the own IR check (R64 to R69), the top's route to GDS and its full sign-off (R66, R70, R71), the route repair, IR and clock trials on
-  the routed top (R72 to R75): top_closure.rst
+  the routed top (R72 to R76): top_closure.rst
