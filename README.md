@@ -11,13 +11,13 @@ under the product's manufacturability rules.
 
 ![vpu_slice after routing](runs/vpu_slice_route.png)
 
-![vpu after routing](runs/vpu_route_r66.png)
+![vpu after routing](runs/vpu_route_r76.png)
 
 The first picture shows the top level after placement (run R66): the four slices in a row, the north band with the
 APB block at the west end, the dispatcher beside the queue macro and a load staging macro above each slice, and the
 south band with each slice's store staging below it and the reduction in the middle. The second shows the routed
-slice (run R25), with its banks at the west and east edges. The third shows the top's final database of R66 (fill in
-grey), routed in full but with 3 router markers left.
+slice (run R25), with its banks at the west and east edges. The third shows the top's final database after the
+route repair of R76 (fill in grey), routed in full without router markers.
 
 ## Status
 
