@@ -219,6 +219,11 @@ R70    vpu        full run (R66's database and GDS)     6c5aa5a      FAIL (drc: 
                                                                      electrical (16 slew pins, 0.356 ns), slack (SS
                                                                      setup -7.2 ps, one endpoint), ir (5.34% VDD,
                                                                      5.29% VSS), lvs (2 shorts), routing (3 markers)
+R77    vpu        full run (R76's database and GDS)     5aa5ae6      OPEN: 27 checks pass, among them slack (SS setup
+                                                                     +3.8 ps, hold +7.0 ps), electrical, routing, lvs
+                                                                     and drc (212 of 1,058 windows); open: ir (5.34%
+                                                                     VDD, 5.29% VSS, tool item) and levels (slice
+                                                                     OPEN); --record wrote the top's row; 29 minutes
 =====  =========  ====================================  ===========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
@@ -286,6 +291,12 @@ R73    check-ir-top        copies of R66's 6_final.odb, power of R70,    develop
                            M7's resistance scaled by 1/4 and 1/100,      files 2.38% / 2.72% and 2.00% / 2.11%
                            M8 and M9's by 2/3 (with M7's by 1/8 too)     (VDD / VSS), cells 0.95% / 1.19% at 1/100;
                                                                          2.91% / 3.12% and 2.00% / 2.22%
+R78    check-flat-timing   top 6_final (R76) with the slice of R59       pass in all six sessions: SS func setup
+                                                                         +3.8 ps, FF hold +7.5 ps
+R78    check-skew          top 6_final (R76) with the slice of R59       fail: 166.8 ps at SS, 114.0 ps at FF (limit
+                                                                         100)
+R78    check-rules         top 6_final.odb (R76)                         fail: 0 / 0 / 742 clock-trunk segments below
+                                                                         M6 on 292 trunk nets
 =====  ==================  ============================================  ===========================================
 
 2. Records

@@ -634,3 +634,21 @@ FF hold -12.0 ps; with both corners in one session the port budgets count from o
 register for both, so sign-off, one corner at a time, decides. 39,266 cells, 5,591.1 um2
 of cell area, 347,008 um of wire and 418,770 vias.
 
+`signoff run signoff/vpu.toml --record -j 14` on it (R77, commit 5aa5ae6, 29 minutes)::
+
+  PASS  electrical   13 of 13
+  PASS  slack        36 of 36
+  PASS  routing      6 of 6
+  PASS  lvs          7 of 7
+  OPEN  ir           0 of 2    5.3419% VDD at u_slice3, 5.294% VSS at u_slice2 (tool item)
+  PASS  drc          3 of 3    the deck ran on 212 of the die's 1058 windows
+  OPEN  levels       0 of 1    the slice's report says OPEN
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN vpu (not signed off): 27 passed; open: ir, levels
+
+Its figures give SS setup +3.8 ps and hold +7.0 ps. The own checks on the same database
+(R78): flat timing passes in all six sessions (SS func setup +3.8 ps, FF hold +7.5 ps);
+check-skew reads 166.8 ps at SS and 114.0 ps at FF, as the repair did not touch the tree;
+the rule report reads 0 / 0 / 742. The scan shift at the top and check-ir-top were not
+rerun on it in this pass.
+

@@ -25,25 +25,22 @@ The design is **not signed off**. The RTL is frozen at commit 3976833, with the 
 area (specification, section 13); one simulation-only change since (46cb6c3) arms the top's lockstep assertions after
 reset, for the slice's gate-level runs. The slice's full `signoff run` on these sources (R64, on the rebuild R59)
 passes every check but routing (its two M4 markers at the banks). The top met timing at global route on the slice's
-final views (R66: SS setup +11.0 ps, hold +20.7 ps SS and +7.6 ps FF, overflow 0), and its first full detailed route
-on them (R66, 5 h 18 min at 8 threads) ended with 3 router markers, all on M6 at one place in the north band. For
-time, route_clean took that route as it stood, and the final database and GDS followed. The top's full `signoff
-run` on it (R70) ends in FAIL on drc (40 V7 enclosure markers at the north edge) and record (no row for the top in
-runs/signoff.csv), and leaves open: slew at 16 pins (0.356 ns against 0.32), setup at SS by 7.2 ps at one endpoint (rst_n to
-store_valid), the 3 markers, whose 2 shorts LVS finds too, and the IR drop. Hold is met at every corner, and clocks,
-power, mutants, gate-level runs and the rest pass. A repair of that route (`make vpu-route-repair`, R72) buffers
-the slew nets, carries the 111 M7 supply line ends that cause the V7 markers 16 nm past their cuts, and reroutes the
-changed and marked nets in one incremental route. That route left 550 markers after its first pass and 429 after its
-second (413 of them M1 and M2 spacing that the second pass did not reduce) and was stopped for time, so the repair is
-a trial target and not yet a stage of the flow. Neither the global route's settings nor fill cause those markers
-(R75), and their cause is not found yet.
+final views (R66: SS setup +11.0 ps, hold +20.7 ps SS and +7.6 ps FF, overflow 0). Its full detailed route (R66, 5 h
+18 min at 8 threads) ended with 3 router markers, and sign-off on it (R70) found 16 slew pins, one setup endpoint
+(-7.2 ps at SS) and 40 V7 enclosure markers. A scripted repair stage on the routed database, flow/vpu/route_repair.tcl
+(R76), carries 111 M7 supply line ends past their V7 cuts, buffers the slew nets on the route's own parasitics,
+splits the scan enable's last net, and reroutes the changed and marked nets in one incremental route, with the
+tree's non-default rules taken off (with them, the old clock wires read as 414 spacing markers, R72 to R75). It ended
+with 0 router markers and 0 slew pins. The top's full `signoff run` on it (R77) is **SIGNOFF OPEN**: 27 checks pass,
+among them slack (SS setup +3.8 ps, hold +7.0 ps), electrical, routing, LVS and DRC, and only ir (a `tool:` item) and
+levels (the slice's OPEN) are open. Flat timing across the hierarchy passes every corner and mode (R78).
 
 Sign-off's ir check draws each slice's whole current at the slice's centre, into the slice's 32 nm M6 pin stripes, and
 reads 5.34% at the top (R70). That item is open with a `tool:` reason, and the project's own check `make
 check-ir-top` stands in: PSM on the same grid, sign-off's feed points and sign-off's power, with each slice's and
 register file's power spread along its pins. On R66's route (R71) it reads 3.15% VDD and 3.49% VSS against the top's
 1.5%, at the load staging register files' M4 pins (6.4 mW each with the configuration's 2 mW); the slices' pins read
-0.85% and 1.36%. The register files' connection to the top's grid needs more metal. Development copies of the check with M7's
+0.85% and 1.36%. The register files' connection to the top's grid needs more metal (R76's repair did not touch it). Development copies of the check with M7's
 resistance scaled (R73) put 8 to 10 mV of that drop in the two M7 wires of each net that cross each register file;
 even with M7 at a hundredth of its resistance the register files read 2.00% VDD and 2.11% VSS, and a mesh half as
 wide again takes little more off. Most of the rest lies between the register files' M4 rails and M7, one cut on each
@@ -51,13 +48,13 @@ of V4 to V6 at each crossing, so the grid needs M5 and M6 straps with via arrays
 means a new floorplan stage and route. A clock ECO, tried on the global
 route (R67, `make vpu-clock-trial`), brings the top's own register spread at SS from 181.3 to 98.4 ps and the clock
 pins over 60 ps at TT from 28 to none, with setup and hold met; it has not been routed, so it is not yet a stage of
-the flow. On R66's route, check-skew reads 166.6 ps at SS (R71).
+the flow. On R76's route, check-skew reads 166.8 ps at SS and 114.0 ps at FF (R78).
 On the routed database the same ECO's tree phase reads 85.7 ps, but its hold phase has no global routes there and
 stops (R74), so the ECO has to run ahead of the detailed route.
 
 Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come from
-commits f887813 to 6c5aa5a, the own IR check of the commit that records R71, and the trials R72 to R75 (a93132f to
-a39fdd5).
+commits f887813 to 6c5aa5a, the own IR check of the commit that records R71, the trials R72 to R75 (a93132f to
+a39fdd5), the repair R76 (5d819b7) and its sign-off and own checks R77 and R78 (5aa5ae6).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -78,9 +75,9 @@ a39fdd5).
 | Top setup / hold after global route, one corner a session | >= 0 | +11.0 / +20.7 SS, +7.6 FF ps | R62, R66 |
 | Top global-route overflow | 0 | 0 | R49, R66 |
 | Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
-| Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 4 after pass 14; 3 at the end (pass 32), two of them shorts | R66, R70 |
-| Top setup / hold, sign-off (extracted, one corner a session) | >= 0 | -7.2 ps SS setup (one endpoint) / hold met | R70 |
-| Top slew, sign-off | <= 0.32 ns | 16 pins over, worst 0.356 ns | R70 |
+| Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 4 after pass 14; 3 at the end (pass 32); 0 after the route repair | R66, R76 |
+| Top setup / hold, sign-off (extracted, one corner a session) | >= 0 | +3.8 ps / +7.0 ps | R77 |
+| Top slew, sign-off | <= 0.32 ns | 0 pins over (16 before the repair, R70) | R77 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.2% / 10.2% | R65 |
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
@@ -88,10 +85,10 @@ a39fdd5).
 | Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R57, R65 |
 | Scan shift through every top chain | 20 of 20 | 20 of 20 (R66's route) | R71 |
 | Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 183 | R65 |
-| Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 743 | R71 |
-| Skew within clk over the hierarchy | <= 100 ps | 166.6 ps SS, 113.9 ps FF; the top's own registers 98.4 ps at SS after the clock ECO trial (estimate at global route, not routed) | R71, R67 |
-| Flat timing across the hierarchy | no violation | SS func setup -13.3 ps at one endpoint; the other five sessions pass | R71 |
-| Static IR drop, top (its share of 3%), at the bump feed points, sign-off (`tool:` item) | <= 1.5% | 5.34% VDD, 5.29% VSS | R70 |
+| Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 742 | R78 |
+| Skew within clk over the hierarchy | <= 100 ps | 166.8 ps SS, 114.0 ps FF; the top's own registers 98.4 ps at SS after the clock ECO trial (estimate at global route, not routed) | R78, R67 |
+| Flat timing across the hierarchy | no violation | pass in all six sessions: SS func setup +3.8 ps, FF hold +7.5 ps | R78 |
+| Static IR drop, top (its share of 3%), at the bump feed points, sign-off (`tool:` item) | <= 1.5% | 5.34% VDD, 5.29% VSS | R70, R77 |
 | Static IR drop, top, own check standing in (PSM, slice and macro currents spread along their pins) | <= 1.5% | 3.15% VDD, 3.49% VSS at the register files' pins (R66's route, sign-off's power) | R71 |
 | Static IR drop, slice and top added | <= 3% | 5.76% VDD, 5.71% VSS with sign-off's top figure; 3.57% VDD, 3.91% VSS with the own check's | R70, R71 |
 | Top power at the workload, slices at their own run's power | none set | sign-off's power passes (4 of 4); 188.8 mW per the own IR check's sum of its report | R70, R71 |
@@ -104,7 +101,7 @@ a39fdd5).
 Closed: the specification and interface (doc/), the reference model and its vector cases, the RTL of both levels
 with LANES = 2 and LANES = 1 and its freeze, the top-level bench (twelve runs), coverage and the mutation bars on both
 levels, the constraints by mode, the slice's layout to GDS and views with every sign-off check but routing passing (R64),
-the top's flow through global route with timing met at SS and FF on the slice's final views (R66), and the project's
+the top's layout to GDS with the route repair and its full sign-off OPEN only on ir and levels (R76, R77), flat timing across the hierarchy (R78), and the project's
 own checks, each seen to fail on a bad input: four-state reset, Vt mix, scan shift, utilisation and aspect, rule
 report, IR total, the top's IR drop with spread partition currents, flat timing and skew across the hierarchy, and
 the feed points given to sign-off.
@@ -113,24 +110,13 @@ Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows
 
 - the slice's two router markers at the banks (R47, R59, R64; route_clean's reroute of their nets left them, R48),
   the only open item of its full sign-off (R64);
-- the top's 3 router markers at (274, 198) um on M6 (R66, R70), two of them shorts that LVS finds; route_clean was
-  not let reroute them, for time. The flow now stops the top's route after pass 14 (4 markers there, about four
-  hours). The route repair trial (R72) was to reroute their nets with its own, but did not take them up (it read
-  the router's report as stale, since fixed) and its route did not finish;
-- the top's slew at 16 pins (R70, worst 0.356 ns against 0.32: wire16166/A and the scan-enable pins of g_store[3]'s
-  entry clock gates) and its setup at SS, -7.2 ps at one endpoint (rst_n to u_store_control.store_valid; -13.3 ps in
-  flat timing, R71), which is wire16166's 186 ps behind its 0.356 ns input slew. The route repair trial (R72) buffers
-  those nets, but its route did not finish;
-- the top's DRC (R70): 40 V7.M7.EN.1 markers along its north edge, where the M7 supply wires meet the M8 straps, on
-  the 212 of 1,058 windows that the deck ran. The cuts sit 4 nm from the ends of 111 supply wires; the route repair
-  trial carries those ends 16 nm further (R72), not yet in a finished database; and runs/signoff.csv has no row for the top yet (record);
 - clk's skew over the hierarchy, 166.6 ps at SS against 100 (R71), from the top's own registers; the clock ECO trial
-  brings those to 98.4 ps at global route (R67), not yet routed, and cannot run on the routed database (R74);
+  brings those to 98.4 ps at global route (R67), not yet routed, and cannot run on the routed database (R74); R76's route reads 166.8 ps (R78);
 - the top's static drop: sign-off reads 5.34% (R70) with each slice's current drawn at its centre, a `tool:` item; the
   own check that stands in reads 3.15% VDD and 3.49% VSS (R71) at the load staging register files' M4 pins, against
   1.5%, so the register files need a stronger connection to the top's grid;
 - the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 183 places in the
-  slice, R65, and 743 at the top, R71);
+  slice, R65, and 742 at the top, R78);
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
