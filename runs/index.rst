@@ -297,6 +297,8 @@ R78    check-skew          top 6_final (R76) with the slice of R59       fail: 1
                                                                          100)
 R78    check-rules         top 6_final.odb (R76)                         fail: 0 / 0 / 742 clock-trunk segments below
                                                                          M6 on 292 trunk nets
+R78    check-ir-top        top 6_final.odb (R76), power of R77           fail: VDD 3.15%, VSS 3.49% at the register
+                                                                         files' M4 pins, as on R66 (R71)
 =====  ==================  ============================================  ===========================================
 
 2. Records

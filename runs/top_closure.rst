@@ -649,6 +649,7 @@ of cell area, 347,008 um of wire and 418,770 vias.
 Its figures give SS setup +3.8 ps and hold +7.0 ps. The own checks on the same database
 (R78): flat timing passes in all six sessions (SS func setup +3.8 ps, FF hold +7.5 ps);
 check-skew reads 166.8 ps at SS and 114.0 ps at FF, as the repair did not touch the tree;
-the rule report reads 0 / 0 / 742. The scan shift at the top and check-ir-top were not
-rerun on it in this pass.
+the rule report reads 0 / 0 / 742; check-ir-top, with R77's power (188.76 mW), reads 3.15%
+VDD and 3.49% VSS at the register files' M4 pins, as on R66. The scan shift at the top was
+not rerun on it in this pass.
 
