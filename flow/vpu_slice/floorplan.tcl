@@ -80,8 +80,10 @@ foreach name [lsort -dictionary [lmap inst $banks {$inst getName}]] {
   set slot   [expr {$index % $per_side}]
   set column [expr {$slot / 2}]
 
-  # Whole multiples of the M4 pitch keep the bank pins on M4 tracks
-  set y [expr {$top - ($slot % 2 + 1) * $height}]
+  # Whole multiples of the M4 pitch keep the bank pins on M4 tracks. Pins
+  # stand 0.048 um from the macro's edges, too close to an abutting bank's
+  # obstruction for M4 spacing, so stacked banks are kept apart.
+  set y [expr {$top - ($slot % 2 + 1) * $height - ($slot % 2) * $bank_gap}]
   set y [expr {floor($y / 0.048) * 0.048}]
 
   if {$index < $per_side} {

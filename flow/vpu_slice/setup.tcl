@@ -12,6 +12,9 @@ set macro_halo            2.0
 # Fraction of the core height kept above the banks for the sequencer
 set bank_north_band       0.12
 
+# Space between the two banks of a stack, ten M4 pitches (um)
+set bank_gap              0.48
+
 # -------------------------------------------------------------- placement ----
 
 set place_density         0.65
