@@ -82,7 +82,7 @@ $(TOP)/4_cts.odb: $(TOP)/3_place.odb $(KIT)/padding.tcl $(call stamp,vpu_4_cts_o
 	  PARASITICS=placement $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/4_3_cts.log)
 
 $(eval $(call content_rule,vpu_5_groute_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) $(REPORT_FILES) flow/vpu/global_route.tcl $(VPU_REPAIR)))
-$(TOP)/5_groute.odb: $(TOP)/4_cts.odb $(KIT)/padding.tcl $(call stamp,vpu_5_groute_odb)
+$(TOP)/5_5_groute.odb: $(TOP)/4_cts.odb $(KIT)/padding.tcl $(call stamp,vpu_5_groute_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_OPENROAD) flow/vpu/global_route.tcl,$(TOP)/5_groute.log)
 	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_1_groute.odb OUTPUT=$(TOP)/5_2_groute.odb CORNERS=ff STAGE=5_groute \
 	  PARASITICS=global_routing $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/5_2_groute.log)
@@ -92,6 +92,21 @@ $(TOP)/5_groute.odb: $(TOP)/4_cts.odb $(KIT)/padding.tcl $(call stamp,vpu_5_grou
 	  PARASITICS=global_routing $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/5_4_groute.log)
 	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_4_groute.odb OUTPUT=$@ CORNERS=ss STAGE=5_groute \
 	  PARASITICS=global_routing $(VPU_OPENROAD) flow/vpu/repair.tcl,$(TOP)/5_5_groute.log)
+
+# The clock ECO of flow/vpu/eco.tcl on the global route, one corner a
+# session: tree edits at the slow corner, hold at the fast corner, then the
+# slow corner's check. The tree builder left the top's own registers
+# 166.8 ps apart on the route (R78) against the specification's 100 ps.
+# On a routed database the hold phase finds no global routes (R74), so the
+# ECO runs here, and the detailed route builds its nets from the new guides.
+$(eval $(call content_rule,vpu_5_eco_odb,flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/vpu/eco.tcl flow/vpu/m7_grid.tcl))
+$(TOP)/5_groute.odb: $(TOP)/5_5_groute.odb $(KIT)/padding.tcl $(call stamp,vpu_5_eco_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< CORNERS=ss PHASE=clock ECO_ROUTE=0 \
+	  OUTPUT=$(TOP)/5_6_eco.odb $(VPU_OPENROAD) flow/vpu/eco.tcl,$(TOP)/5_6_eco.log)
+	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_6_eco.odb CORNERS=ff PHASE=hold ECO_ROUTE=0 \
+	  OUTPUT=$(TOP)/5_7_eco.odb $(VPU_OPENROAD) flow/vpu/eco.tcl,$(TOP)/5_7_eco.log)
+	$(call stage,DESIGN=vpu DATABASE=$(TOP)/5_7_eco.odb CORNERS=ss PHASE=route ECO_ROUTE=0 \
+	  OUTPUT=$@ $(VPU_OPENROAD) flow/vpu/eco.tcl,$(TOP)/5_8_eco.log)
 
 # ------------------------------------------------------ one corner alone ----
 
@@ -167,22 +182,3 @@ $(TOP)/3_place.png: $(TOP)/3_place.odb $(call stamp,vpu_3_place_png)
 $(eval $(call content_rule,vpu_3_place_bands_txt,flow/load.tcl $(VPU_SETUP) flow/vpu/bands.tcl))
 $(TOP)/3_place_bands.txt: $(TOP)/3_place.odb $(KIT)/padding.tcl $(call stamp,vpu_3_place_bands_txt)
 	$(call stage,DESIGN=vpu DATABASE=$< REPORT=$@ $(VPU_OPENROAD) flow/vpu/bands.tcl,$(TOP)/3_place_bands.log)
-
-# ------------------------------------------------------ clock ECO, trial ----
-
-# The tree and hold edits of flow/vpu/eco.tcl on a copy of the global route,
-# without the incremental route, one corner a session. Not yet a stage of
-# the flow: the edits have not been routed.
-VPU_TRIAL := $(TOP)/trial
-
-.PHONY: vpu-clock-trial
-
-vpu-clock-trial: $(TOP)/5_groute.odb
-	@mkdir -p $(VPU_TRIAL)
-	@cp -a $< $(VPU_TRIAL)/5_groute.odb
-	$(call stage,DESIGN=vpu DATABASE=$(VPU_TRIAL)/5_groute.odb CORNERS=ss PHASE=clock ECO_ROUTE=0 \
-	  OUTPUT=$(VPU_TRIAL)/7_1_eco.odb $(VPU_OPENROAD) flow/vpu/eco.tcl,$(VPU_TRIAL)/7_1_eco.log)
-	$(call stage,DESIGN=vpu DATABASE=$(VPU_TRIAL)/7_1_eco.odb CORNERS=ff PHASE=hold ECO_ROUTE=0 \
-	  OUTPUT=$(VPU_TRIAL)/7_2_eco.odb $(VPU_OPENROAD) flow/vpu/eco.tcl,$(VPU_TRIAL)/7_2_eco.log)
-	$(call stage,DESIGN=vpu DATABASE=$(VPU_TRIAL)/7_2_eco.odb CORNERS=ss PHASE=route ECO_ROUTE=0 \
-	  OUTPUT=$(VPU_TRIAL)/7_eco.odb $(VPU_OPENROAD) flow/vpu/eco.tcl,$(VPU_TRIAL)/7_eco.log)

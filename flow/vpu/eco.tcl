@@ -27,7 +27,8 @@ if {$corners ne [dict get $phases $phase]} {
   error "eco.tcl PHASE=$phase runs at CORNERS=[dict get $phases $phase] alone, not at '$corners'"
 }
 
-# ECO_ROUTE=0 stops after the global route, for trials on a global route
+# ECO_ROUTE=0 stops after the global route, where the ECO is a stage ahead
+# of the detailed route
 set route   [expr {![info exists ::env(ECO_ROUTE)] || $::env(ECO_ROUTE)}]
 set outputs [dict create clock $build/7_1_eco.odb hold $build/7_2_eco.odb route $build/7_eco.odb]
 set output  [expr {[info exists ::env(OUTPUT)] ? $::env(OUTPUT) : [dict get $outputs $phase]}]
@@ -841,14 +842,18 @@ if {$phase eq "route"} {
   estimate_parasitics -global_routing
   lappend lines [require_met before]
 
-  set fillers {}
-  foreach master $filler_masters {
-    foreach vt {L R SL} {
-      lappend fillers [regsub {_[A-Z]+$} $master _$vt]
+  # On a global route the detailed route places fill after it, as route.tcl
+  # does, since fill placed ahead slows the router's first pass
+  if {$route} {
+    set fillers {}
+    foreach master $filler_masters {
+      foreach vt {L R SL} {
+        lappend fillers [regsub {_[A-Z]+$} $master _$vt]
+      }
     }
+    filler_placement $fillers
+    global_connect
   }
-  filler_placement $fillers
-  global_connect
   check_placement -verbose
 }
 

@@ -141,14 +141,13 @@ checks and their bad-input cases. Every part runs, and the target fails if any p
 takes more than five hours, most of it in the two detailed routes (the slice alone routes in about two hours at 8
 threads).
 
-Other targets: `make test` (cases, FP bench, top-level bench), `make bench-lanes1`, `make synth`, the slice's
-`make place`, `cts`, `groute`, `route`, `final`, `views` and `slice`, and the top's `make vpu-place`, `vpu-cts`,
-`vpu-groute`, `vpu-route` and `vpu-final`. `make vpu-clock-trial` runs the clock ECO of `flow/vpu/eco.tcl` on a copy
-of the top's global route, without its route. `make vpu-route-repair` runs `flow/vpu/route_repair.tcl` on the
-top's route, outside `make vpu-final`. `make check-ir-top`, part of `make checks`, reads the routed top and
-sign-off's power report of it. `ROUTE_ITERATIONS=N` on make's command line caps the detailed router's
-passes for a quick, unfinished route. `build/` may be a link to a folder elsewhere. Every stage restarts from a
-content stamp of its sources, so a fresh checkout with an existing build folder redoes only what changed.
+Other targets: `make test` (cases, FP bench, top-level bench), `make bench-lanes1`, `make synth`, the slice's `make
+place`, `cts`, `groute`, `route`, `final`, `views` and `slice`, and the top's `make vpu-place`, `vpu-cts`,
+`vpu-groute` (which ends in the clock ECO of `flow/vpu/eco.tcl`), `vpu-route` and `vpu-final`. `make vpu-repair` runs
+`flow/vpu/route_repair.tcl` on the top's route, outside `make vpu-final`. `make check-ir-top`, part of `make checks`,
+reads the routed top and sign-off's power report of it. `ROUTE_ITERATIONS=N` on make's command line caps the detailed
+router's passes for a quick, unfinished route. `build/` may be a link to a folder elsewhere. Every stage restarts from
+a content stamp of its sources, so a fresh checkout with an existing build folder redoes only what changed.
 
 ## Layout of the repository
 
