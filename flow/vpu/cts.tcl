@@ -380,6 +380,13 @@ detailed_placement
 # view. Delay buffers are added ahead of the earlier root until each
 # band's free and gated registers are within half a buffer of each other
 # and of the slices' registers.
+#
+# One delay buffer adds about 24.5 ps at the slow corner. With a tolerance
+# of 12 ps, two roots 12.2 ps apart swap places with every buffer, and on
+# the slice with its banks apart (R82) the north band's three roots climbed
+# from 300 to 510 ps in the 32 rounds, past the south band's 467 ps. Just
+# over half a buffer leaves each pair within the tolerance after one step.
+set balance_tolerance 13.0
 set view [open $slice_views/vpu_slice_ss.lib r]
 set text [read $view]
 close $view
@@ -452,14 +459,14 @@ for {set round 0} {$round < 32} {incr round} {
       set port_late [expr {$port - $free}]
       puts [format "cts: %s band port gate's registers %.1f ps" $band $port]
     }
-    if {$port_late <= -12.0} {
+    if {$port_late <= -$balance_tolerance} {
       set root_head($band,port) [add_delay $root_head($band,port) clock_delay[incr step]]
       incr added
-    } elseif {abs($gated - $free) >= 12.0} {
+    } elseif {abs($gated - $free) >= $balance_tolerance} {
       set kind [expr {$gated > $free ? "registers" : "gates"}]
       set root_head($band,$kind) [add_delay $root_head($band,$kind) clock_delay[incr step]]
       incr added
-    } elseif {$slice - ($free + $gated) / 2.0 >= 12.0} {
+    } elseif {$slice - ($free + $gated) / 2.0 >= $balance_tolerance} {
       foreach kind {registers gates} {
         set root_head($band,$kind) [add_delay $root_head($band,$kind) clock_delay[incr step]]
       }
@@ -469,7 +476,7 @@ for {set round 0} {$round < 32} {incr round} {
   if {$added} continue
   set top [mean_clock_arrival clk [lindex $corners 0]]
   puts [format "cts: top registers %.1f ps, slice registers %.1f ps" $top $slice]
-  if {$top - $slice < 12.0} break
+  if {$top - $slice < $balance_tolerance} break
   set slice_head [add_delay $slice_head clock_delay[incr step]]
 }
 detailed_placement
