@@ -53,10 +53,63 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------- macros ----
 
-# Register files are reached on their M4 rails
-define_pdn_grid -name register_files -voltage_domains CORE -macro \
-  -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
-add_pdn_connect -grid register_files -layers {M4 M7}
+# Each register file has a grid of its own, as its M7 wires must land on
+# track 1 of the groups over it. Its VSS wires take these groups of every
+# 16 (the top's own pair is group 0), and VDD the next group. M6 straps
+# lie on its M4 rails, and a pair of M5 straps two tracks to each side of
+# each M7 wire joins them. Straps one track apart would leave their V4 and
+# V5 cuts closer than the deck allows.
+set regfile_m7_groups {0 3 6 9 12}
+set m5_pitch          0.048
+set m6_width          0.032
+
+set block [ord::get_db_block]
+set regfiles {}
+foreach inst [$block getInsts] {
+  if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
+    lappend regfiles $inst
+  }
+}
+
+foreach inst $regfiles {
+  set master   [$inst getMaster]
+  set origin_x [expr {[[$inst getBBox] xMin] / double($dbu)}]
+
+  # Lowest two rails of each net
+  foreach name {VDD VSS} {
+    set rails($name) {}
+    foreach mpin [[$master findMTerm $name] getMPins] {
+      foreach rail [$mpin getGeometry] {
+        lappend rails($name) [expr {([$rail yMin] + [$rail yMax]) / 2.0 / $dbu}]
+      }
+    }
+    set rails($name) [lsort -real $rails($name)]
+  }
+  set rail_pitch [expr {[lindex $rails(VSS) 1] - [lindex $rails(VSS) 0]}]
+  set vss_y      [lindex $rails(VSS) 0]
+  set vdd_y      [expr {$vss_y + fmod([lindex $rails(VDD) 0] - $vss_y + $rail_pitch, $rail_pitch)}]
+
+  # pdngen matches instance names as regular expressions
+  regsub -all {\W} [$inst getName] {\\&} pattern
+  set grid regfile_[string map {\\ "" . _ [ _ ] ""} [$inst getName]]
+  define_pdn_grid -name $grid -voltage_domains CORE -macro -instances [list "^$pattern\$"] \
+    -halo {1.0 1.0 1.0 1.0}
+  foreach group $regfile_m7_groups {
+    set x7 [expr {$m7_first + $group * $m7_group}]
+    set offset [expr {fmod(fmod($x7 - $origin_x, $m7_power_pitch) + $m7_power_pitch, $m7_power_pitch)}]
+    add_pdn_stripe -grid $grid -layer M7 -width $m7_width -spacing [expr {$m7_group - $m7_width}] \
+      -pitch $m7_power_pitch -offset $offset
+    foreach side {-1 1} {
+      add_pdn_stripe -grid $grid -layer M5 -width 0.024 -spacing [expr {$m7_group - 0.024}] \
+        -pitch $m7_power_pitch -offset [expr {$offset + $side * 2 * $m5_pitch}] -snap_to_grid
+    }
+  }
+  add_pdn_stripe -grid $grid -layer M6 -width $m6_width -spacing [expr {$vdd_y - $vss_y - $m6_width}] \
+    -pitch $rail_pitch -offset $vss_y -snap_to_grid
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M6 M7} -cut_pitch {0.078 0.078}
+  add_pdn_connect -grid $grid -layers {M7 M8}
+}
 
 pdngen
 
@@ -179,6 +232,68 @@ foreach name {VDD VSS} {
     }
   }
   puts "pdn: $name keeps every ${rail_stack_step}th rail stack, removes $removed vias above V2 and $patches patches, adds $straps M3 straps"
+}
+
+# ---------------------------------------------------- register file cuts ----
+
+# pdngen inserts no V5 between minimum-width M5 and M6 straps (PDN-0110),
+# so the kit's VIA56 is dropped at each crossing of the same net over a
+# register file. The cut fits the crossing exactly. pdngen's single VIA45
+# on each M4 rail becomes two, 58 nm apart, the closest that V4 spacing
+# allows. Both stay inside the 96 nm rail.
+set m5        [$tech findLayer M5]
+set m6        [$tech findLayer M6]
+set via       [$tech findVia VIA56]
+set via45     [$tech findVia VIA45]
+set v4_offset [expr {round(0.029 * $dbu)}]
+
+foreach name {VDD VSS} {
+  set net   [$block findNet $name]
+  set swire [lindex [$net getSWires] 0]
+  set landed  0
+  set doubled 0
+  foreach inst $regfiles {
+    set area [$inst getBBox]
+    set verticals   {}
+    set horizontals {}
+    set v4_cuts     {}
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box xMin] >= [$area xMax] || [$box xMax] <= [$area xMin] ||
+            [$box yMin] >= [$area yMax] || [$box yMax] <= [$area yMin]} continue
+        if {[$box isVia]} {
+          if {[$box getTechVia] eq $via45} {
+            lappend v4_cuts $box
+          }
+          continue
+        }
+        if {[$box getTechLayer] eq $m5 && [$box getDY] > [$box getDX]} {
+          lappend verticals [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+        } elseif {[$box getTechLayer] eq $m6 && [$box getDX] > [$box getDY]} {
+          lappend horizontals [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+        }
+      }
+    }
+    foreach cut $v4_cuts {
+      lassign [$cut getViaXY] x y
+      odb::dbSBox_destroy $cut
+      foreach side {-1 1} {
+        odb::dbSBox_create $swire $via45 $x [expr {$y + $side * $v4_offset}] STRIPE
+      }
+      incr doubled
+    }
+    foreach vertical $verticals {
+      lassign $vertical x low high
+      foreach horizontal $horizontals {
+        lassign $horizontal y left right
+        if {$left < $x && $x < $right && $low < $y && $y < $high} {
+          odb::dbSBox_create $swire $via $x $y STRIPE
+          incr landed
+        }
+      }
+    }
+  }
+  puts "pdn: $name lands $landed V5 cuts and doubles $doubled V4 cuts over the register files"
 }
 
 # ------------------------------------------------------------ slice pins ----
