@@ -145,6 +145,24 @@ R76    vpu        route        5d819b7      +3.8    0         +17.7 SS   n/a    
                   repair,                                                                       rules off: 0 slew pins, 11 cells,
                   final                                                                         180 markers after pass 0, 0 after
                                                                                                 pass 7; 5,591.1, 39,266 cells
+R79    vpu_slice  route,       ae778fb      +133.5  0         +18.1 SS,  0        0             rebuild from an empty build with the
+                  final                                       +14.3 FF                          banks 0.48 um apart: route 3,050 s
+                                                                                                at 8 threads, 0 markers after pass
+                                                                                                4; 7,000.7, 50,187 cells
+R82    vpu        groute       feb7818      -35.1   -209.2    +24.4 SS   0        n/a           R79's views; the balance loop ran
+                                                                                                away (groups to 561 ps); refused by
+                                                                                                the route's entry check; the clock
+                                                                                                ECO's hold phase stopped at -13.4 ps
+                                                                                                FF
+R83    vpu        groute,      846ba42      +6.8    0         +20.3 SS,  0        n/a           balance tolerance 13 ps: groups
+                  clock ECO                                   +20.1 FF                          425.1 to 442.1 ps; the ECO stage
+                                                                                                takes the top's registers from 155.7
+                                                                                                to 111.5 ps of late spread at SS;
+                                                                                                not routed
+R85    vpu        groute,      9fdd7fe      +0.6    0         +2.1 SS,   0        n/a           a grid for each register file;
+                  clock ECO                                   +9.5 FF                           figures after the ECO (+8.6 ps SS
+                                                                                                setup before it); late spread 113.1
+                                                                                                ps at SS
 =====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -224,6 +242,11 @@ R77    vpu        full run (R76's database and GDS)     5aa5ae6      OPEN: 27 ch
                                                                      and drc (212 of 1,058 windows); open: ir (5.34%
                                                                      VDD, 5.29% VSS, tool item) and levels (slice
                                                                      OPEN); --record wrote the top's row; 29 minutes
+R80    vpu_slice  full run (R79's database and views)   ae778fb      PASS: 27 checks pass; setup +133.5 ps, hold +16.0
+                                                                     ps, ir 0.42%, power 37.68 mW, clock skew 50.9 ps;
+                                                                     803 s at -j 6 (a first run failed routing only on
+                                                                     the stale pending row)
+R81    both       make ci on a fresh clone, empty HOME  b87db3b      pass (exit 0) in 1,154 s on an empty build
 =====  =========  ====================================  ===========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
@@ -299,6 +322,14 @@ R78    check-rules         top 6_final.odb (R76)                         fail: 0
                                                                          M6 on 292 trunk nets
 R78    check-ir-top        top 6_final.odb (R76), power of R77           fail: VDD 3.15%, VSS 3.49% at the register
                                                                          files' M4 pins, as on R66 (R71)
+R84    check-scan          slice 6_final.odb netlist (R79)               pass, 4 chains of 1661 to 1662 flops, 6719
+                                                                         bits
+R84    check-rules         slice 6_final.odb (R79)                       fail: 0 / 0 / 135 clock-trunk segments
+                                                                         below M5 on 191 trunk nets
+R86    check-ir-top        development copy, register files at           development runs, FAIL by design: worst
+                           6.4 mW, OpenSTA power, provisional            register file 22.16 / 24.91 mV (VDD / VSS)
+                           placement with old and new grid               on the old grid, 7.81 / 10.14 mV (1.12% /
+                                                                         1.45%) on the new
 =====  ==================  ============================================  ===========================================
 
 2. Records

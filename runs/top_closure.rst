@@ -653,3 +653,110 @@ the rule report reads 0 / 0 / 742; check-ir-top, with R77's power (188.76 mW), r
 VDD and 3.49% VSS at the register files' M4 pins, as on R66. The scan shift at the top was
 not rerun on it in this pass.
 
+
+14. Rebuild from an empty build: the slice signed off, the top's tree and grid (R79 to R87)
+===========================================================================================
+
+This pass began on a machine with an empty build folder, so both levels were rebuilt from
+the committed sources. CI on a fresh clone of b87db3b passed in 1,154 s (R81).
+
+**Banks apart (R79).** Every slice route since R25 kept two M4 spacing markers, each
+between a bank's obstruction and the first read-data net of the bank above it. The
+macro's pins stand 0.048 um from its bottom and top edges, so two abutted banks leave
+those pins too close to the neighbour's obstruction whatever the router does. The
+floorplan (ae778fb) now keeps ten M4 pitches (0.48 um) between the two banks of each
+stack. `make slice` at 8 threads then ran as follows::
+
+  Pass      0       1      2      3    4
+  Markers   15,024  2,533  1,935  65   0
+  Minutes   12      17     12     7    2
+
+The route took 3,050 s in all, against 9,221 s for R59, whose passes 5 to 31 kept the two
+markers. route_clean took 74 s with nothing left to reroute. The final database has
+50,187 cells (7,000.7 um2), 298,333 um of signal wire and 538,568 vias; its own report
+reads SS setup +133.5 ps, hold +18.1 ps at SS and +14.3 ps at FF.
+
+**Slice sign-off (R80).** `signoff run signoff/vpu_slice.toml --record -j 6` first failed
+routing only because the pending row of the two markers had nothing left to hold
+("nothing fails under the pending row vpu_slice:routing: remove the row"). With the row
+removed the second run (803 s) gave::
+
+  PASS  routing      7 of 7
+  PASS  slack        36 of 36
+  PASS  ir           2 of 2
+  PASS  drc          3 of 3    the deck ran on 40 of the die's 198 windows
+  PASS  mutants      2 of 2
+  SIGNOFF PASS vpu_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures: setup +133.5 ps, hold +16.0 ps, IR 0.42% (2.93 mV), power 37.68 mW, clock
+skew 50.9 ps, clock slew 29.9 ps. The own checks on R79 (R84): check-scan passes its 4
+chains of 1,661 to 1,662 flops (6,719 bits), and the rule report reads 0 / 0 / 135 (clock
+trunk segments below M5 on 191 trunk nets, against 183 on R59's route).
+
+**The top's balance ran away (R82).** On R79's views the top's tree balance added a delay
+buffer a round for all 32 rounds. One buffer adds about 24.5 ps at SS, and with a
+tolerance of 12 ps the north band's three roots, 12.2 ps apart, swapped places at every
+step::
+
+  cts: north band free registers 399.1 ps, gated 386.9 ps, slices 390.4 ps
+  cts: north band port gate's registers 401.2 ps
+  cts: north band free registers 399.1 ps, gated 411.4 ps, slices 390.4 ps
+  ...
+  north registers 553.1 ps, north gates 561.1 ps, south registers 476.0 ps
+
+The mean arrival, from which the port budgets count, rose to 590 ps, and the store output
+gate's enable from store_ready missed SS setup at global route by 35.1 ps (TNS -209.2 ps),
+so the route stage's entry check refused it. The clock ECO on that tree also failed (its
+hold phase ended at -13.4 ps at FF). With a tolerance of 13 ps (846ba42) the loop settles:
+
+=====================  =========================  ==========================
+Figure (SS, global      R82 (tolerance 12 ps)      R83 (tolerance 13 ps)
+route, one corner)
+=====================  =========================  ==========================
+Balance groups         425 to 561 ps              425.1 to 442.1 ps
+Slice registers        390.4 ps                   441.3 ps
+Setup before the ECO   -35.1 ps                   +6.8 ps
+Hold before the ECO    +24.4 ps SS                +20.3 ps SS, +20.1 ps FF
+=====================  =========================  ==========================
+
+**Clock ECO as a stage (R83).** The ECO of flow/vpu/eco.tcl now ends the global-route
+stage (feb7818): the repairs write 5_5_groute.odb, and the ECO's clock (SS), hold (FF) and
+check (SS) sessions write 5_groute.odb, from whose guides the detailed route builds the
+changed nets. On R83's tree it brought the top's own registers from 155.7 to 111.5 ps of
+late spread at SS (99.5 ps early), and the four slice clock pins from 197.5 to 234.2 ps to
+229.8 to 230.8 ps, with 61 cells and 193 hold buffers.
+
+**A grid for each register file (R85, R86).** flow/vpu/pdn.tcl (9fdd7fe) gives each
+register file a macro grid of its own: M7 pairs at groups 0, 3, 6, 9 and 12 of every 16
+over it, two minimum-width M5 straps beside each M7 wire, M6 straps on its M4 rails, two V4
+cuts on each rail, and the kit's VIA56 at each M5 and M6 crossing (pdngen refuses a V5
+between minimum-width straps, PDN-0110)::
+
+  pdn: VDD lands 2000 V5 cuts and doubles 2214 V4 cuts over the register files
+  pdn: VSS lands 2198 V5 cuts and doubles 2400 V4 cuts over the register files
+  pdn: 21815 M7 supply shapes, none on a reserved track
+
+A development copy of check-ir-top (R86) differs from the check only in drawing 6.4 mW for
+each register file with OpenSTA's power for the rest. On a provisional placement with the
+grid rebuilt, it reads:
+
+======================  ====================  ====================
+Worst register file     old grid              new grid
+======================  ====================  ====================
+VDD                     22.16 mV (3.17%)      7.81 mV (1.12%)
+VSS                     24.91 mV (3.56%)      10.14 mV (1.45%)
+======================  ====================  ====================
+
+On the old grid that copy reads within 0.5 mV of check-ir-top with sign-off's power on R71.
+These are development figures, not the check's verdict, which needs sign-off's power of a
+routed top. The straps take about 23% of the M5 tracks and 20% of the usable M7 tracks
+over each file. The top's global route on the new grid (R85, 9fdd7fe) keeps overflow 0 (M5
+3.3%, M7 1.4% of capacity). After the ECO, one corner a session: SS setup +0.6 ps, hold
++2.1 ps at SS and +9.5 ps at FF, with 113.1 ps of late spread at SS for the top's own
+registers (96.6 ps early).
+
+**Not run in this pass.** The top's detailed route of the flow on the new tree, grid and
+ECO, its route repair, final database, GDS and sign-off; check-ir-top, check-skew,
+check-flat-timing and check-scan at the top. The VSS figure of R86 leaves 0.36 mV to the
+top's 1.5%. The queue's east M5 strap of each net lies past its rail ends, and pdngen
+removes it as floating (44 PDN-0110 warnings).

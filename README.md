@@ -16,45 +16,42 @@ under the product's manufacturability rules.
 The first picture shows the top level after placement (run R66): the four slices in a row, the north band with the
 APB block at the west end, the dispatcher beside the queue macro and a load staging macro above each slice, and the
 south band with each slice's store staging below it and the reduction in the middle. The second shows the routed
-slice (run R25), with its banks at the west and east edges. The third shows the top's final database after the
+slice (run R79), with its banks at the west and east edges. The third shows the top's final database after the
 route repair of R76 (fill in grey), routed in full without router markers.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 3976833, with the outlines fixed from the measured cell
 area (specification, section 13); one simulation-only change since (46cb6c3) arms the top's lockstep assertions after
-reset, for the slice's gate-level runs. The slice's full `signoff run` on these sources (R64, on the rebuild R59)
-passes every check but routing (its two M4 markers at the banks). The top met timing at global route on the slice's
-final views (R66: SS setup +11.0 ps, hold +20.7 ps SS and +7.6 ps FF, overflow 0). Its full detailed route (R66, 5 h
-18 min at 8 threads) ended with 3 router markers, and sign-off on it (R70) found 16 slew pins, one setup endpoint
-(-7.2 ps at SS) and 40 V7 enclosure markers. A scripted repair stage on the routed database, flow/vpu/route_repair.tcl
-(R76), carries 111 M7 supply line ends past their V7 cuts, buffers the slew nets on the route's own parasitics,
-splits the scan enable's last net, and reroutes the changed and marked nets in one incremental route, with the
-tree's non-default rules taken off (with them, the old clock wires read as 414 spacing markers, R72 to R75). It ended
-with 0 router markers and 0 slew pins. The top's full `signoff run` on it (R77) is **SIGNOFF OPEN**: 27 checks pass,
-among them slack (SS setup +3.8 ps, hold +7.0 ps), electrical, routing, LVS and DRC, and only ir (a `tool:` item) and
-levels (the slice's OPEN) are open. Flat timing across the hierarchy passes every corner and mode (R78).
+reset, for the slice's gate-level runs.
+
+The slice is **signed off**. With its stacked banks 0.48 um apart (ae778fb), since the bank pins stand too close to
+an abutted neighbour for M4 spacing, its rebuild from an empty build routed to 0 markers in 3,050 s (R79), and its
+full `signoff run` gives **SIGNOFF PASS** (R80: setup +133.5 ps, hold +16.0 ps, IR 0.42%, 37.68 mW).
+
+The top is not yet signed off on that slice. Its last full sign-off, **SIGNOFF OPEN** on ir (a `tool:` item) and
+levels, was on the route R76 with the slice of R59 (R77, commit 5aa5ae6); that database was lost with the build
+folder, and the flow has changed since. Three top changes followed, each judged at global route on R79's views and
+none routed yet. The tree's balance loop ran away on the new slice (R82, SS setup -35.1 ps) and now settles with a
+tolerance just over half a delay buffer (846ba42, R83). The clock ECO of `flow/vpu/eco.tcl` is now the last step of
+the global-route stage (feb7818) and takes the top's own registers from 155.7 to 111.5 ps of late spread at SS (R83).
+Each register file has a power grid of its own (9fdd7fe), which in a development copy of the own IR check reads
+1.12% VDD and 1.45% VSS at the worst register file, against 3.17% and 3.56% on the old grid (R86). On all three the
+global route meets timing one corner a session (R85: SS setup +0.6 ps, hold +2.1 ps SS and +9.5 ps FF, overflow 0).
+The top's detailed route, route repair, final database and sign-off on these are the next step.
 
 Sign-off's ir check draws each slice's whole current at the slice's centre, into the slice's 32 nm M6 pin stripes, and
-reads 5.34% at the top (R70). That item is open with a `tool:` reason, and the project's own check `make
+reads 5.34% at the top (R70, R77). That item is open with a `tool:` reason, and the project's own check `make
 check-ir-top` stands in: PSM on the same grid, sign-off's feed points and sign-off's power, with each slice's and
-register file's power spread along its pins. On R66's route (R71) it reads 3.15% VDD and 3.49% VSS against the top's
-1.5%, at the load staging register files' M4 pins (6.4 mW each with the configuration's 2 mW); the slices' pins read
-0.85% and 1.36%. The register files' connection to the top's grid needs more metal (R76's repair did not touch it). Development copies of the check with M7's
-resistance scaled (R73) put 8 to 10 mV of that drop in the two M7 wires of each net that cross each register file;
-even with M7 at a hundredth of its resistance the register files read 2.00% VDD and 2.11% VSS, and a mesh half as
-wide again takes little more off. Most of the rest lies between the register files' M4 rails and M7, one cut on each
-of V4 to V6 at each crossing, so the grid needs M5 and M6 straps with via arrays and more M7 wires over them, which
-means a new floorplan stage and route. A clock ECO, tried on the global
-route (R67, `make vpu-clock-trial`), brings the top's own register spread at SS from 181.3 to 98.4 ps and the clock
-pins over 60 ps at TT from 28 to none, with setup and hold met; it has not been routed, so it is not yet a stage of
-the flow. On R76's route, check-skew reads 166.8 ps at SS and 114.0 ps at FF (R78).
-On the routed database the same ECO's tree phase reads 85.7 ps, but its hold phase has no global routes there and
-stops (R74), so the ECO has to run ahead of the detailed route.
+register file's power spread along its pins. On R66's and R76's routes (R71, R78) it reads 3.15% VDD and 3.49% VSS
+against the top's 1.5%, at the load staging register files' M4 pins (6.4 mW each with the configuration's 2 mW),
+which the new register file grid addresses. On R76's route, check-skew reads 166.8 ps at SS and 114.0 ps at FF
+(R78).
 
 Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come from
 commits f887813 to 6c5aa5a, the own IR check of the commit that records R71, the trials R72 to R75 (a93132f to
-a39fdd5), the repair R76 (5d819b7) and its sign-off and own checks R77 and R78 (5aa5ae6).
+a39fdd5), the repair R76 (5d819b7) and its sign-off and own checks R77 and R78 (5aa5ae6), the slice's rebuild and
+sign-off R79 and R80 (ae778fb), and the top's global routes R82 to R85 (feb7818 to 9fdd7fe).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -68,11 +65,11 @@ a39fdd5), the repair R76 (5d819b7) and its sign-off and own checks R77 and R78 (
 | Gate-level runs of the slice's netlists, random and all-ones starts | 24 of 24 | 24 of 24 | R53, R64 |
 | Slice cells after synthesis (LANES = 2 / 1) | <= 78,000 (1.5 x 52,000) | 40,863 / 30,208 | R35, R4 |
 | Top cells after synthesis (slice as black box) | <= 48,000 (1.5 x 32,000) | 26,118 | R47 |
-| Slice setup / hold, sign-off (extracted) | >= 0 | +105.0 / +8.3 ps | R64 |
-| Slice detailed route, router markers | 0 | 2 | R25, R47, R59, R64 |
-| Slice static IR drop (its share of 3%) | <= 1.5% | 0.42% (2.9 mV) | R64 |
-| Slice power at the workload, typical corner | none set | 37.9 mW | R64 |
-| Top setup / hold after global route, one corner a session | >= 0 | +11.0 / +20.7 SS, +7.6 FF ps | R62, R66 |
+| Slice setup / hold, sign-off (extracted) | >= 0 | +133.5 / +16.0 ps | R80 |
+| Slice detailed route, router markers | 0 | 0 (2 with the banks abutted, R25 to R64) | R79, R80 |
+| Slice static IR drop (its share of 3%) | <= 1.5% | 0.42% (2.9 mV) | R64, R80 |
+| Slice power at the workload, typical corner | none set | 37.7 mW | R80 |
+| Top setup / hold after global route, one corner a session | >= 0 | +11.0 / +20.7 SS, +7.6 FF ps (R66); on R79's views after the clock ECO, +0.6 / +2.1 SS, +9.5 FF ps (R85) | R66, R85 |
 | Top global-route overflow | 0 | 0 | R49, R66 |
 | Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
 | Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 4 after pass 14; 3 at the end (pass 32); 0 after the route repair | R66, R76 |
@@ -82,11 +79,11 @@ a39fdd5), the repair R76 (5d819b7) and its sign-off and own checks R77 and R78 (
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
 | No unknown control output after reset (Icarus) | 0 | 0 of 2,572 samples | R7 |
-| Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R57, R65 |
+| Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R65, R84 |
 | Scan shift through every top chain | 20 of 20 | 20 of 20 (R66's route) | R71 |
-| Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 183 | R65 |
+| Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 135 | R84 |
 | Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 742 | R78 |
-| Skew within clk over the hierarchy | <= 100 ps | 166.8 ps SS, 114.0 ps FF; the top's own registers 98.4 ps at SS after the clock ECO trial (estimate at global route, not routed) | R78, R67 |
+| Skew within clk over the hierarchy | <= 100 ps | 166.8 ps SS, 114.0 ps FF (R76's route); the top's own registers 113.1 ps late at SS after the clock ECO stage (estimate at global route, not routed) | R78, R85 |
 | Flat timing across the hierarchy | no violation | pass in all six sessions: SS func setup +3.8 ps, FF hold +7.5 ps | R78 |
 | Static IR drop, top (its share of 3%), at the bump feed points, sign-off (`tool:` item) | <= 1.5% | 5.34% VDD, 5.29% VSS | R70, R77 |
 | Static IR drop, top, own check standing in (PSM, slice and macro currents spread along their pins) | <= 1.5% | 3.15% VDD, 3.49% VSS at the register files' pins (R66's route, sign-off's power) | R71 |
@@ -100,23 +97,24 @@ a39fdd5), the repair R76 (5d819b7) and its sign-off and own checks R77 and R78 (
 
 Closed: the specification and interface (doc/), the reference model and its vector cases, the RTL of both levels
 with LANES = 2 and LANES = 1 and its freeze, the top-level bench (twelve runs), coverage and the mutation bars on both
-levels, the constraints by mode, the slice's layout to GDS and views with every sign-off check but routing passing (R64),
-the top's layout to GDS with the route repair and its full sign-off OPEN only on ir and levels (R76, R77), flat timing across the hierarchy (R78), and the project's
-own checks, each seen to fail on a bad input: four-state reset, Vt mix, scan shift, utilisation and aspect, rule
-report, IR total, the top's IR drop with spread partition currents, flat timing and skew across the hierarchy, and
-the feed points given to sign-off.
+levels, the constraints by mode, the slice's layout to GDS and views with its full sign-off passing (R79, R80), the
+top's layout to GDS with the route repair and its full sign-off OPEN only on ir and levels on the slice of R59 (R76,
+R77), flat timing across the hierarchy on that route (R78), and the project's own checks, each seen to fail on a bad
+input: four-state reset, Vt mix, scan shift, utilisation and aspect, rule report, IR total, the top's IR drop with
+spread partition currents, flat timing and skew across the hierarchy, and the feed points given to sign-off.
 
 Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows):
 
-- the slice's two router markers at the banks (R47, R59, R64; route_clean's reroute of their nets left them, R48),
-  the only open item of its full sign-off (R64);
-- clk's skew over the hierarchy, 166.6 ps at SS against 100 (R71), from the top's own registers; the clock ECO trial
-  brings those to 98.4 ps at global route (R67), not yet routed, and cannot run on the routed database (R74); R76's route reads 166.8 ps (R78);
-- the top's static drop: sign-off reads 5.34% (R70) with each slice's current drawn at its centre, a `tool:` item; the
-  own check that stands in reads 3.15% VDD and 3.49% VSS (R71) at the load staging register files' M4 pins, against
-  1.5%, so the register files need a stronger connection to the top's grid;
-- the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 183 places in the
-  slice, R65, and 742 at the top, R78);
+- the top's route and full sign-off on the slice of R79, with the new tree balance, the clock ECO stage and the
+  register file grid, which meet timing at global route (R85) and have not been routed;
+- clk's skew over the hierarchy, 166.8 ps at SS against 100 on R76's route (R78), from the top's own registers; the
+  clock ECO stage brings those to 113.1 ps late at SS at global route (R85), still over;
+- the top's static drop: sign-off reads 5.34% (R70, R77) with each slice's current drawn at its centre, a `tool:`
+  item; the own check that stands in reads 3.15% VDD and 3.49% VSS (R71, R78) at the load staging register files' M4
+  pins, against 1.5%; the new register file grid reads 1.12% and 1.45% in a development copy of that check (R86), not
+  yet on a routed top with sign-off's power;
+- the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 135 places in the
+  slice, R84, and 742 at the top, R78).
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
@@ -138,8 +136,8 @@ top's netlist.
 `make signoff` takes both levels from the sources to GDS and views (`make slice`, `make vpu-final`), runs the full
 `signoff run` on the slice and then on the top, and then `make checks` and `make checks-bad`, the project's own
 checks and their bad-input cases. Every part runs, and the target fails if any part failed. From a clean checkout it
-takes more than five hours, most of it in the two detailed routes (the slice alone routes in about two hours at 8
-threads).
+takes more than five hours, most of it in the top's detailed route (about four hours at 8 threads, R66); the slice
+routes in 51 minutes (R79).
 
 Other targets: `make test` (cases, FP bench, top-level bench), `make bench-lanes1`, `make synth`, the slice's `make
 place`, `cts`, `groute`, `route`, `final`, `views` and `slice`, and the top's `make vpu-place`, `vpu-cts`,
