@@ -181,10 +181,11 @@ proc measure {} {
 # For each cell of the tree: the least room below its registers on the
 # early side, the most excess on the late side, and whether a slice lies
 # below, which keeps it as it is
-proc walk {inst} {
-  global low high slice_late range fixed children
+proc walk {inst {gate root}} {
+  global low high slice_late range fixed children gate_above
   set children($inst) {}
   set fixed($inst) 0
+  set gate_above($inst) $gate
   set room   1e9
   set excess -1e9
   if {[info exists slice_late($inst)]} {
@@ -195,11 +196,12 @@ proc walk {inst} {
   } else {
     set net [clock_output $inst]
     if {$net ne "NULL"} {
+      set below [expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : $gate}]
       foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set child [$iterm getInst]
         if {[string match clkload* [$child getName]]} continue
-        walk $child
+        walk $child $below
         lappend children($inst) $child
         lassign $range($child) child_room child_excess
         set room   [expr {min($room, $child_room)}]
@@ -214,10 +216,11 @@ proc walk {inst} {
 }
 
 proc build_tree {} {
-  global range fixed children root
-  foreach name {range fixed children} {
+  global range fixed children gate_above root tree_nets
+  foreach name {range fixed children gate_above} {
     array unset $name
   }
+  unset -nocomplain tree_nets
   set root [[lindex [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] 0] getInst]
   walk $root
 }
@@ -310,6 +313,94 @@ proc can_feed_from_above {inst} {
     set near [expr {min($near, abs($other_x - $x) + abs($other_y - $y))}]
   }
   return [expr {$near <= $feed_reach * $dbu}]
+}
+
+# Nets of the tree with their gate and pin places, read once a round
+proc tree_nets {} {
+  global fixed low gate_above tree_nets
+  if {[info exists tree_nets]} {
+    return $tree_nets
+  }
+  set tree_nets {}
+  foreach cell [array names fixed] {
+    if {$fixed($cell) || [info exists low($cell)]} continue
+    set net [clock_output $cell]
+    if {$net eq "NULL"} continue
+    set gate [expr {[string match ICG* [[$cell getMaster] getName]] ? $cell : $gate_above($cell)}]
+    set pins {}
+    foreach iterm [$net getITerms] {
+      lappend pins [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+    lappend tree_nets [list $cell $net $gate $pins]
+  }
+  return $tree_nets
+}
+
+# The cell is fed from another net of its own clock gate that passes within
+# feed_reach of it and carries the clock earlier. The tree builder hangs some
+# leaves on a far branch of their gate: on R85's global route two load port
+# registers had their clock run 160 um east and back, 17 ps past the window,
+# while the gate's west branch passed 8 um from their buffer.
+proc feed_from_beside {inst room excess} {
+  global gate_above feed_reach setup_guard hold_guard fed_into feeds_per_net
+  set dbu     [[ord::get_db_block] getDbUnitsPerMicron]
+  set iterm   [clock_input $inst]
+  set input   [$iterm getNet]
+  set arrival [input_arrival $inst]
+  lassign [$inst getLocation] x y
+  set found {}
+  foreach entry [tree_nets] {
+    lassign $entry cell net gate pins
+    if {$gate ne $gate_above($inst) || $cell eq $inst || $net eq $input} continue
+    set near 1e18
+    foreach pin $pins {
+      lassign $pin other_x other_y other
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance < $near} {
+        set near    $distance
+        set nearest $other
+      }
+    }
+    if {$near > $feed_reach * $dbu || [incr fed_into($net) 0] >= $feeds_per_net} continue
+    set gain [expr {$arrival - [get_property [pin_of [$nearest getInst] $nearest] arrival_max_rise]}]
+    if {$gain <= 0 || $gain > $room} continue
+
+    # A net below the cell would close a loop
+    set above [parent_of $cell]
+    while {$above ne "NULL" && $above ne $inst} {
+      set above [parent_of $above]
+    }
+    if {$above ne $inst} {
+      lappend found [list $gain $net $cell]
+    }
+  }
+  if {![llength $found]} {
+    return 0
+  }
+
+  # Enough gain first, then the gain nearest the middle of the room
+  set most [expr {min([outside_slack $inst setup capture] - $setup_guard,
+                      [outside_slack $inst hold launch] - $hold_guard)}]
+  set middle [expr {($excess + $room) / 2.0}]
+  set best   {}
+  foreach entry $found {
+    set gain [lindex $entry 0]
+    if {$gain > $most} continue
+    set score [expr {$gain >= $excess ? abs($gain - $middle) : 1e6 - $gain}]
+    if {![llength $best] || $score < [lindex $best 0]} {
+      set best [list $score {*}$entry]
+    }
+  }
+  if {![llength $best]} {
+    return 0
+  }
+  lassign $best score gain net cell
+  $iterm disconnect
+  $iterm connect $net
+  incr fed_into($net)
+  puts [format "eco: %s fed from beside, from the net of %s, %.1f ps late, gain about %.1f ps" \
+    [$inst getName] [$cell getName] $excess $gain]
+  return 1
 }
 
 proc editable {inst} {
@@ -407,6 +498,10 @@ proc balance {inst shift} {
         return
       }
     }
+    if {$excess > 0 && $shift == 0 && [feed_from_beside $inst $room $excess]} {
+      incr edits(beside)
+      return
+    }
     if {$room < 0} {
       set count [expr {int(ceil(-$room / $delay_step))}]
       set most  [expr {int(floor(-$excess / $delay_step))}]
@@ -457,6 +552,17 @@ proc rescue_setup {} {
   set plan {}
   dict for {leaf slack} $leaves {
     set count [expr {max(1, int(ceil(($setup_guard - $slack) / $delay_step)))}]
+
+    # The delays must leave the leaf's registers inside the window. In the
+    # last round of R85's ECO a delay for the scan-in path of a store entry
+    # took its registers 20 ps past it, with no round left to see that.
+    lassign $::range($leaf) room excess
+    set count [expr {min($count, int(floor(-$excess / $delay_step)))}]
+    if {$count < 1} {
+      puts [format "eco: %s captures at %.1f ps setup slack, no room in the window for a delay" \
+        [$leaf getName] $slack]
+      continue
+    }
     set room  [expr {min([outside_slack $leaf hold capture] - $hold_guard,
                          [outside_slack $leaf setup launch] - $setup_guard)}]
     if {$count * $delay_step > $room} {
@@ -693,7 +799,7 @@ if {$phase eq "clock"} {
   set sped {}
   for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
-    array set edits {leaves 0 gates 0 fed 0 delays 0}
+    array set edits {leaves 0 gates 0 fed 0 beside 0 delays 0}
     array unset fed_into
 
     # A leaf sped up in the last round brings its registers' and gates'
@@ -725,9 +831,9 @@ if {$phase eq "clock"} {
     }
     balance $root 0
     incr edits(delays) [rescue_setup]
-    set total [expr {$edits(leaves) + $edits(gates) + $edits(fed) + $edits(delays)}]
-    puts [format "eco: round %d, %d leaves, %d gates, %d fed from above, %d delay buffers" \
-      $round $edits(leaves) $edits(gates) $edits(fed) $edits(delays)]
+    set total [expr {$edits(leaves) + $edits(gates) + $edits(fed) + $edits(beside) + $edits(delays)}]
+    puts [format "eco: round %d, %d leaves, %d gates, %d fed from above, %d fed from beside, %d delay buffers" \
+      $round $edits(leaves) $edits(gates) $edits(fed) $edits(beside) $edits(delays)]
     legalise
     global_route -end_incremental
     measure
