@@ -163,6 +163,11 @@ R85    vpu        groute,      9fdd7fe      +0.6    0         +2.1 SS,   0      
                   clock ECO                                   +9.5 FF                           figures after the ECO (+8.6 ps SS
                                                                                                 setup before it); late spread 113.1
                                                                                                 ps at SS
+R88    vpu        clock ECO    82ae899      +18.5   0         +21.1 SS,  0        n/a           R85's repaired global route, ECO at
+                  stage                                       +16.9 FF                          4 threads: cells fed from beside,
+                                                                                                setup delays kept in the window;
+                                                                                                late spread 92.2 ps at SS; not
+                                                                                                routed
 =====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.

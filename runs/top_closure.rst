@@ -755,6 +755,24 @@ over each file. The top's global route on the new grid (R85, 9fdd7fe) keeps over
 +2.1 ps at SS and +9.5 ps at FF, with 113.1 ps of late spread at SS for the top's own
 registers (96.6 ps early).
 
+**Feeding from beside (R88).** After R85's ECO 15 of the top's registers stayed above the
+window. Two load port registers (port_data[1] and [3]) had their clock run about 160 um
+east from their gate and back west to their leaf, while the gate's west branch passed
+8 um from their buffer; feeding from above reaches only a parent's input net. Nine store
+entry registers had been taken past the window by a delay that the last round's setup
+rescue put ahead of their leaf for a scan-in path. The ECO (82ae899) now moves a late
+cell onto another net of its own gate within the feed reach that carries the clock
+earlier, under the same setup and hold guards, and caps the rescue's delays by the
+leaf's room in the window. On R85's repaired global route (ECO sessions at 4 threads)::
+
+  after  late  top registers 442.9 (u_dispatch.g_head[1].head[58]) to 535.1 (g_store[3]...data[34]), spread 92.2 ps
+  after  early top registers 383.4 to 465.0, spread 81.6 ps
+  after  ff setup 217.4 ps, hold 16.9 ps    (332 hold buffers)
+
+One corner a session: SS setup +18.5 ps, hold +21.1 ps at SS and +16.9 ps at FF. The
+latest register still lies 6 ps past the ECO's window (528.9 ps), and the flow's ECO
+runs at 6 threads, so make's own run may differ a little. Not routed.
+
 **Not run in this pass.** The top's detailed route of the flow on the new tree, grid and
 ECO, its route repair, final database, GDS and sign-off; check-ir-top, check-skew,
 check-flat-timing and check-scan at the top. The VSS figure of R86 leaves 0.36 mV to the
