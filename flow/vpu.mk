@@ -3,9 +3,9 @@
 # -----------------------------------------------------------------------------
 
 VPU_OPENROAD := openroad -exit -no_init -threads 6
-# The detailed route is the longest stage and runs at 8 threads, a count
+# The detailed route is the longest stage and runs at 12 threads, a count
 # that stays fixed so that the route repeats exactly
-VPU_ROUTER   := openroad -exit -no_init -threads 8
+VPU_ROUTER   := openroad -exit -no_init -threads 12
 VPU_SETUP    := flow/vpu/setup.tcl
 VPU_SDC      := sdc/vpu_func.sdc sdc/vpu_shift.sdc
 VPU_VIEWS    := $(TOP)/slice_views
@@ -126,11 +126,11 @@ $(TOP)/5_groute_corner_%.rpt: $(TOP)/5_groute.odb $(KIT)/padding.tcl $(call stam
 
 VPU_ROUTED    := flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/routed_timing.tcl
 
-# The router stops after pass 14 (passes count from 0). On the final views
-# (R66) pass 14 ended at 4 M6 spacing markers after about four hours, and
-# passes 15 to 19 removed none of them; route_clean reroutes the nets that
-# the last markers name.
-VPU_ROUTE_LAST_PASS := 14
+# The router stops after pass 6 (passes count from 0). On R66's views
+# passes 7 to 14 took 85 minutes for 38 to 4 markers. On R79's views pass 6
+# ended at 137 markers after 59 minutes at 12 threads, and the route repair
+# stage rerouted their nets to 0 markers (R87).
+VPU_ROUTE_LAST_PASS := 6
 
 $(eval $(call content_rule,vpu_6_1_route_odb,$(VPU_ROUTED) flow/route.tcl))
 # The entry check reads setup from each corner timed alone
