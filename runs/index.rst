@@ -163,6 +163,12 @@ R85    vpu        groute,      9fdd7fe      +0.6    0         +2.1 SS,   0      
                   clock ECO                                   +9.5 FF                           figures after the ECO (+8.6 ps SS
                                                                                                 setup before it); late spread 113.1
                                                                                                 ps at SS
+R87    vpu        route,       9fdd7fe      -3.3    -5.8      -16.1 SS   n/a      0             trial on R85's global route, router
+                  repair,                                                                       at 12 threads stopped after pass 6:
+                  final                                                                         19,289 markers after pass 0, 137
+                                                                                                after pass 6, 59 minutes; route
+                                                                                                repair to 0 markers; 5,646.7, 40,027
+                                                                                                cells
 R88    vpu        clock ECO    82ae899      +18.5   0         +21.1 SS,  0        n/a           R85's repaired global route, ECO at
                   stage                                       +16.9 FF                          4 threads: cells fed from beside,
                                                                                                 setup delays kept in the window;
@@ -252,6 +258,13 @@ R80    vpu_slice  full run (R79's database and views)   ae778fb      PASS: 27 ch
                                                                      803 s at -j 6 (a first run failed routing only on
                                                                      the stale pending row)
 R81    both       make ci on a fresh clone, empty HOME  b87db3b      pass (exit 0) in 1,154 s on an empty build
+R89    vpu        full run (R87's database and GDS)     9fdd7fe      FAIL: slack (SS setup -3.3 ps at 2 endpoints, hold
+                                                                     -16.1 ps SS, -7.6 ps FF at one scan-in) and clocks
+                                                                     (port skew 72.6 ps at one store entry register);
+                                                                     open: ir (5.31% VDD, 5.27% VSS, tool item, tried
+                                                                     again with sign-off 1.6d); 25 pass, among them
+                                                                     levels, drc (212 of 1,058 windows), lvs, routing,
+                                                                     electrical; 1,033 s at -j 12
 =====  =========  ====================================  ===========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
@@ -335,6 +348,14 @@ R86    check-ir-top        development copy, register files at           develop
                            6.4 mW, OpenSTA power, provisional            register file 22.16 / 24.91 mV (VDD / VSS)
                            placement with old and new grid               on the old grid, 7.81 / 10.14 mV (1.12% /
                                                                          1.45%) on the new
+R90    check-ir-top        top 6_final.odb (R87), power of R89           fail: VDD 1.07% (pass), VSS 1.64% at the
+                                                                         queue macro's clock driver (limit 1.5%);
+                                                                         register files 1.04% / 1.37%; 1.49% / 2.05%
+                                                                         with the slice's (limit 3%)
+R90    check-skew          top 6_final (R87) with the slice of R79       fail: 120.9 ps at SS, 96.3 ps at FF (limit
+                                                                         100); each slice 54.9 ps
+R90    check-rules         top 6_final.odb (R87)                         fail: 0 / 0 / 621 clock-trunk segments
+                                                                         below M6 on 347 trunk nets
 =====  ==================  ============================================  ===========================================
 
 2. Records

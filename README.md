@@ -11,13 +11,13 @@ under the product's manufacturability rules.
 
 ![vpu_slice after routing](runs/vpu_slice_route.png)
 
-![vpu after routing](runs/vpu_route_r76.png)
+![vpu after routing](runs/vpu_route_r87.png)
 
 The first picture shows the top level after placement (run R66): the four slices in a row, the north band with the
 APB block at the west end, the dispatcher beside the queue macro and a load staging macro above each slice, and the
 south band with each slice's store staging below it and the reduction in the middle. The second shows the routed
-slice (run R79), with its banks at the west and east edges. The third shows the top's final database after the
-route repair of R76 (fill in grey), routed in full without router markers.
+slice (run R79), with its banks at the west and east edges. The third shows the top's final database of the trial route R87 on
+the slice of R79, after its route repair (fill in grey), without router markers.
 
 ## Status
 
@@ -29,29 +29,32 @@ The slice is **signed off**. With its stacked banks 0.48 um apart (ae778fb), sin
 an abutted neighbour for M4 spacing, its rebuild from an empty build routed to 0 markers in 3,050 s (R79), and its
 full `signoff run` gives **SIGNOFF PASS** (R80: setup +133.5 ps, hold +16.0 ps, IR 0.42%, 37.68 mW).
 
-The top is not yet signed off on that slice. Its last full sign-off, **SIGNOFF OPEN** on ir (a `tool:` item) and
-levels, was on the route R76 with the slice of R59 (R77, commit 5aa5ae6); that database was lost with the build
-folder, and the flow has changed since. Three top changes followed, each judged at global route on R79's views and
-none routed yet. The tree's balance loop ran away on the new slice (R82, SS setup -35.1 ps) and now settles with a
-tolerance just over half a delay buffer (846ba42, R83). The clock ECO of `flow/vpu/eco.tcl` is now the last step of
-the global-route stage (feb7818) and takes the top's own registers from 155.7 to 111.5 ps of late spread at SS (R83).
-Each register file has a power grid of its own (9fdd7fe), which in a development copy of the own IR check reads
-1.12% VDD and 1.45% VSS at the worst register file, against 3.17% and 3.56% on the old grid (R86). On all three the
-global route meets timing one corner a session (R85: SS setup +0.6 ps, hold +2.1 ps SS and +9.5 ps FF, overflow 0).
-The top's detailed route, route repair, final database and sign-off on these are the next step.
+The top is not yet signed off on that slice. Its last full sign-off on the slice of R59, **SIGNOFF OPEN** on ir (a
+`tool:` item) and levels, was on the route R76 (R77, commit 5aa5ae6); that database was lost with the build folder.
+Three top changes followed. The tree's balance loop ran away on the new slice (R82, SS setup -35.1 ps at global
+route) and now settles with a tolerance just over half a delay buffer (846ba42, R83). The clock ECO of
+`flow/vpu/eco.tcl` is now the last step of the global-route stage (feb7818). Each register file has a power grid of
+its own (9fdd7fe). A trial route of that global route, stopped after pass 6 at 12 threads and repaired to 0 markers
+(R87), went through the full `signoff run` (R89): **SIGNOFF FAIL** on slack (SS setup -3.3 ps, hold -16.1 ps at SS
+and -7.6 ps at FF, each at one or two endpoints) and clocks (one store entry register's port skew, 72.6 ps against
+62.5), with ir open (`tool:`) and 25 checks passing, levels, DRC, LVS and routing among them. On it the own IR check
+reads 1.07% VDD and 1.64% VSS against the top's 1.5% (1.49% and 2.05% with the slice's, within 3%), the register
+files 1.04% and 1.37% (3.15% and 3.49% before), and check-skew reads 120.9 ps at SS and 96.3 ps at FF (R90). The
+clock ECO now feeds late cells from other branches of their gate and keeps its setup delays inside its window
+(82ae899): at global route the top's registers spread 92.2 ps at SS, with SS setup +18.5 ps and hold +21.1 ps SS,
++16.9 ps FF (R88). The flow's own route of that, with the router stopped after pass 6 at 12 threads (a3a5af2), was
+started at the end of this pass and is not recorded here.
 
-Sign-off's ir check draws each slice's whole current at the slice's centre, into the slice's 32 nm M6 pin stripes, and
-reads 5.34% at the top (R70, R77). That item is open with a `tool:` reason, and the project's own check `make
-check-ir-top` stands in: PSM on the same grid, sign-off's feed points and sign-off's power, with each slice's and
-register file's power spread along its pins. On R66's and R76's routes (R71, R78) it reads 3.15% VDD and 3.49% VSS
-against the top's 1.5%, at the load staging register files' M4 pins (6.4 mW each with the configuration's 2 mW),
-which the new register file grid addresses. On R76's route, check-skew reads 166.8 ps at SS and 114.0 ps at FF
-(R78).
+Sign-off's ir check draws each slice's whole current at the slice's centre, into the slice's 32 nm M6 pin stripes,
+and reads 5.3% at the top (R70, R77, R89, the last with sign-off 1.6d). That item is open with a `tool:` reason, and
+the project's own check `make check-ir-top` stands in: PSM on the same grid, sign-off's feed points and sign-off's
+power, with each slice's and register file's power spread along its pins.
 
 Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come from
 commits f887813 to 6c5aa5a, the own IR check of the commit that records R71, the trials R72 to R75 (a93132f to
 a39fdd5), the repair R76 (5d819b7) and its sign-off and own checks R77 and R78 (5aa5ae6), the slice's rebuild and
-sign-off R79 and R80 (ae778fb), and the top's global routes R82 to R85 (feb7818 to 9fdd7fe).
+sign-off R79 and R80 (ae778fb), the top's global routes R82 to R88 (feb7818 to 82ae899), and the trial route R87 with
+its sign-off and own checks R89 and R90 (9fdd7fe).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -69,12 +72,12 @@ sign-off R79 and R80 (ae778fb), and the top's global routes R82 to R85 (feb7818 
 | Slice detailed route, router markers | 0 | 0 (2 with the banks abutted, R25 to R64) | R79, R80 |
 | Slice static IR drop (its share of 3%) | <= 1.5% | 0.42% (2.9 mV) | R64, R80 |
 | Slice power at the workload, typical corner | none set | 37.7 mW | R80 |
-| Top setup / hold after global route, one corner a session | >= 0 | +11.0 / +20.7 SS, +7.6 FF ps (R66); on R79's views after the clock ECO, +0.6 / +2.1 SS, +9.5 FF ps (R85) | R66, R85 |
+| Top setup / hold after global route, one corner a session | >= 0 | +11.0 / +20.7 SS, +7.6 FF ps (R66); on R79's views after the clock ECO, +0.6 / +2.1 SS, +9.5 FF ps (R85) and +18.5 / +21.1 SS, +16.9 FF ps with cells fed from beside (R88) | R66, R85, R88 |
 | Top global-route overflow | 0 | 0 | R49, R66 |
 | Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
-| Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 4 after pass 14; 3 at the end (pass 32); 0 after the route repair | R66, R76 |
-| Top setup / hold, sign-off (extracted, one corner a session) | >= 0 | +3.8 ps / +7.0 ps | R77 |
-| Top slew, sign-off | <= 0.32 ns | 0 pins over (16 before the repair, R70) | R77 |
+| Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 4 after pass 14; 3 at the end (pass 32); 0 after the route repair (R66, R76); on R79's slice 19,289 after pass 0, 137 after pass 6, 0 after the route repair (R87) | R66, R76, R87 |
+| Top setup / hold, sign-off (extracted, one corner a session) | >= 0 | +3.8 ps / +7.0 ps on the slice of R59 (R77); -3.3 ps / -16.1 ps on the trial route R87 (R89) | R77, R89 |
+| Top slew, sign-off | <= 0.32 ns | 0 pins over (16 before the repair, R70) | R77, R89 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.2% / 10.2% | R65 |
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
@@ -82,13 +85,13 @@ sign-off R79 and R80 (ae778fb), and the top's global routes R82 to R85 (feb7818 
 | Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R65, R84 |
 | Scan shift through every top chain | 20 of 20 | 20 of 20 (R66's route) | R71 |
 | Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 135 | R84 |
-| Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 742 | R78 |
-| Skew within clk over the hierarchy | <= 100 ps | 166.8 ps SS, 114.0 ps FF (R76's route); the top's own registers 113.1 ps late at SS after the clock ECO stage (estimate at global route, not routed) | R78, R85 |
-| Flat timing across the hierarchy | no violation | pass in all six sessions: SS func setup +3.8 ps, FF hold +7.5 ps | R78 |
-| Static IR drop, top (its share of 3%), at the bump feed points, sign-off (`tool:` item) | <= 1.5% | 5.34% VDD, 5.29% VSS | R70, R77 |
-| Static IR drop, top, own check standing in (PSM, slice and macro currents spread along their pins) | <= 1.5% | 3.15% VDD, 3.49% VSS at the register files' pins (R66's route, sign-off's power) | R71 |
-| Static IR drop, slice and top added | <= 3% | 5.76% VDD, 5.71% VSS with sign-off's top figure; 3.57% VDD, 3.91% VSS with the own check's | R70, R71 |
-| Top power at the workload, slices at their own run's power | none set | sign-off's power passes (4 of 4); 188.8 mW per the own IR check's sum of its report | R70, R71 |
+| Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 621 | R90 |
+| Skew within clk over the hierarchy | <= 100 ps | 120.9 ps SS, 96.3 ps FF on the trial route R87 (166.8 and 114.0 ps on R76's, R78); the top's own registers 92.2 ps late at SS at global route with the ECO of 82ae899 (R88, not routed) | R90, R88 |
+| Flat timing across the hierarchy | no violation | pass in all six sessions on R76's route: SS func setup +3.8 ps, FF hold +7.5 ps; not run on R87 | R78 |
+| Static IR drop, top (its share of 3%), at the bump feed points, sign-off (`tool:` item) | <= 1.5% | 5.31% VDD, 5.27% VSS (sign-off 1.6d, R87's route) | R70, R77, R89 |
+| Static IR drop, top, own check standing in (PSM, slice and macro currents spread along their pins) | <= 1.5% | 1.07% VDD, 1.64% VSS (R87's route with the register file grid, sign-off's power); 3.15% and 3.49% before it (R71) | R90 |
+| Static IR drop, slice and top added | <= 3% | 5.72% VDD, 5.69% VSS with sign-off's top figure; 1.49% VDD, 2.05% VSS with the own check's | R89, R90 |
+| Top power at the workload, slices at their own run's power | none set | 188.16 mW, sign-off's power passes (4 of 4) | R89 |
 | Gate-level runs of the top's netlists | 24 of 24 | 24 of 24 | R38 |
 | Port skew, apb_clk tree and clock slew at TT, top (`clocks`) | pass | pass on all 16 measured items; the 17th failed only on the stale pending row, now removed | R70 |
 | Top clock pins over 60 ps at TT (scratch estimate, global-route parasitics) | 0 | 28 of 5,640, worst 96.0 ps, as built (R62, R66's tree); 0, worst 47.2 ps, after the clock ECO trial (R67) | R62, R67 |
@@ -99,22 +102,24 @@ Closed: the specification and interface (doc/), the reference model and its vect
 with LANES = 2 and LANES = 1 and its freeze, the top-level bench (twelve runs), coverage and the mutation bars on both
 levels, the constraints by mode, the slice's layout to GDS and views with its full sign-off passing (R79, R80), the
 top's layout to GDS with the route repair and its full sign-off OPEN only on ir and levels on the slice of R59 (R76,
-R77), flat timing across the hierarchy on that route (R78), and the project's own checks, each seen to fail on a bad
+R77), flat timing across the hierarchy on that route (R78), the top's layout to GDS on the slice of R79 with levels,
+DRC, LVS and routing passing (R87, R89), and the project's own checks, each seen to fail on a bad
 input: four-state reset, Vt mix, scan shift, utilisation and aspect, rule report, IR total, the top's IR drop with
 spread partition currents, flat timing and skew across the hierarchy, and the feed points given to sign-off.
 
 Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows):
 
-- the top's route and full sign-off on the slice of R79, with the new tree balance, the clock ECO stage and the
-  register file grid, which meet timing at global route (R85) and have not been routed;
-- clk's skew over the hierarchy, 166.8 ps at SS against 100 on R76's route (R78), from the top's own registers; the
-  clock ECO stage brings those to 113.1 ps late at SS at global route (R85), still over;
-- the top's static drop: sign-off reads 5.34% (R70, R77) with each slice's current drawn at its centre, a `tool:`
-  item; the own check that stands in reads 3.15% VDD and 3.49% VSS (R71, R78) at the load staging register files' M4
-  pins, against 1.5%; the new register file grid reads 1.12% and 1.45% in a development copy of that check (R86), not
-  yet on a routed top with sign-off's power;
+- the top's sign-off on the slice of R79: the trial route R87 fails slack (SS setup -3.3 ps at 2 endpoints, hold
+  -16.1 ps SS and -7.6 ps FF at one scan-in) and clocks (port skew 72.6 ps at one store entry register) in R89; the
+  route repair does not repair timing on the routed database yet, and the flow's own route with the ECO of 82ae899
+  has not been signed off;
+- clk's skew over the hierarchy, 120.9 ps at SS against 100 on R87 (R90), from the top's own registers; the ECO of
+  82ae899 brings those to 92.2 ps at global route (R88), not yet routed;
+- the top's static drop: sign-off reads 5.31% VDD and 5.27% VSS (R89) with each slice's current drawn at its centre,
+  a `tool:` item; the own check that stands in reads 1.07% VDD and 1.64% VSS (R90) with the register file grid,
+  against 1.5%, the worst VSS node at the queue macro's clock driver;
 - the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 135 places in the
-  slice, R84, and 742 at the top, R78).
+  slice, R84, and 621 at the top, R90).
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
