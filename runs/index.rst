@@ -174,6 +174,14 @@ R88    vpu        clock ECO    82ae899      +18.5   0         +21.1 SS,  0      
                                                                                                 setup delays kept in the window;
                                                                                                 late spread 92.2 ps at SS; not
                                                                                                 routed
+R91    vpu        route,       a541b97      n/a     n/a       n/a        n/a      158 after     make vpu-final on R88's global
+                  repair                                                          pass 6        route, router at 12 threads: 19,455
+                                                                                                markers after pass 0, 158 after pass
+                                                                                                6, 3,515 s; the route repair stopped
+                                                                                                in its incremental route on DRT-1231
+                                                                                                (g_store[3] entry 7 data[3]/SE
+                                                                                                without an access point), no final
+                                                                                                database
 =====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.

@@ -42,8 +42,9 @@ reads 1.07% VDD and 1.64% VSS against the top's 1.5% (1.49% and 2.05% with the s
 files 1.04% and 1.37% (3.15% and 3.49% before), and check-skew reads 120.9 ps at SS and 96.3 ps at FF (R90). The
 clock ECO now feeds late cells from other branches of their gate and keeps its setup delays inside its window
 (82ae899): at global route the top's registers spread 92.2 ps at SS, with SS setup +18.5 ps and hold +21.1 ps SS,
-+16.9 ps FF (R88). The flow's own route of that, with the router stopped after pass 6 at 12 threads (a3a5af2), was
-started at the end of this pass and is not recorded here.
++16.9 ps FF (R88). The flow's own route of that, with the router stopped after pass 6 at 12 threads (a3a5af2), ended at
+158 markers (R91), and its route repair stopped on a pin without an access point (DRT-1231), so it has no final
+database yet.
 
 Sign-off's ir check draws each slice's whole current at the slice's centre, into the slice's 32 nm M6 pin stripes,
 and reads 5.3% at the top (R70, R77, R89, the last with sign-off 1.6d). That item is open with a `tool:` reason, and
@@ -53,8 +54,8 @@ power, with each slice's and register file's power spread along its pins.
 Each figure below names the run that made it, and `runs/index.rst` gives each run's commit. The figures come from
 commits f887813 to 6c5aa5a, the own IR check of the commit that records R71, the trials R72 to R75 (a93132f to
 a39fdd5), the repair R76 (5d819b7) and its sign-off and own checks R77 and R78 (5aa5ae6), the slice's rebuild and
-sign-off R79 and R80 (ae778fb), the top's global routes R82 to R88 (feb7818 to 82ae899), and the trial route R87 with
-its sign-off and own checks R89 and R90 (9fdd7fe).
+sign-off R79 and R80 (ae778fb), the top's global routes R82 to R88 (feb7818 to 82ae899), the trial route R87 with
+its sign-off and own checks R89 and R90 (9fdd7fe), and the route R91 (a541b97).
 
 | target | limit | measured | run |
 |---|---|---|---|
