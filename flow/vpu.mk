@@ -21,7 +21,7 @@ SLICE_DATABASE := $(firstword $(wildcard $(SLICE)/6_final.odb $(SLICE)/5_groute.
                                          $(SLICE)/4_cts.odb $(SLICE)/3_place.odb))
 SLICE_NEWER    := $(shell test -n "$(SLICE_DATABASE)" && test $(SLICE_DATABASE) -nt $(TOP)/slice_views/vpu_slice_ss.lib && echo vpu-slice-newer)
 
-.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-repair vpu-image vpu-bands \
+.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-repair vpu-eco vpu-image vpu-bands \
         vpu-slice-newer vpu-cts-corners vpu-groute-corners
 
 vpu-views: $(VPU_VIEWS)/vpu_slice_ff.lib
@@ -33,6 +33,7 @@ vpu-cts-corners: $(TOP)/4_cts_corner_ss.rpt $(TOP)/4_cts_corner_ff.rpt
 vpu-groute-corners: $(TOP)/5_groute_corner_ss.rpt $(TOP)/5_groute_corner_ff.rpt
 vpu-route: $(TOP)/6_route.odb
 vpu-repair: $(TOP)/6_repair.odb
+vpu-eco: $(TOP)/6_eco.odb
 vpu-final: $(TOP)/6_final.gds $(TOP)/6_final.png
 vpu-image: $(TOP)/3_place.png
 vpu-bands: $(TOP)/3_place_bands.txt
@@ -149,13 +150,23 @@ $(TOP)/6_route.odb: $(TOP)/6_1_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_r
 
 # Slew repair on the extracted route, M7 supply line ends, and one
 # incremental route of the changed and marked nets, at the slow corner
-# alone
-$(eval $(call content_rule,vpu_6_repair_odb,$(VPU_ROUTED) flow/vpu/route_repair.tcl flow/vpu/m7_grid.tcl))
+# alone. route_retry.sh runs a stage again when the router stops on a pin
+# without access point.
+VPU_RETRY := $(VPU_ROUTED) flow/vpu/route_stops.tcl flow/vpu/route_retry.sh flow/vpu/m7_grid.tcl
+$(eval $(call content_rule,vpu_6_repair_odb,$(VPU_RETRY) flow/vpu/route_repair.tcl))
 $(TOP)/6_repair.odb: $(TOP)/6_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_repair_odb)
-	$(call stage,DESIGN=vpu DATABASE=$< CORNERS=ss $(VPU_ROUTER) flow/vpu/route_repair.tcl,$(TOP)/6_repair.log)
+	$(call stage,DESIGN=vpu DATABASE=$< CORNERS=ss \
+	  sh flow/vpu/route_retry.sh $(TOP)/6_repair_stops.txt flow/vpu/route_repair.tcl $(VPU_ROUTER),$(TOP)/6_repair.log)
+
+# Hold ECO on the repaired route with the three corners' extracted timing,
+# and an incremental route of the changed nets
+$(eval $(call content_rule,vpu_6_eco_odb,$(VPU_RETRY) flow/vpu/route_eco.tcl))
+$(TOP)/6_eco.odb: $(TOP)/6_repair.odb $(KIT)/padding.tcl $(call stamp,vpu_6_eco_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< OUTPUT=$@ CORNERS="ss tt ff" \
+	  sh flow/vpu/route_retry.sh $(TOP)/6_eco_stops.txt flow/vpu/route_eco.tcl $(VPU_ROUTER),$(TOP)/6_eco.log)
 
 $(eval $(call content_rule,vpu_6_final_odb,$(VPU_ROUTED) flow/final.tcl))
-$(TOP)/6_final.odb: $(TOP)/6_repair.odb $(KIT)/padding.tcl $(call stamp,vpu_6_final_odb)
+$(TOP)/6_final.odb: $(TOP)/6_eco.odb $(KIT)/padding.tcl $(call stamp,vpu_6_final_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" $(VPU_OPENROAD) flow/final.tcl,$(TOP)/6_final.log)
 
 $(TOP)/6_final.def $(TOP)/6_final.v: $(TOP)/6_final.odb ;

@@ -6,6 +6,7 @@ source flow/load.tcl
 source flow/$design/setup.tcl
 source flow/$design/m7_grid.tcl
 source flow/routed_timing.tcl
+source flow/vpu/route_stops.tcl
 
 set block [ord::get_db_block]
 set tech  [[ord::get_db] getTech]
@@ -303,7 +304,14 @@ if {$markers} {
   }
 }
 set marked [lsort -unique $marked]
-set names  [lsort -unique [concat $names $marked]]
+
+# Nets whose pins the router found without access on an earlier attempt
+set stop_file $::env(ROUTE_STOPS)
+set stopped [stop_nets $stop_file]
+if {[llength $stopped]} {
+  puts "route_repair: [llength $stopped] nets from earlier stops of the router: $stopped"
+}
+set names [lsort -unique [concat $names $marked $stopped]]
 
 set cleared 0
 foreach name $names {
@@ -324,15 +332,15 @@ foreach master $filler_masters {
 filler_placement $fillers
 global_connect
 check_placement -verbose
-lappend lines [format "%-6s %d nets changed, %d named by %d markers, %d wires removed" repair \
-  $changed [llength $marked] $markers $cleared]
+lappend lines [format "%-6s %d nets changed, %d named by %d markers, %d from router stops, %d wires removed" \
+  repair $changed [llength $marked] $markers [llength $stopped] $cleared]
 
+# The router can stop on a pin of an untouched net that it finds without
+# access (DRT-1231; R91, two minutes into pass 0, at a store entry
+# register's SE pin): flow/vpu/route_stops.tcl
 set report $build/6_repair_drc.rpt
 set_routing_layers -signal $route_bottom_layer-$route_top_layer
-detailed_route \
-  -droute_end_iter $route_iterations \
-  -output_drc      $report \
-  -verbose 1
+route_or_stop $report $route_iterations $stop_file
 
 set markers 0
 if {[file exists $report]} {
