@@ -21,7 +21,7 @@ SLICE_DATABASE := $(firstword $(wildcard $(SLICE)/6_final.odb $(SLICE)/5_groute.
                                          $(SLICE)/4_cts.odb $(SLICE)/3_place.odb))
 SLICE_NEWER    := $(shell test -n "$(SLICE_DATABASE)" && test $(SLICE_DATABASE) -nt $(TOP)/slice_views/vpu_slice_ss.lib && echo vpu-slice-newer)
 
-.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-repair vpu-eco vpu-image vpu-bands \
+.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-repair vpu-clock vpu-eco vpu-image vpu-bands \
         vpu-slice-newer vpu-cts-corners vpu-groute-corners
 
 vpu-views: $(VPU_VIEWS)/vpu_slice_ff.lib
@@ -33,6 +33,7 @@ vpu-cts-corners: $(TOP)/4_cts_corner_ss.rpt $(TOP)/4_cts_corner_ff.rpt
 vpu-groute-corners: $(TOP)/5_groute_corner_ss.rpt $(TOP)/5_groute_corner_ff.rpt
 vpu-route: $(TOP)/6_route.odb
 vpu-repair: $(TOP)/6_repair.odb
+vpu-clock: $(TOP)/6_clock.odb
 vpu-eco: $(TOP)/6_eco.odb
 vpu-final: $(TOP)/6_final.gds $(TOP)/6_final.png
 vpu-image: $(TOP)/3_place.png
@@ -158,10 +159,18 @@ $(TOP)/6_repair.odb: $(TOP)/6_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_re
 	$(call stage,DESIGN=vpu DATABASE=$< CORNERS=ss \
 	  sh flow/vpu/route_retry.sh $(TOP)/6_repair_stops.txt flow/vpu/route_repair.tcl $(VPU_ROUTER),$(TOP)/6_repair.log)
 
-# Hold ECO on the repaired route with the three corners' extracted timing,
-# and an incremental route of the changed nets
+# Clock ECO on the repaired route at the slow corner: late leaves fed one
+# buffer nearer the root, early leaves delayed, the register files' clock
+# buffers moved onto VSS rail stacks, and an incremental route
+$(eval $(call content_rule,vpu_6_clock_odb,$(VPU_RETRY) flow/vpu/route_clock.tcl))
+$(TOP)/6_clock.odb: $(TOP)/6_repair.odb $(KIT)/padding.tcl $(call stamp,vpu_6_clock_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< OUTPUT=$@ CORNERS=ss \
+	  sh flow/vpu/route_retry.sh $(TOP)/6_clock_stops.txt flow/vpu/route_clock.tcl $(VPU_ROUTER),$(TOP)/6_clock.log)
+
+# Slew and hold ECO with the three corners' extracted timing, and an
+# incremental route of the changed nets
 $(eval $(call content_rule,vpu_6_eco_odb,$(VPU_RETRY) flow/vpu/route_eco.tcl))
-$(TOP)/6_eco.odb: $(TOP)/6_repair.odb $(KIT)/padding.tcl $(call stamp,vpu_6_eco_odb)
+$(TOP)/6_eco.odb: $(TOP)/6_clock.odb $(KIT)/padding.tcl $(call stamp,vpu_6_eco_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< OUTPUT=$@ CORNERS="ss tt ff" \
 	  sh flow/vpu/route_retry.sh $(TOP)/6_eco_stops.txt flow/vpu/route_eco.tcl $(VPU_ROUTER),$(TOP)/6_eco.log)
 
