@@ -272,9 +272,11 @@ foreach pin $candidates {
   set first $hold
   set links 0
   while {$hold < $eco_hold_target && $links < $eco_chain} {
-    # Without a name the command stops in the database's name maker
+    # Without a name the command stops in the database's name maker. Cells
+    # and nets count from one serial, so a shared prefix can give a net the
+    # name of a cell, which the netlist cannot hold (R98: hold_eco16991).
     insert_buffer -buffer_cell $eco_cell -load_pins $pin -location $location \
-      -buffer_name hold_eco -net_name hold_eco
+      -buffer_name hold_eco -net_name hold_eco_net
     incr links
     lassign [pin_hold $pin] hold
   }

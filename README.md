@@ -147,8 +147,13 @@ routes in 51 minutes (R79).
 
 Other targets: `make test` (cases, FP bench, top-level bench), `make bench-lanes1`, `make synth`, the slice's `make
 place`, `cts`, `groute`, `route`, `final`, `views` and `slice`, and the top's `make vpu-place`, `vpu-cts`,
-`vpu-groute` (which ends in the clock ECO of `flow/vpu/eco.tcl`), `vpu-route` and `vpu-final`. `make vpu-repair` runs
-`flow/vpu/route_repair.tcl` on the top's route, outside `make vpu-final`. `make check-ir-top`, part of `make checks`,
+`vpu-groute` (which ends in the clock ECO of `flow/vpu/eco.tcl`), `vpu-route` and `vpu-final`. After the top's
+detailed route, `vpu-final` runs three stages on the routed database, each with an incremental route of the nets it
+changes: `make vpu-repair` (`flow/vpu/route_repair.tcl`: slew repair, supply line ends and the router's markers),
+`make vpu-clock` (`flow/vpu/route_clock.tcl`: clock leaves moved into the skew window, the register files' clock
+buffers onto VSS rail stacks) and `make vpu-eco` (`flow/vpu/route_eco.tcl`: slew and hold at SS, TT and FF).
+`flow/vpu/route_retry.sh` runs such a stage again when the router stops on a pin without an access point.
+`make check-ir-top`, part of `make checks`,
 reads the routed top and sign-off's power report of it. `ROUTE_ITERATIONS=N` on make's command line caps the detailed
 router's passes for a quick, unfinished route. `build/` may be a link to a folder elsewhere. Every stage restarts from
 a content stamp of its sources, so a fresh checkout with an existing build folder redoes only what changed.
