@@ -182,6 +182,32 @@ R91    vpu        route,       a541b97      n/a     n/a       n/a        n/a    
                                                                                                 (g_store[3] entry 7 data[3]/SE
                                                                                                 without an access point), no final
                                                                                                 database
+R92    vpu        repair,      f7dca05      +12.7   0         -4.1 SS,   n/a      0             R91's route: the route repair
+                  final        (first                         -3.9 FF                           stopped on DRT-1231 once and routed
+                               form)                                                            to 0 markers with that pin's net
+                                                                                                rerouted; one scan link misses hold
+                                                                                                at every corner; one pin at 392.8 ps
+                                                                                                of slew
+R94    vpu        repair,      f7dca05      +12.7   0         +12.4 SS,  n/a      0             make vpu-final from R91's route:
+                  ECO, final                                  +10.1 TT,                         route repair 1,482 s (two attempts),
+                                                              +10.5 FF                          slew and hold ECO 776 s (one driver
+                                                                                                sized, 3 delay cells at 2 endpoints,
+                                                                                                7 nets rerouted); 5,661.6, 40,168
+                                                                                                cells
+R95    vpu        cts,         f7dca05 and  -15.6   n/a       -8.7 FF    n/a      n/a           trial: register file clock buffers
+                  groute       a cts.tcl    before                                              placed on VSS rail stacks in
+                               change       ECO                                                 cts.tcl; the tree came out otherwise
+                                                                                                (late spread 115.7 ps after the
+                                                                                                clock ECO against 92.2), and the
+                                                                                                ECO's hold phase stopped at -8.7 ps
+                                                                                                FF; dropped
+R98    vpu        clock ECO,   684163b,     +12.7   0         +13.0 SS,  n/a      0             R94's repaired route: routed clock
+                  ECO, final   2993002                        +10.6 TT,                         ECO 859 s (5 leaves fed earlier, 63
+                                                              +10.3 FF                          delay cells, 5 register file clock
+                                                                                                buffers on VSS rail stacks; late
+                                                                                                spread 117.4 to 107.1 ps at SS);
+                                                                                                slew and hold ECO 823 s (4
+                                                                                                endpoints); 5,668.1, 40,233 cells
 =====  =========  ===========  ===========  ======  ========  =========  =======  ============  ====================================
 
 The function runs of the sign-off command are listed next, with the commit of the sources they read.
@@ -273,6 +299,23 @@ R89    vpu        full run (R87's database and GDS)     9fdd7fe      FAIL: slack
                                                                      again with sign-off 1.6d); 25 pass, among them
                                                                      levels, drc (212 of 1,058 windows), lvs, routing,
                                                                      electrical; 1,033 s at -j 12
+R93    vpu        timing, clocks, electrical, ir,       f7dca05      --only, on R92's database: slack open (hold -4.1
+                  power                                              ps SS, -4.8 ps TT, -3.9 ps FF at one scan link),
+                                                                     electrical fails (wire16640/A 392.8 ps against
+                                                                     320 at SS), clocks fails only on its stale pending
+                                                                     row, ir open (tool item), power passes
+R96    vpu        full run (R94's database and GDS)     f7dca05      OPEN: 28 checks pass, among them slack (SS setup
+                                                                     +12.7 ps, hold +10.1 ps), clocks, electrical,
+                                                                     drc, lvs, routing and levels; open: ir (5.31%
+                                                                     VDD, 5.27% VSS, tool item); 188.16 mW; --record
+                                                                     wrote the top's row
+R99    vpu        full run (R98's database and GDS)     2993002      OPEN: 28 checks pass, among them slack (SS setup
+                                                                     +12.7 ps, hold +10.3 ps), clocks, electrical, drc,
+                                                                     lvs, routing and levels; open: ir (5.31% VDD,
+                                                                     5.27% VSS, tool item); 188.2 mW; --record wrote
+                                                                     the top's row (a first run on the ECO's first form
+                                                                     stopped in the netlist readers on a net named
+                                                                     after a cell, and was stopped)
 =====  =========  ====================================  ===========  ==================================================
 
 The project's own checks (scripts/) were run as listed below.
@@ -364,6 +407,27 @@ R90    check-skew          top 6_final (R87) with the slice of R79       fail: 1
                                                                          100); each slice 54.9 ps
 R90    check-rules         top 6_final.odb (R87)                         fail: 0 / 0 / 621 clock-trunk segments
                                                                          below M6 on 347 trunk nets
+R97    check-flat-timing   top 6_final (R94) with the slice of R79       pass in all six sessions: SS func setup
+                                                                         +12.7 ps, hold +12.4 ps; FF hold +10.5 ps
+R97    check-skew          top 6_final (R94) with the slice of R79       fail: 117.4 ps late and 103.6 ps early at
+                                                                         SS, 105.3 ps late at FF (limit 100), from
+                                                                         the top's registers (420.4 to 537.8 ps)
+R97    check-ir-top        top 6_final.odb (R94), power of R96           fail: VDD 1.07% (pass), VSS 1.64% at the
+                                                                         queue macro's clock driver (limit 1.5%)
+R97    check-rules         top 6_final.odb (R94)                         fail: 0 / 0 / 663 clock-trunk segments
+                                                                         below M6 on 355 trunk nets
+R97    check-scan (vpu)    top 6_final.odb (R94), slice 6_final.odb      pass, 20 chains of 76 to 1833 flops, 41507
+                           (R79)                                         bits (Icarus)
+R100   check-ir-top        top 6_final.odb (R98), power of R99           pass: VDD 1.04% at the queue macro's pins,
+                                                                         VSS 1.37% at slice 2's staging macro's pins
+                                                                         (limit 1.5%); 1.46% / 1.79% with the
+                                                                         slice's (limit 3%)
+R100   check-skew          top 6_final (R98) with the slice of R79       fail: 107.1 ps late, 90.2 ps early at SS
+                                                                         (limit 100); pass at FF, 90.3 ps late
+R100   check-flat-timing   top 6_final (R98) with the slice of R79       pass in all six sessions: SS func setup
+                                                                         +12.7 ps, hold +13.0 ps; FF hold +10.3 ps
+R100   check-rules         top 6_final.odb (R98)                         fail: 0 / 0 / 727 clock-trunk segments
+                                                                         below M6 on 418 trunk nets
 =====  ==================  ============================================  ===========================================
 
 2. Records
@@ -378,5 +442,6 @@ R90    check-rules         top 6_final.odb (R87)                         fail: 0
 * Top placement without band regions, port registers, apb_clk, the scan pin plan, both levels rebuilt and the top's
   second detailed route (R41 to R51), the slice's full sign-off, the top's feed points and full route (R52 to R56),
   rail stacks and split clock leaves (R58 to R63), the top's full detailed route on the final views, the clock ECO
-  trial and the own IR check (R64 to R69), the top's route to GDS and its full sign-off (R66, R70, R71), the route repair, IR and clock trials on
-  the routed top (R72 to R76): top_closure.rst
+  trial and the own IR check (R64 to R69), the top's route to GDS and its full sign-off (R66, R70, R71), the route
+  repair, IR and clock trials on the routed top (R72 to R76), the rebuild from an empty build with the slice signed
+  off (R79 to R91), and the routed top's stages to its sign-off (R92 to R100): top_closure.rst
