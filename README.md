@@ -78,7 +78,7 @@ their sign-off and own checks R92 to R97 (f7dca05), and R98 to R100 (684163b and
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
 | No unknown control output after reset (Icarus) | 0 | 0 of 2,572 samples | R7 |
 | Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R65, R84 |
-| Scan shift through every top chain | 20 of 20 | 20 of 20 (R66's route, R71; R94's route, R97) | R71, R97 |
+| Scan shift through every top chain | 20 of 20 | 20 of 20 (R66's route, R71; R94's, R97; R98's, R100) | R97, R100 |
 | Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 135 | R84 |
 | Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 727 on 418 trunk nets (663 on R94's route, R97) | R100 |
 | Skew within clk over the hierarchy | <= 100 ps | 107.1 ps late and 90.2 ps early at SS, 90.3 ps at FF after the routed clock ECO (R100); 117.4 ps and 105.3 ps before it (R97) | R100, R97 |
@@ -98,7 +98,7 @@ with LANES = 2 and LANES = 1 and its freeze, the top-level bench (twelve runs), 
 levels, the constraints by mode, the slice's layout to GDS and views with its full sign-off passing (R79, R80), the
 top's layout to GDS on that slice with every sign-off check but ir passing, slack, clocks, electrical, DRC, LVS,
 routing and levels among them (R98, R99), flat timing across the hierarchy on it (R100), the scan shift through every
-top chain (R97), the top's own IR check and the IR total with it (R100), and the project's own checks, each seen to
+top chain (R97, R100), the top's own IR check and the IR total with it (R100), and the project's own checks, each seen to
 fail on a bad input: four-state reset, Vt mix, scan shift, utilisation and aspect, rule report, IR total, the top's
 IR drop with spread partition currents, flat timing and skew across the hierarchy, and the feed points given to
 sign-off.
