@@ -9,7 +9,7 @@ SHELL        := bash
 # A detailed route takes hours and is written before its summary, so a
 # failure after the write keeps the database. OpenROAD reads a script as it
 # runs it: a script edited during a run fails there.
-.PRECIOUS: build/vpu_slice/6_1_route.odb build/vpu/5_5_groute.odb build/vpu/6_1_route.odb build/vpu/6_repair.odb build/vpu/6_clock.odb build/vpu/6_eco.odb
+.PRECIOUS: build/vpu_slice/6_1_route.odb build/vpu/5_5_groute.odb build/vpu/6_1_route.odb build/vpu/6_repair.odb build/vpu/6_clock_1.odb build/vpu/6_clock.odb build/vpu/6_eco.odb
 
 THREADS      := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7

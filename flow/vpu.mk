@@ -161,9 +161,16 @@ $(TOP)/6_repair.odb: $(TOP)/6_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_re
 
 # Clock ECO on the repaired route at the slow corner: late leaves fed one
 # buffer nearer the root, early leaves delayed, the register files' clock
-# buffers moved onto VSS rail stacks, and an incremental route
+# buffers moved onto VSS rail stacks, and an incremental route. Until the
+# route, a net that gained a pin keeps its old parasitics, so the first
+# pass cannot see what its new wires cost; a second pass reads the first
+# pass's extracted route and corrects the leaves that those wires moved.
 $(eval $(call content_rule,vpu_6_clock_odb,$(VPU_RETRY) flow/vpu/route_clock.tcl))
-$(TOP)/6_clock.odb: $(TOP)/6_repair.odb $(KIT)/padding.tcl $(call stamp,vpu_6_clock_odb)
+$(TOP)/6_clock_1.odb: $(TOP)/6_repair.odb $(KIT)/padding.tcl $(call stamp,vpu_6_clock_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< OUTPUT=$@ CORNERS=ss \
+	  sh flow/vpu/route_retry.sh $(TOP)/6_clock_1_stops.txt flow/vpu/route_clock.tcl $(VPU_ROUTER),$(TOP)/6_clock_1.log)
+
+$(TOP)/6_clock.odb: $(TOP)/6_clock_1.odb $(KIT)/padding.tcl $(call stamp,vpu_6_clock_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< OUTPUT=$@ CORNERS=ss \
 	  sh flow/vpu/route_retry.sh $(TOP)/6_clock_stops.txt flow/vpu/route_clock.tcl $(VPU_ROUTER),$(TOP)/6_clock.log)
 

@@ -272,7 +272,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     lassign [$driver getLocation] x y
     for {set link 0} {$link < $count} {incr link} {
       set feed [$input getNet]
-      set net  [odb::dbNet_create $block eco_clock_delay_net[incr serial]]
+      # A second pass continues the first pass's numbers
+      incr serial
+      while {[$block findNet eco_clock_delay_net$serial] ne "NULL" ||
+             [$block findInst eco_clock_delay$serial] ne "NULL"} {
+        incr serial
+      }
+      set net  [odb::dbNet_create $block eco_clock_delay_net$serial]
       $net setSigType CLOCK
       set cell [odb::dbInst_create $block [[ord::get_db] findMaster $eco_delay] eco_clock_delay$serial]
       $cell setLocation $x $y
@@ -355,6 +361,12 @@ foreach inst [$block getInsts] {
   lassign $best stack_x stack_y
   set row_x [[[row_at $stack_x $stack_y] getBBox] xMin]
   set new_x [expr {$row_x + round(($stack_x - $width / 2 - $row_x) / double($site_width)) * $site_width}]
+  # A second pass finds the buffer where the first put it
+  if {$new_x == $x && $stack_y == $y && [$inst getOrient] eq "R0"} {
+    lappend lines [format "%-6s %s stays at (%.3f, %.3f)" supply [$inst getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    continue
+  }
   $inst setOrient R0
   $inst setLocation $new_x $stack_y
   $inst setPlacementStatus FIRM
