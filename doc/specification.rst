@@ -1053,14 +1053,16 @@ The weaknesses known in the design as built are listed below.
 * A load reservation removes the starvation of a four-beat load, but no run holds the
   short loads long enough to show an unbounded wait without it. The loads traffic of
   the stores run checks data and completion only.
-* The lockstep assertion in vpu is guarded by reset_n alone. From a random or
-  all-ones start, reset_n is arbitrary until the first clock edge, so the check fires
-  in every gate-level run of the slice's netlists (sign-off run R35). A guard that arms
-  it once reset_n has been low at an edge passes those runs (R34), but changes the
-  top's synthesised netlist, and waits for the top's next rebuild.
-* The slice's clock trunks leave M5 and M6 for short M3 and M4 jogs beside their
-  buffers: the rule report on the routed slice counts 173 such segments on 209 trunk
-  nets (R37).
+* The clock trunks of both levels leave their trunk layers. The rule report counts 135
+  segments below M5 on 191 trunk nets in the routed slice (R84) and 756 below M6 on
+  419 trunk nets at the top (R108). At the top most are the detailed router's steps
+  between M6 tracks through M5, under 0.5 um long, and some M4 runs of 10 to 29 um in
+  the south band (R106); the global route's clock layer range does not hold the
+  detailed router to the trunk layers.
+* The routed top's clock ECO runs two passes, the second on the first's extracted
+  route, and judges its result only by its own measure. A route on which the second
+  pass's new wires move leaves again is judged by check-skew alone; on R105 the margin
+  is 6.9 ps at SS (93.1 ps against 100, R108).
 * The scoreboard's comparators are placed as one dense cluster in the north band
   (98% of a 10 um bin after global placement), where the top's first router pass left
   a quarter of its markers (R26). Spreading it with placement padding cost setup and

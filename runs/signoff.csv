@@ -1,19 +1,19 @@
 name,figure,value
 vpu,bench_fma_per_cycle,7.96
 vpu,bench_store_latency_cycles,11
-vpu,cell_area_um2,5668.11
+vpu,cell_area_um2,5668.15
 vpu,core_area_um2,102289
 vpu,die_area_um2,103857
 vpu,excepted_endpoints,304
 vpu,exceptions,18
-vpu,hold_slack_ns,0.010261
+vpu,hold_slack_ns,0.01027
 vpu,max_delays_ns,1.25
 vpu,period_ns,1.25
-vpu,power_mw,188.211
-vpu,setup_slack_ns,0.012696
+vpu,power_mw,188.213
+vpu,setup_slack_ns,0.012698
 vpu,synth_cells,26109
 vpu,timed_endpoints,25312
-vpu,wire_length_um,350591
+vpu,wire_length_um,350371
 vpu_slice,bench_fma_per_cycle,7.96
 vpu_slice,bench_store_latency_cycles,11
 vpu_slice,cell_area_um2,7000.75

@@ -11,13 +11,14 @@ under the product's manufacturability rules.
 
 ![vpu_slice after routing](runs/vpu_slice_route.png)
 
-![vpu after routing](runs/vpu_route_r98.png)
+![vpu after routing](runs/vpu_route_r105.png)
 
 The first picture shows the top level after placement (run R66): the four slices in a row, the north band with the
 APB block at the west end, the dispatcher beside the queue macro and a load staging macro above each slice, and the
 south band with each slice's store staging below it and the reduction in the middle. The second shows the routed
-slice (run R79), with its banks at the west and east edges. The third shows the top's final database of R98 on the
-slice of R79, after the route repair and the clock, slew and hold ECOs (fill in grey), without router markers.
+slice (run R79), with its banks at the west and east edges. The third shows the top's final database of R105 on the
+slice of R79, after the route repair, the two passes of the clock ECO and the slew and hold ECO (fill in grey), without
+router markers.
 
 ## Status
 
@@ -29,18 +30,18 @@ The slice is **signed off**. With its stacked banks 0.48 um apart (ae778fb), sin
 an abutted neighbour for M4 spacing, its rebuild from an empty build routed to 0 markers in 3,050 s (R79), and its
 full `signoff run` gives **SIGNOFF PASS** (R80: setup +133.5 ps, hold +16.0 ps, IR 0.42%, 37.68 mW).
 
-The top's full `signoff run` on that slice gives **SIGNOFF OPEN** (R99, commit 2993002): 28 checks pass, slack
+The top's full `signoff run` on that slice gives **SIGNOFF OPEN** (R107, commit 74488aa): 28 checks pass, slack
 (SS setup +12.7 ps, hold +10.3 ps), clocks, electrical, DRC, LVS, routing and levels among them, and only ir is open,
 on a `tool:` item. Its database comes from the flow's own route (R91) and three stages on the routed database: the
-route repair, which now runs again when the router stops on a pin without an access point (R92), a clock ECO that
-moves the top's clock leaves into the skew window and the register files' clock buffers onto VSS rail stacks (R98),
-and a slew and hold ECO at SS, TT and FF (R94, R98). The project's own IR check passes on it (VDD 1.04%, VSS 1.37%,
-with the slice's 1.46% and 1.79% within 3%), flat timing across the hierarchy passes all six sessions, and
-check-skew reads 107.1 ps at SS (limit 100) and 90.3 ps at FF (R100). So the top is **not signed off**: its ir item
-waits on the tool, and clk's skew over the hierarchy and the clock trunks' jogs are open in the own checks.
+route repair, which runs again when the router stops on a pin without an access point (R92), a clock ECO in two
+passes that moves the top's clock leaves into the skew window and the register files' clock buffers onto VSS rail
+stacks (R98, R105), and a slew and hold ECO at SS, TT and FF (R94, R105). On it (R108) clk's skew over the hierarchy
+passes, 93.1 ps at SS and 84.8 ps at FF against 100; the project's own IR check passes (VDD 1.04%, VSS 1.37%, with the
+slice's 1.46% and 1.79% within 3%), and flat timing across the hierarchy passes all six sessions. So the top is **not
+signed off**: its ir item waits on the tool, and the clock trunks' jogs are open in the rule report.
 
 Sign-off's ir check draws each slice's whole current at the slice's centre, into the slice's 32 nm M6 pin stripes,
-and reads 5.3% at the top (R70, R77, R89, R96, R99, the last three with sign-off 1.6d). That item is open with a `tool:` reason, and
+and reads 5.3% at the top (R70, R77, R89, R96, R99, R104, R107, the last five with sign-off 1.6d). That item is open with a `tool:` reason, and
 the project's own check `make check-ir-top` stands in: PSM on the same grid, sign-off's feed points and sign-off's
 power, with each slice's and register file's power spread along its pins.
 
@@ -49,7 +50,8 @@ commits f887813 to 6c5aa5a, the own IR check of the commit that records R71, the
 a39fdd5), the repair R76 (5d819b7) and its sign-off and own checks R77 and R78 (5aa5ae6), the slice's rebuild and
 sign-off R79 and R80 (ae778fb), the top's global routes R82 to R88 (feb7818 to 82ae899), the trial route R87 with
 its sign-off and own checks R89 and R90 (9fdd7fe), the route R91 (a541b97), its stages on the routed database with
-their sign-off and own checks R92 to R97 (f7dca05), and R98 to R100 (684163b and 2993002).
+their sign-off and own checks R92 to R97 (f7dca05), R98 to R100 (684163b and 2993002), R104 (3c038bb) and R105 to
+R108 (74488aa).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -70,25 +72,25 @@ their sign-off and own checks R92 to R97 (f7dca05), and R98 to R100 (684163b and
 | Top setup / hold after global route, one corner a session | >= 0 | +11.0 / +20.7 SS, +7.6 FF ps (R66); on R79's views after the clock ECO, +0.6 / +2.1 SS, +9.5 FF ps (R85) and +18.5 / +21.1 SS, +16.9 FF ps with cells fed from beside (R88) | R66, R85, R88 |
 | Top global-route overflow | 0 | 0 | R49, R66 |
 | Top detailed route, router markers (capped at one pass) | 0 | 31,320 after pass 0 | R50 |
-| Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 4 after pass 14; 3 at the end (pass 32); 0 after the route repair (R66, R76); on R79's slice 19,455 after pass 0, 158 after pass 6 (R91), 0 after the route repair, the clock ECO and the slew and hold ECO (R92, R98) | R66, R76, R91, R98 |
-| Top setup / hold, sign-off (extracted, one corner a session) | >= 0 | +12.7 ps / +10.3 ps on the slice of R79 (R99; +12.7 / +10.1 ps on R94, R96); -3.3 ps / -16.1 ps on the trial route R87 (R89) | R96, R99 |
-| Top slew, sign-off | <= 0.32 ns | 0 pins over; 1 (392.8 ps) after the route repair alone (R93) | R96, R99 |
+| Top detailed route, router markers (full route, rail stacks at every sixth rail) | 0 | 17,034 after pass 0, 2,721 after pass 1, 4 after pass 14; 3 at the end (pass 32); 0 after the route repair (R66, R76); on R79's slice 19,455 after pass 0, 158 after pass 6 (R91), 0 after the route repair, the clock ECO and the slew and hold ECO (R92, R98, R105) | R66, R76, R91, R105 |
+| Top setup / hold, sign-off (extracted, one corner a session) | >= 0 | +12.7 ps / +10.3 ps on the slice of R79 (R107; the same on R98, R99; +12.7 / +10.1 ps on R94, R96); -3.3 ps / -16.1 ps on the trial route R87 (R89) | R99, R107 |
+| Top slew, sign-off | <= 0.32 ns | 0 pins over; 1 (392.8 ps) after the route repair alone (R93) | R99, R107 |
 | SLVT share, slice / top / overall | <= 25% | 10.1% / 10.2% / 10.2% | R65 |
 | Slice utilisation at the start, aspect | 52%, 1:1.6 | 52.3% padded, 1:1.60 | R18 |
 | Block aspect | about 1.9:1 | 1.99:1 (454.1 x 228.7 um) | R15 |
 | No unknown control output after reset (Icarus) | 0 | 0 of 2,572 samples | R7 |
 | Scan shift through every slice chain (routed slice) | 4 of 4 | 4 of 4 | R65, R84 |
-| Scan shift through every top chain | 20 of 20 | 20 of 20 (R66's route, R71; R94's, R97; R98's, R100) | R97, R100 |
+| Scan shift through every top chain | 20 of 20 | 20 of 20 (R66's route, R71; R94's, R97; R98's, R100; R105's, R108) | R100, R108 |
 | Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 135 | R84 |
-| Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 727 on 418 trunk nets (663 on R94's route, R97) | R100 |
-| Skew within clk over the hierarchy | <= 100 ps | 107.1 ps late and 90.2 ps early at SS, 90.3 ps at FF after the routed clock ECO (R100); 117.4 ps and 105.3 ps before it (R97) | R100, R97 |
-| Flat timing across the hierarchy | no violation | pass in all six sessions on R98's route: SS func setup +12.7 ps, hold +13.0 ps, FF hold +10.3 ps (R100; R94's route, R97) | R97, R100 |
-| Static IR drop, top (its share of 3%), at the bump feed points, sign-off (`tool:` item) | <= 1.5% | 5.31% VDD, 5.27% VSS (sign-off 1.6d, R98's route) | R89, R96, R99 |
-| Static IR drop, top, own check standing in (PSM, slice and macro currents spread along their pins) | <= 1.5% | 1.04% VDD, 1.37% VSS with the register files' clock buffers on VSS rail stacks (R98's route, sign-off's power, R100); 1.07% and 1.64% before (R90, R97); 3.15% and 3.49% on the old grid (R71) | R100 |
-| Static IR drop, slice and top added | <= 3% | 5.73% VDD, 5.69% VSS with sign-off's top figure; 1.46% VDD, 1.79% VSS with the own check's | R99, R100 |
-| Top power at the workload, slices at their own run's power | none set | 188.2 mW, sign-off's power passes (4 of 4) | R99 |
+| Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 756 on 419 trunk nets (727 on R98's route, R100; of those, 508 M5 steps, 377 under 0.5 um, R106) | R108 |
+| Skew within clk over the hierarchy | <= 100 ps | 93.1 ps late and 77.4 ps early at SS, 84.8 ps late at FF after the clock ECO's second pass (R108); 107.1 ps at SS after its first (R100); 117.4 ps before it (R97) | R108 |
+| Flat timing across the hierarchy | no violation | pass in all six sessions on R105's route: SS func setup +12.7 ps, hold +13.0 ps, FF hold +10.3 ps (R108; R98's route, R100) | R100, R108 |
+| Static IR drop, top (its share of 3%), at the bump feed points, sign-off (`tool:` item) | <= 1.5% | 5.31% VDD, 5.27% VSS (sign-off 1.6d, R98's route, R99, R104; R105's, R107) | R99, R104, R107 |
+| Static IR drop, top, own check standing in (PSM, slice and macro currents spread along their pins) | <= 1.5% | 1.04% VDD, 1.37% VSS with the register files' clock buffers on VSS rail stacks (R105's route, sign-off's power, R108; the same on R98's, R100); 1.07% and 1.64% before (R90, R97); 3.15% and 3.49% on the old grid (R71) | R100, R108 |
+| Static IR drop, slice and top added | <= 3% | 5.73% VDD, 5.69% VSS with sign-off's top figure; 1.46% VDD, 1.79% VSS with the own check's | R107, R108 |
+| Top power at the workload, slices at their own run's power | none set | 188.2 mW, sign-off's power passes (4 of 4) | R99, R107 |
 | Gate-level runs of the top's netlists | 24 of 24 | 24 of 24 | R38 |
-| Port skew, apb_clk tree and clock slew at TT, top (`clocks`) | pass | pass, 16 of 16 (72.6 ps of port skew on the trial R87, R89) | R96, R99 |
+| Port skew, apb_clk tree and clock slew at TT, top (`clocks`) | pass | pass, 16 of 16 (72.6 ps of port skew on the trial R87, R89) | R99, R107 |
 | Top clock pins over 60 ps at TT (scratch estimate, global-route parasitics) | 0 | 28 of 5,640, worst 96.0 ps, as built (R62, R66's tree); 0, worst 47.2 ps, after the clock ECO trial (R67) | R62, R67 |
 
 ## What is closed and what is open
@@ -97,21 +99,19 @@ Closed: the specification and interface (doc/), the reference model and its vect
 with LANES = 2 and LANES = 1 and its freeze, the top-level bench (twelve runs), coverage and the mutation bars on both
 levels, the constraints by mode, the slice's layout to GDS and views with its full sign-off passing (R79, R80), the
 top's layout to GDS on that slice with every sign-off check but ir passing, slack, clocks, electrical, DRC, LVS,
-routing and levels among them (R98, R99), flat timing across the hierarchy on it (R100), the scan shift through every
-top chain (R97, R100), the top's own IR check and the IR total with it (R100), and the project's own checks, each seen to
-fail on a bad input: four-state reset, Vt mix, scan shift, utilisation and aspect, rule report, IR total, the top's
-IR drop with spread partition currents, flat timing and skew across the hierarchy, and the feed points given to
-sign-off.
+routing and levels among them (R105, R107), flat timing and clk's skew across the hierarchy on it (R108), the scan
+shift through every top chain (R100, R108), the top's own IR check and the IR total with it (R108), and the project's
+own checks, each seen to fail on a bad input: four-state reset, Vt mix, scan shift, utilisation and aspect, rule
+report, IR total, the top's IR drop with spread partition currents, flat timing and skew across the hierarchy, and the
+feed points given to sign-off.
 
 Open, each listed in `signoff/pending` (sign-off's own checks as NAME:CHECK rows):
 
-- the top's sign-off: its full run (R99) is OPEN only on ir, where sign-off draws each slice's current at its centre
-  and reads 5.31% VDD and 5.27% VSS, a `tool:` item; the own check that stands in passes (1.04% VDD, 1.37% VSS, R100),
+- the top's sign-off: its full run (R107) is OPEN only on ir, where sign-off draws each slice's current at its centre
+  and reads 5.31% VDD and 5.27% VSS, a `tool:` item; the own check that stands in passes (1.04% VDD, 1.37% VSS, R108),
   and the IR total with sign-off's own top figure stays over 3%;
-- clk's skew over the hierarchy, 107.1 ps late at SS against 100 on R98's route (R100), from the top's registers (FF
-  passes at 90.3 ps); the routed clock ECO took it from 117.4 ps (R97);
 - the clock trunks of both levels, which leave their trunk layers for short jogs (rule report: 135 places in the
-  slice, R84, and 727 at the top, R100).
+  slice, R84, and 756 at the top, R108; at the top mostly router steps of under 0.5 um on M5, R106).
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
@@ -141,8 +141,8 @@ place`, `cts`, `groute`, `route`, `final`, `views` and `slice`, and the top's `m
 `vpu-groute` (which ends in the clock ECO of `flow/vpu/eco.tcl`), `vpu-route` and `vpu-final`. After the top's
 detailed route, `vpu-final` runs three stages on the routed database, each with an incremental route of the nets it
 changes: `make vpu-repair` (`flow/vpu/route_repair.tcl`: slew repair, supply line ends and the router's markers),
-`make vpu-clock` (`flow/vpu/route_clock.tcl`: clock leaves moved into the skew window, the register files' clock
-buffers onto VSS rail stacks) and `make vpu-eco` (`flow/vpu/route_eco.tcl`: slew and hold at SS, TT and FF).
+`make vpu-clock` (`flow/vpu/route_clock.tcl` twice, the second pass on the first's extracted route: clock leaves
+moved into the skew window, the register files' clock buffers onto VSS rail stacks) and `make vpu-eco` (`flow/vpu/route_eco.tcl`: slew and hold at SS, TT and FF).
 `flow/vpu/route_retry.sh` runs such a stage again when the router stops on a pin without an access point.
 `make check-ir-top`, part of `make checks`,
 reads the routed top and sign-off's power report of it. `ROUTE_ITERATIONS=N` on make's command line caps the detailed
