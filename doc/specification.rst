@@ -1054,11 +1054,16 @@ The weaknesses known in the design as built are listed below.
   short loads long enough to show an unbounded wait without it. The loads traffic of
   the stores run checks data and completion only.
 * The clock trunks of both levels leave their trunk layers. The rule report counts 135
-  segments below M5 on 191 trunk nets in the routed slice (R84) and 756 below M6 on
-  419 trunk nets at the top (R108). At the top most are the detailed router's steps
-  between M6 tracks through M5, under 0.5 um long, and some M4 runs of 10 to 29 um in
-  the south band (R106); the global route's clock layer range does not hold the
-  detailed router to the trunk layers.
+  segments below M5 on 191 trunk nets in the routed slice (R84, R109) and 766 below M6
+  on 411 trunk nets at the top (R109; 756 on 419 on R105's route, R108). At the top
+  most are the detailed router's steps between M6 tracks through M5, under 0.5 um
+  long, and some M4 runs of 10 to 29 um in the south band (R106). The global router
+  keeps clock nets to their layer range in its first pass but lays trunk runs on M2 to
+  M4 in its overflow iterations, and the detailed router follows those guides. Trial
+  routes with the trunk guides moved to the trunk layers gave 79 segments in the slice
+  and 559 at the top after pass 6, against 672 (R111, R112); the slice's remainder is
+  pin access 1 to 3 um from a pin, the top's the router's M5 steps. The trials were not
+  carried into the flow.
 * The routed top's clock ECO runs two passes, the second on the first's extracted
   route, and judges its result only by its own measure. A route on which the second
   pass's new wires move leaves again is judged by check-skew alone; on R105 the margin
