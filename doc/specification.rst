@@ -1064,6 +1064,12 @@ The weaknesses known in the design as built are listed below.
   and 559 at the top after pass 6, against 672 (R111, R112); the slice's remainder is
   pin access 1 to 3 um from a pin, the top's the router's M5 steps. The trials were not
   carried into the flow.
+* The top's route is not the same from one build to the next unless every stage before
+  it runs at the same thread count. make signoff from an empty build (R109) routed to 31
+  markers after pass 6 where R91 left 158, most likely because R91's global route came
+  from a clock ECO run at 4 threads (R88) where the flow runs it at 6. Both closed
+  through the same stages, but their figures differ by a few ps (SS setup +12.0 against
+  +12.7 ps, clk skew 90.3 against 93.1 ps).
 * The routed top's clock ECO runs two passes, the second on the first's extracted
   route, and judges its result only by its own measure. A route on which the second
   pass's new wires move leaves again is judged by check-skew alone; on R105 the margin

@@ -34,8 +34,8 @@ on an empty build of a new machine (R109, commit 79c3b6a) built it again with th
 `make signoff` from an empty build (R109, commit 79c3b6a, 17,951 s) took both levels to GDS and ran both full
 sign-offs and the own checks. The top's full `signoff run` there gives **SIGNOFF OPEN**: 29 checks pass, slack (SS
 setup +12.0 ps, hold +10.4 ps), clocks, electrical, DRC, LVS, routing and levels among them, and only ir is open, on a
-`tool:` item (R107 on R105's database: 28 pass, setup +12.7 ps, hold +10.3 ps). Its database comes from the flow's own route (R91) and three stages on the routed database: the
-route repair, which runs again when the router stops on a pin without an access point (R92), a clock ECO in two
+`tool:` item (R107 on R105's database: 28 pass, setup +12.7 ps, hold +10.3 ps). Its database comes from the flow's own
+route (R109; R91 before it) and three stages on the routed database: the route repair, which runs again when the router stops on a pin without an access point (R92), a clock ECO in two
 passes that moves the top's clock leaves into the skew window and the register files' clock buffers onto VSS rail
 stacks (R98, R105), and a slew and hold ECO at SS, TT and FF (R94, R105). R109's top route did not repeat R91's (31
 markers after pass 6 against 158), and the same stages closed it. On R109 clk's skew over the hierarchy passes, 90.3 ps
