@@ -11,7 +11,9 @@ SHELL        := bash
 # runs it: a script edited during a run fails there.
 .PRECIOUS: build/vpu_slice/6_1_route.odb build/vpu/5_5_groute.odb build/vpu/6_1_route.odb build/vpu/6_repair.odb build/vpu/6_clock_1.odb build/vpu/6_clock.odb build/vpu/6_eco.odb
 
-THREADS      := 8
+# Thread counts are fixed here and cannot be set from make's command line,
+# since a stage repeats exactly only at the count it ran with
+override THREADS := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD     := openroad -exit -no_init -threads $(THREADS)
 YOSYS        := TMPDIR=/tmp yosys
@@ -217,7 +219,7 @@ clean-flow:
 # Tests and continuous integration
 # -----------------------------------------------------------------------------
 
-SIGNOFF_CORES := 4
+override SIGNOFF_CORES := 4
 
 .PHONY: test bench bench-lanes1 fp-test cases-check ci ci-function-vpu ci-function-slice \
         ci-early-slice ci-early-vpu ci-checks

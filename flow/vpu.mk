@@ -2,10 +2,10 @@
 # vpu.mk : top-level layout targets, from views to GDS
 # -----------------------------------------------------------------------------
 
-VPU_OPENROAD := openroad -exit -no_init -threads 6
+override VPU_OPENROAD := openroad -exit -no_init -threads 6
 # The detailed route is the longest stage and runs at 12 threads, a count
 # that stays fixed so that the route repeats exactly
-VPU_ROUTER   := openroad -exit -no_init -threads 12
+override VPU_ROUTER   := openroad -exit -no_init -threads 12
 VPU_SETUP    := flow/vpu/setup.tcl
 VPU_SDC      := sdc/vpu_func.sdc sdc/vpu_shift.sdc
 VPU_VIEWS    := $(TOP)/slice_views

@@ -3,7 +3,7 @@
 # -----------------------------------------------------------------------------
 
 CHECKS          := build/checks
-CHECK_ROAD      := openroad -exit -no_init -threads 1
+override CHECK_ROAD := openroad -exit -no_init -threads 1
 CHECK_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # Inputs, each can be set on the command line

@@ -87,3 +87,8 @@ min = 6.0
 [[goal]]
 figure = "bench_max_store_latency_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: four slices in a row, channels and bands, die 454.140 x 228.690 um
+[[goal]]
+figure = "die_area_um2"
+max = 103860

@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline fixed at RTL freeze: 52% utilisation at 1:1.6, die 108.378 x 172.260 um
+[[goal]]
+figure = "die_area_um2"
+max = 18670
