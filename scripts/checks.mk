@@ -27,6 +27,8 @@ UTIL_TOP        ?= build/vpu/2_floorplan.odb
 UTIL_BUILD      ?= $(CHECKS)/util
 IR_SLICE        ?= build/signoff/vpu_slice/report.json
 IR_TOP          ?= build/signoff/vpu/report.json
+IR_STAND_IN     ?= $(IR_TOP_BUILD)/report.txt
+IR_PENDING      ?= signoff/pending
 FLAT_SLICE      ?= build/vpu_slice/6_final.v
 FLAT_TOP        ?= build/vpu/6_final.v
 FLAT_SLICE_SPEF ?= build/vpu_slice/6_final.spef
@@ -47,7 +49,7 @@ SOURCES_TOML    ?= signoff/vpu_power_sources.toml
         check-flat-timing check-flat-timing-bad check-skew check-skew-bad check-scan-levels check-rules-levels \
         check-power-sources check-power-sources-bad
 
-checks: check-fourstate check-vt check-scan-levels check-rules-levels check-util check-ir check-ir-top \
+checks: check-fourstate check-vt check-scan-levels check-rules-levels check-util check-ir-top check-ir \
         check-flat-timing check-skew check-power-sources
 
 # Scan shift and the rule report on each level's final database
@@ -187,20 +189,37 @@ check-util-bad:
 
 # --------------------------------------------------------------- IR total ----
 
+# The top's figure comes from check-ir-top while the top's ir item is a
+# tool: row of the pending list, so check-ir-top runs ahead of it in checks
 check-ir:
-	@python3 scripts/ir_total.py --slice $(IR_SLICE) --top $(IR_TOP)
+	@python3 scripts/ir_total.py --slice $(IR_SLICE) --top $(IR_TOP) --stand-in $(IR_STAND_IN) \
+	  --pending $(IR_PENDING)
 
-# Report copies with VDD at 2.4% in the slice and 1.1% at the top. Until
-# the levels have sign-off reports, any report of the command is copied.
-IR_BASE = $(firstword $(wildcard $(IR_SLICE) build/signoff/*/report.json))
+# Three bad inputs: copies with VDD at 2.4% in the slice and 1.1% in the
+# stand-in, the pending list with the top's ir row no longer a tool row, and
+# the stand-in's report without its VSS verdict
+IR_BAD = $(CHECKS)/bad/ir
 
 check-ir-bad:
-	@mkdir -p $(CHECKS)/bad
-	@test -n "$(IR_BASE)" || { echo "check-ir-bad: FAIL, no sign-off report to copy"; exit 1; }
-	@python3 scripts/ir_report_copy.py $(IR_BASE) $(CHECKS)/bad/ir_slice.json VDD=2.4 VSS=0.8
-	@python3 scripts/ir_report_copy.py $(IR_BASE) $(CHECKS)/bad/ir_top.json VDD=1.1 VSS=0.9
-	$(call expect_failure,check-ir-bad,$(CHECKS)/bad/ir.log,ir_total: FAIL VDD, \
-	  IR_SLICE=$(CHECKS)/bad/ir_slice.json IR_TOP=$(CHECKS)/bad/ir_top.json)
+	@mkdir -p $(IR_BAD)
+	@test -f $(IR_STAND_IN) || { echo "check-ir-bad: FAIL, $(IR_STAND_IN) is missing"; exit 1; }
+	@python3 scripts/ir_report_copy.py $(IR_SLICE) $(IR_BAD)/slice.json VDD=2.4 VSS=0.8
+	@sed -E -e 's|^Slice drop: .*|Slice drop: $(IR_BAD)/slice.json, VDD 2.4%, VSS 0.8%|' \
+	  -e 's/^(ir_top: [A-Z]+ VDD) [0-9.]+ mV, [0-9.]+% /\1 7.70 mV, 1.10% /' $(IR_STAND_IN) > $(IR_BAD)/stand_in.txt
+	@grep -q '^ir_top: [A-Z]* VDD 7.70 mV' $(IR_BAD)/stand_in.txt || \
+	  { echo "check-ir-bad: FAIL, no VDD verdict in $(IR_STAND_IN)"; exit 1; }
+	$(call expect_failure,check-ir-bad,$(IR_BAD)/total.log,ir_total: FAIL VDD, \
+	  IR_SLICE=$(IR_BAD)/slice.json IR_STAND_IN=$(IR_BAD)/stand_in.txt)
+	@sed -E 's/^([^: ]+:ir +)tool: */\1/' $(IR_PENDING) > $(IR_BAD)/pending
+	@if cmp -s $(IR_PENDING) $(IR_BAD)/pending; then \
+	  echo "check-ir-bad: FAIL, no tool: row of the top's ir item in $(IR_PENDING)"; exit 1; fi
+	$(call expect_failure,check-ir-bad,$(IR_BAD)/pending.log,ir_total: FAIL VDD, \
+	  IR_PENDING=$(IR_BAD)/pending)
+	@grep -q "sign-off's totals judge" $(IR_BAD)/pending.log || \
+	  { echo "check-ir-bad: FAIL, the stand-in judged without a tool: row"; exit 1; }
+	@grep -v '^ir_top: [A-Z]* VSS ' $(IR_STAND_IN) > $(IR_BAD)/no_vss.txt
+	$(call expect_failure,check-ir-bad,$(IR_BAD)/missing.log,holds no VSS figure, \
+	  IR_STAND_IN=$(IR_BAD)/no_vss.txt)
 
 # ------------------------------------------------------------ flat timing ----
 
