@@ -299,3 +299,4 @@ include scripts/checks.mk
 # -----------------------------------------------------------------------------
 
 include flow/vpu.mk
+include flow/handoff.mk
