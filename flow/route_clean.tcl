@@ -5,6 +5,7 @@
 source flow/load.tcl
 source flow/$design/setup.tcl
 source flow/routed_timing.tcl
+source flow/trunk_guides.tcl
 
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -113,6 +114,7 @@ for {set round 1} {$markers && $round <= $rounds} {incr round} {
   # without clean rounds, so that the route is taken as it stands.
   # The router's error names the pin in its log line, not in the Tcl error,
   # so the log is captured for the stop file.
+  rewrite_trunk_guides {*}$trunk_layers
   utl::teeStringBegin
   if {[catch {
     detailed_route \

@@ -126,7 +126,7 @@ $(TOP)/5_groute_corner_%.rpt: $(TOP)/5_groute.odb $(KIT)/padding.tcl $(call stam
 
 # ---------------------------------------------------------- route, final ----
 
-VPU_ROUTED    := flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/routed_timing.tcl
+VPU_ROUTED    := flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/routed_timing.tcl flow/trunk_guides.tcl flow/trunk_route.tcl
 
 # The router stops after pass 6 (passes count from 0). On R66's views
 # passes 7 to 14 took 85 minutes for 38 to 4 markers. On R79's views pass 6

@@ -9,6 +9,8 @@
 # again, and the stage's script takes the nets of the pins named in the
 # file (stop_nets) into its reroute.
 
+source flow/trunk_guides.tcl
+
 # Nets of the pins that the stop file names
 proc stop_nets {file} {
   set block [ord::get_db_block]
@@ -43,6 +45,8 @@ proc stop_nets {file} {
 # and the session ends with status 3. The router names the pin in its log
 # line, not in the Tcl error, so the log is captured.
 proc route_or_stop {report iterations stop_file} {
+  global trunk_layers
+  rewrite_trunk_guides {*}$trunk_layers
   utl::teeStringBegin
   if {[catch {
     detailed_route \

@@ -108,3 +108,11 @@ set route_bottom_layer    M2
 set route_top_layer       M7
 set route_iterations      32
 set filler_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# The clock trunk is routed first, on its horizontal and vertical layer.
+# Below them its wires stay within trunk_reach of a pin, or within
+# trunk_wide_reach where a pin's via stack finds no way up in the first.
+set trunk_layers          {M6 M7}
+set trunk_iterations      6
+set trunk_reach           0.3
+set trunk_wide_reach      0.9
