@@ -47,18 +47,13 @@ proc trunk_low_segments {bottom_layer reach} {
 }
 
 # Obstructions on the given layers over the whole die but for a window of
-# reach around each pin of the given nets. The die is cut into bands at the
-# windows' edges, and each band is covered outside its windows.
+# reach around each pin of the given nets and the extra windows in wide
 proc pin_window_obstructions {nets layers reach wide} {
   set block [ord::get_db_block]
   set tech  [[ord::get_db] getTech]
   set die   [$block getDieArea]
-  set x0    [$die xMin]
-  set y0    [$die yMin]
-  set x1    [$die xMax]
-  set y1    [$die yMax]
 
-  set windows {}
+  set windows $wide
   foreach net $nets {
     set boxes {}
     foreach iterm [$net getITerms] {
@@ -68,32 +63,65 @@ proc pin_window_obstructions {nets layers reach wide} {
       lappend boxes [$bterm getBBox]
     }
     foreach box $boxes {
-      lappend windows [list [expr {max($x0, [$box xMin] - $reach)}] [expr {max($y0, [$box yMin] - $reach)}] \
-                            [expr {min($x1, [$box xMax] + $reach)}] [expr {min($y1, [$box yMax] + $reach)}]]
+      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+                            [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
     }
   }
-  foreach window $wide {
-    lassign $window a b c d
-    lappend windows [list [expr {max($x0, $a)}] [expr {max($y0, $b)}] [expr {min($x1, $c)}] [expr {min($y1, $d)}]]
-  }
 
+  set made {}
+  set counts {}
+  foreach name $layers {
+    set layer [$tech findLayer $name]
+    set rects [uncovered $die $windows]
+    foreach rect $rects {
+      lappend made [odb::dbObstruction_create $block $layer {*}$rect]
+    }
+    lappend counts "[llength $rects] on $name"
+  }
+  puts "trunk route: [llength $windows] pin windows, obstructions [join $counts {, }]"
+  return $made
+}
+
+# Rectangles that cover the die outside the windows. The die is cut into
+# bands at the windows' edges, and each band is covered between the
+# windows that span it.
+proc uncovered {die windows} {
+  set x0 [$die xMin]
+  set y0 [$die yMin]
+  set x1 [$die xMax]
+  set y1 [$die yMax]
+  set clipped {}
   set edges [list $y0 $y1]
   foreach window $windows {
-    lappend edges [lindex $window 1] [lindex $window 3]
+    lassign $window a b c d
+    set a [expr {max($x0, $a)}]
+    set b [expr {max($y0, $b)}]
+    set c [expr {min($x1, $c)}]
+    set d [expr {min($y1, $d)}]
+    if {$a >= $c || $b >= $d} continue
+    lappend clipped [list $a $b $c $d]
+    lappend edges $b $d
   }
-  set edges [lsort -integer -unique $edges]
-
-  set rects {}
+  set edges   [lsort -integer -unique $edges]
+  set pending [lsort -integer -index 1 $clipped]
+  set next    0
+  set active  {}
+  set rects   {}
   for {set i 0} {$i < [llength $edges] - 1} {incr i} {
     set low  [lindex $edges $i]
     set high [lindex $edges $i+1]
-    set spans {}
-    foreach window $windows {
-      lassign $window a b c d
-      if {$b <= $low && $d >= $high} {
-        lappend spans [list $a $c]
-      }
+    while {$next < [llength $pending] && [lindex $pending $next 1] <= $low} {
+      lappend active [lindex $pending $next]
+      incr next
     }
+    set still {}
+    set spans {}
+    foreach window $active {
+      if {[lindex $window 3] <= $low} continue
+      lappend still $window
+      lappend spans [list [lindex $window 0] [lindex $window 2]]
+    }
+    set active $still
     set x $x0
     foreach span [lsort -integer -index 0 $spans] {
       lassign $span a c
@@ -106,17 +134,7 @@ proc pin_window_obstructions {nets layers reach wide} {
       lappend rects [list $x $low $x1 $high]
     }
   }
-
-  set made {}
-  foreach name $layers {
-    set layer [$tech findLayer $name]
-    foreach rect $rects {
-      lappend made [odb::dbObstruction_create $block $layer {*}$rect]
-    }
-  }
-  puts [format "trunk route: %d pin windows, %d obstructions on each of %s" \
-    [llength $windows] [llength $rects] [join $layers {, }]]
-  return $made
+  return $rects
 }
 
 # Unrouted signal nets outside the trunk are set special and lose their
