@@ -162,17 +162,19 @@ $(TOP)/6_repair.odb: $(TOP)/6_route.odb $(KIT)/padding.tcl $(call stamp,vpu_6_re
 # Clock ECO on the repaired route at the slow corner: late leaves fed one
 # buffer nearer the root, early leaves delayed, the register files' clock
 # buffers moved onto VSS rail stacks, and an incremental route. Until the
-# route, a net that gained a pin keeps its old parasitics, so the first
-# pass cannot see what its new wires cost; a second pass reads the first
-# pass's extracted route and corrects the leaves that those wires moved.
-$(eval $(call content_rule,vpu_6_clock_odb,$(VPU_RETRY) flow/vpu/route_clock.tcl))
-$(TOP)/6_clock_1.odb: $(TOP)/6_repair.odb $(KIT)/padding.tcl $(call stamp,vpu_6_clock_odb)
-	$(call stage,DESIGN=vpu DATABASE=$< OUTPUT=$@ CORNERS=ss \
-	  sh flow/vpu/route_retry.sh $(TOP)/6_clock_1_stops.txt flow/vpu/route_clock.tcl $(VPU_ROUTER),$(TOP)/6_clock_1.log)
-
-$(TOP)/6_clock.odb: $(TOP)/6_clock_1.odb $(KIT)/padding.tcl $(call stamp,vpu_6_clock_odb)
-	$(call stage,DESIGN=vpu DATABASE=$< OUTPUT=$@ CORNERS=ss \
-	  sh flow/vpu/route_retry.sh $(TOP)/6_clock_stops.txt flow/vpu/route_clock.tcl $(VPU_ROUTER),$(TOP)/6_clock.log)
+# route, a net that gained a pin keeps its old parasitics, so a pass cannot
+# see what its new wires cost. clock_eco.sh therefore runs route_clock.tcl
+# again on each pass's extracted route, up to four passes, until clk's skew
+# over the hierarchy, read at SS as check-skew reads it, is 90 ps or less,
+# and fails the stage over 100 ps. It reads the slice's final netlist and
+# SPEF as they stand, as the slice's rules are not run from here.
+VPU_SKEW := scripts/write_netlist.tcl scripts/clock_skew.tcl scripts/flat_load.tcl
+$(eval $(call content_rule,vpu_6_clock_odb,$(VPU_RETRY) flow/vpu/route_clock.tcl flow/vpu/clock_eco.sh $(VPU_SKEW)))
+$(TOP)/6_clock.odb: $(TOP)/6_repair.odb $(KIT)/padding.tcl $(call stamp,vpu_6_clock_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< OUTPUT=$@ CORNERS=ss KIT=$(KIT) \
+	  SLICE_NETLIST=$(SLICE)/6_final.v SLICE_SPEF=$(SLICE)/6_final.spef \
+	  sh flow/vpu/clock_eco.sh $(VPU_ROUTER),$(TOP)/6_clock.log)
+	@grep '^clock_eco: ' $(TOP)/6_clock.log
 
 # Slew and hold ECO with the three corners' extracted timing, and an
 # incremental route of the changed nets
