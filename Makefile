@@ -9,7 +9,7 @@ SHELL        := bash
 # A detailed route takes hours and is written before its summary, so a
 # failure after the write keeps the database. OpenROAD reads a script as it
 # runs it: a script edited during a run fails there.
-.PRECIOUS: build/vpu_slice/6_1_route.odb build/vpu/5_5_groute.odb build/vpu/6_1_route.odb build/vpu/6_repair.odb build/vpu/6_clock.odb build/vpu/6_eco.odb
+.PRECIOUS: build/vpu_slice/6_0_trunk.odb build/vpu_slice/6_1_route.odb build/vpu/5_5_groute.odb build/vpu/6_0_trunk.odb build/vpu/6_1_route.odb build/vpu/6_repair.odb build/vpu/6_clock.odb build/vpu/6_eco.odb
 
 # Thread counts are fixed here and cannot be set from make's command line,
 # since a stage repeats exactly only at the count it ran with
@@ -132,8 +132,13 @@ route: $(SLICE)/6_route.odb
 
 ROUTED_TIMING := flow/load.tcl $(SLICE_SETUP) $(SLICE_SDC) flow/routed_timing.tcl flow/trunk_guides.tcl flow/trunk_route.tcl
 
+# The clock trunk alone, then the signal nets around it
+$(eval $(call content_rule,slice_6_0_trunk_odb,flow/load.tcl $(SLICE_SETUP) flow/trunk.tcl flow/trunk_route.tcl flow/trunk_guides.tcl))
+$(SLICE)/6_0_trunk.odb: $(SLICE)/5_groute.odb $(KIT)/padding.tcl $(call stamp,slice_6_0_trunk_odb)
+	$(call stage,DESIGN=vpu_slice DATABASE=$< $(OPENROAD) flow/trunk.tcl,$(SLICE)/6_0_trunk.log)
+
 $(eval $(call content_rule,slice_6_1_route_odb,$(ROUTED_TIMING) flow/route.tcl))
-$(SLICE)/6_1_route.odb: $(SLICE)/5_groute.odb $(KIT)/padding.tcl $(call stamp,slice_6_1_route_odb)
+$(SLICE)/6_1_route.odb: $(SLICE)/6_0_trunk.odb $(KIT)/padding.tcl $(call stamp,slice_6_1_route_odb)
 	$(call stage,DESIGN=vpu_slice DATABASE=$< CORNERS="$(SLICE_CORNERS)" $(OPENROAD) flow/route.tcl,$(SLICE)/6_1_route.log)
 
 # Nets under the router's last markers are routed again

@@ -59,19 +59,7 @@ if {[info exists ::env(ROUTE_ITERATIONS)] && $::env(ROUTE_ITERATIONS) ne ""} {
 
 set_routing_layers -signal $route_bottom_layer-$route_top_layer
 
-# ------------------------------------------------------------ clock trunk ----
-
-# The trunk routes alone first and keeps its wires while the signal nets
-# route around them. Routed with the signals, the router took trunk runs
-# down to M2 to M4 (slice 135, top 766 segments on R109).
-source flow/trunk_route.tcl
-route_trunk {*}$trunk_layers $route_bottom_layer $trunk_iterations $build/6_route_trunk_drc.rpt \
-  $trunk_reach $trunk_wide_reach
-set trunk_low [trunk_low_segments [lindex [lsort [list {*}$trunk_layers]] 0] [expr {round(1.0 * [$block getDbUnitsPerMicron])}]]
-puts "route: $trunk_low trunk segments below the trunk layers after the trunk route"
-
-# ----------------------------------------------------------------- signals ----
-
+# The clock trunk is routed already (flow/trunk.tcl) and keeps its wires
 set drc_report $build/6_route_drc.rpt
 utl::teeStringBegin
 detailed_route \
@@ -120,6 +108,7 @@ foreach net [$block getNets] {
   }
 }
 set wire_length [lindex [regexp -all -inline {Total wire length = (\d+) um} $route_log] end]
+source flow/trunk_route.tcl
 set trunk_bottom [lindex [lsort [list {*}$trunk_layers]] 0]
 set trunk_final  [trunk_low_segments $trunk_bottom [expr {round(1.0 * [$block getDbUnitsPerMicron])}]]
 

@@ -134,9 +134,14 @@ VPU_ROUTED    := flow/load.tcl $(VPU_SETUP) $(VPU_SDC) flow/routed_timing.tcl fl
 # stage rerouted their nets to 0 markers (R87).
 VPU_ROUTE_LAST_PASS := 6
 
+# The clock trunk alone, then the signal nets around it
+$(eval $(call content_rule,vpu_6_0_trunk_odb,flow/load.tcl $(VPU_SETUP) flow/trunk.tcl flow/trunk_route.tcl flow/trunk_guides.tcl))
+$(TOP)/6_0_trunk.odb: $(TOP)/5_groute.odb $(KIT)/padding.tcl $(call stamp,vpu_6_0_trunk_odb)
+	$(call stage,DESIGN=vpu DATABASE=$< $(VPU_ROUTER) flow/trunk.tcl,$(TOP)/6_0_trunk.log)
+
 $(eval $(call content_rule,vpu_6_1_route_odb,$(VPU_ROUTED) flow/route.tcl))
 # The entry check reads setup from each corner timed alone
-$(TOP)/6_1_route.odb: $(TOP)/5_groute.odb $(TOP)/5_groute_corner_ss.rpt $(TOP)/5_groute_corner_ff.rpt \
+$(TOP)/6_1_route.odb: $(TOP)/6_0_trunk.odb $(TOP)/5_groute_corner_ss.rpt $(TOP)/5_groute_corner_ff.rpt \
                       $(KIT)/padding.tcl $(call stamp,vpu_6_1_route_odb)
 	$(call stage,DESIGN=vpu DATABASE=$< CORNERS="$(VPU_CORNERS)" ROUTE_ITERATIONS=$(or $(ROUTE_ITERATIONS),$(VPU_ROUTE_LAST_PASS)) \
 	  $(VPU_ROUTER) flow/route.tcl,$(TOP)/6_1_route.log)
