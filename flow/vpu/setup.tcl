@@ -113,6 +113,8 @@ set filler_masters        {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 # Below them its wires stay within trunk_reach of a pin, or within
 # trunk_wide_reach where a pin's via stack finds no way up in the first.
 set trunk_layers          {M6 M7}
-set trunk_iterations      6
+# Pass 5 is the router's first stubborn-tile pass, which took over 40 minutes
+# on 57 markers at 6 threads (R116); the signal route clears what is left
+set trunk_iterations      5
 set trunk_reach           0.3
 set trunk_wide_reach      0.9
