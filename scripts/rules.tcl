@@ -339,8 +339,9 @@ report_some unpadded $unpadded
 puts [format "rules: %-4s shapes on reserved %s tracks %6d (%d tracks)" \
   [expr {[lindex $counts 1] ? "FAIL" : "PASS"}] $layer_name [lindex $counts 1] [llength $centres]]
 report_some reserved $touching
-puts [format "rules: %-4s clock trunk segments below %s %6d on %d trunk nets" \
-  [expr {[lindex $counts 2] ? "FAIL" : "PASS"}] $trunk_bottom [lindex $counts 2] [dict size $trunk]]
+puts [format "rules: %-4s clock trunk segments below %s %6d on %d trunk nets, pin access within %.1f um" \
+  [expr {[lindex $counts 2] ? "FAIL" : "PASS"}] $trunk_bottom [lindex $counts 2] [dict size $trunk] \
+  [expr {double($reach) / $dbu}]]
 report_some trunk $low_segments
 
 if {[lindex $counts 0] || [lindex $counts 1] || [lindex $counts 2]} {
