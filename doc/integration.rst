@@ -14,8 +14,10 @@ section 7.3).
 
 Every figure below names the run that made it. R109 is the last full build, made
 from an empty build folder, and its figures come from the sign-off reports of both
-levels and the project's own checks on its databases. The run table of Runs,
-section 1, lists them. The transfer rules that the crossbar and software must keep
+levels and the project's own checks on its databases. The slice has since been routed
+again with its clock trunk routed first and signs off on that route (R118), but the
+block has not been rebuilt on it, so the figures here are those of R109 unless a row
+says otherwise. The run table of Runs, section 1, lists them. The transfer rules that the crossbar and software must keep
 are specified in Paikauhale-VPU interface, sections 5, 6.3 and 7.
 
 2. Outline and pins
@@ -321,20 +323,22 @@ The rule report of each level counts three things: pin-dense cells without paddi
 shapes on a reserved track, and clock-trunk wiring below the trunk layers other than
 pin access (Paikauhale-VPU specification, section 11). Under each count that is not
 zero it lists the first five findings, a trunk segment by its net, layer and box in
-database units. All three counts must be zero. On R109 the report fails on both
-levels on the trunk count, as listed below.
+database units, and it states the 1.0 um that it allows for pin access. All three
+counts must be zero. The report fails on both levels on the trunk count, as listed
+below for the slice routed with the trunk stage (R117) and the top of R109.
 
 ========  ===================  ===================  =====================================
 Level     Unpadded cells       Shapes on reserved   Trunk segments below the trunk layers
                                tracks
 ========  ===================  ===================  =====================================
-slice     0 of 16,092          0 on 673 tracks      135 below M5, on 191 trunk nets
+slice     0 of 16,092          0 on 673 tracks      47 below M5, on 191 trunk nets
 top       0 of 8,959           0 on 1,774 tracks    766 below M6, on 411 trunk nets
 ========  ===================  ===================  =====================================
 
 At the top most of these segments are the detailed router's steps of under 0.5 um
-between M6 tracks through M5 (R106, on R98's route). None of them lies on a
-reserved track. The specification's known weaknesses (section 14) describe the
+between M6 tracks through M5 (R106, on R98's route). The trunk stage left 201 on R109's
+global route (R116), and the top has not yet been rebuilt with it. None of the
+segments lies on a reserved track. The specification's known weaknesses (section 14) describe the
 cause.
 
 10. Hand-off views

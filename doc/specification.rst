@@ -1053,27 +1053,27 @@ The weaknesses known in the design as built are listed below.
 * A load reservation removes the starvation of a four-beat load, but no run holds the
   short loads long enough to show an unbounded wait without it. The loads traffic of
   the stores run checks data and completion only.
-* The clock trunks of both levels leave their trunk layers. The rule report counts 135
-  segments below M5 on 191 trunk nets in the routed slice (R84, R109) and 766 below M6
-  on 411 trunk nets at the top (R109; 756 on 419 on R105's route, R108). At the top
-  most are the detailed router's steps between M6 tracks through M5, under 0.5 um
-  long, and some M4 runs of 10 to 29 um in the south band (R106). The global router
-  keeps clock nets to their layer range in its first pass but lays trunk runs on M2 to
-  M4 in its overflow iterations, and the detailed router follows those guides. Trial
-  routes with the trunk guides moved to the trunk layers gave 79 segments in the slice
-  and 559 at the top after pass 6, against 672 (R111, R112); the slice's remainder is
-  pin access 1 to 3 um from a pin, the top's the router's M5 steps. The trials were not
-  carried into the flow.
-* The top's route is not the same from one build to the next unless every stage before
-  it runs at the same thread count. make signoff from an empty build (R109) routed to 31
-  markers after pass 6 where R91 left 158, most likely because R91's global route came
-  from a clock ECO run at 4 threads (R88) where the flow runs it at 6. Both closed
-  through the same stages, but their figures differ by a few ps (SS setup +12.0 against
-  +12.7 ps, clk skew 90.3 against 93.1 ps).
-* The routed top's clock ECO runs two passes, the second on the first's extracted
-  route, and judges its result only by its own measure. A route on which the second
-  pass's new wires move leaves again is judged by check-skew alone; on R105 the margin
-  is 6.9 ps at SS (93.1 ps against 100, R108).
+* The clock trunks of both levels leave their trunk layers. The trunk is routed alone
+  ahead of the signal nets, with M2 up to the trunk blocked outside 0.3 um windows at
+  the trunk's pins, and the rule report then counts 47 segments below M5 on 191 trunk
+  nets in the slice (R117, 135 before). The top has not been rebuilt with that stage
+  and counts 766 below M6 on 411 trunk nets (R109); the stage alone left 201 on R109's
+  global route (R116). The rest lie in windows that neighbouring trunk pins leave open
+  (clock gates and delay cells side by side, a row of trunk pins in the top's south
+  band), which a net of the trunk may use away from its own pins, and a few come from
+  trunk nets that the signal route routes again. The router has no layer range per
+  net, and a repair round with windows at each net's own pins was stopped in its first
+  pass at 6,196 markers (R114).
+* A stage's result depends on its thread count. The counts are fixed in the Makefile
+  and flow/vpu.mk, and a rebuild with the same inputs repeats (R117's slice global route
+  is R109's byte for byte). Runs made by hand at other counts, as R88's global-route
+  clock ECO was, do not repeat the flow's results (R91 against R109: 158 against 31
+  markers after pass 6 of the top's route).
+* The routed top's clock ECO stops on clk's skew over the hierarchy at SS (90 ps or
+  less), on a pass that gains under 1 ps or changes no net, or after four passes. It
+  aims its own window at 96 ps, so on a build like R109 it ends at about 90 ps with a
+  warning (91.1 then 90.3 ps, R115), a margin of about 10 ps that the flow does not
+  improve on. FF is not measured there, only by check-skew.
 * The scoreboard's comparators are placed as one dense cluster in the north band
   (98% of a 10 um bin after global placement), where the top's first router pass left
   a quarter of its markers (R26). Spreading it with placement padding cost setup and
