@@ -380,3 +380,11 @@ drop (section 8). The kit has no layout for the macros, so sign-off's DRC and LV
 took them as their LEF pins. The DRC deck ran on 212 of the block's 1,058 windows and
 on 40 of the slice's 198 (R109), and LVS traced metal and vias to the cells' pins
 without device extraction, since the kit has no LVS deck.
+
+Each SS and FF Liberty file says in its header that it is an estimate for that reason.
+The SDC files are written out resolved, so they need no script of the sign-off
+installation. The target reads each one back into a fresh timer with the logical
+netlist, the cell views and the SPEF, and compares its clocks, its count of each
+constraint and its worst slack with those of the writing session. It fails on any
+missing or empty view or failed step. On R109's databases it took 527 s and every
+read-back matched (R122).
