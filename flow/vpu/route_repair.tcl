@@ -227,9 +227,12 @@ foreach name $nets {
     }
     set count [llength $group]
     set centre [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
-    # Without a name the command stops in the database's name maker
+    # Without a name the command stops in the database's name maker, which
+    # appends one serial to cells and nets alike. Cells and nets get prefixes
+    # of their own, which hold the split's count and end before the serial,
+    # so that no net takes a cell's name and no two splits meet.
     insert_buffer -buffer_cell $split_cell -load_pins $pins -location $centre \
-      -buffer_name slew_split -net_name slew_split
+      -buffer_name repair_split${split}_ -net_name repair_split_net${split}_
     incr split
   }
   lappend lines [format "%-6s %s split in two, %d loads" repair $name [llength $loads]]
