@@ -336,9 +336,10 @@ top       0 of 8,959           0 on 1,774 tracks    766 below M6, on 411 trunk n
 ========  ===================  ===================  =====================================
 
 At the top most of these segments are the detailed router's steps of under 0.5 um
-between M6 tracks through M5 (R106, on R98's route). The trunk stage left 201 on R109's
-global route (R116), and the top has not yet been rebuilt with it. None of the
-segments lies on a reserved track. The specification's known weaknesses (section 14) describe the
+between M6 tracks through M5 (R106, on R98's route). A rebuild of the top with the trunk
+stage (R125) counted 145 after the stage and 398 on 406 trunk nets after its clock ECO,
+which failed on clk's skew (104.9 ps), so the figures above and the views stay R109's.
+None of the segments lies on a reserved track. The specification's known weaknesses (section 14) describe the
 cause.
 
 10. Hand-off views

@@ -1056,29 +1056,41 @@ The weaknesses known in the design as built are listed below.
 * The clock trunks of both levels leave their trunk layers. The trunk is routed alone
   ahead of the signal nets, with M2 up to the trunk blocked outside 0.3 um windows at
   the trunk's pins, and the rule report then counts 47 segments below M5 on 191 trunk
-  nets in the slice (R117, 135 before). The top has not been rebuilt with that stage
-  and counts 766 below M6 on 411 trunk nets (R109); the stage alone left 201 on R109's
-  global route (R116). The rest lie in windows that neighbouring trunk pins leave open
-  (clock gates and delay cells side by side, a row of trunk pins in the top's south
-  band), which a net of the trunk may use away from its own pins, and a few come from
-  trunk nets that the signal route routes again. The router has no layer range per
-  net, and a repair round with windows at each net's own pins was stopped in its first
-  pass at 6,196 markers (R114).
+  nets in the slice (R117, 135 before). At the top the stage left 145 below M6, the
+  signal route 275 and the clock ECO 398 on 406 trunk nets (R125, against 766 on R109's
+  final route). What the stage leaves lies in windows that neighbouring trunk pins leave
+  open (clock gates and delay cells side by side), which a net of the trunk may use away
+  from its own pins. The rest comes from the signal route and the later incremental
+  routes, which rip trunk wires up around their markers and route them again without
+  windows. The router has no layer range per net. Holding routed trunk nets as
+  obstructions keeps their shapes through a route, and rerouting the offending nets
+  alone took the slice's 29 to 4 in one probe, but as a stage the clustered clock gates
+  left 17 nets after the second round (R127), so neither is in the flow.
 * A stage's result depends on its thread count. The counts are fixed in the Makefile
   and flow/vpu.mk, and a rebuild with the same inputs repeats (R117's slice global route
   is R109's byte for byte). Runs made by hand at other counts, as R88's global-route
   clock ECO was, do not repeat the flow's results (R91 against R109: 158 against 31
   markers after pass 6 of the top's route).
 * The routed top's clock ECO stops on clk's skew over the hierarchy at SS (90 ps or
-  less), on a pass that gains under 1 ps or changes no net, or after four passes. It
-  aims its own window at 96 ps, so on a build like R109 it ends at about 90 ps with a
-  warning (91.1 then 90.3 ps, R115), a margin of about 10 ps that the flow does not
-  improve on. FF is not measured there, only by check-skew.
+  less), on a pass that gains under 1 ps or changes no net, or after four passes, and
+  fails over 100 ps. It aims its own window at 96 ps, so on a build like R109 it ends at
+  about 90 ps with a warning (91.1 then 90.3 ps, R115). On the top rebuilt on R117's
+  slice with the trunk stage it found 105.3 ps, estimated 94.4 ps after its first pass
+  and read 104.9 ps once the changed clock nets were routed, and failed (R125). The
+  latest register lies in g_store[3], which global placement pulls west of its pins
+  into the crowded part of the south band (R126). FF is not measured there, only by
+  check-skew.
 * The scoreboard's comparators are placed as one dense cluster in the north band
   (98% of a 10 um bin after global placement), where the top's first router pass left
   a quarter of its markers (R26). Spreading it with placement padding cost setup and
   global-route overflow (R30); the cluster needs room of its own, or a placement that
   keeps its timing.
+* Global placement pulls the outer store buffers toward the middle of the south band:
+  g_store[0] has 344 of its 585 registers east of slice 0's column and g_store[3] 503
+  of 585 west of its pins (R126, on R125's global route). Between x = 92 and 349 um the
+  band's upper rows are 70 to 89% full and their M2 and M4 guides up to 107% of
+  capacity, while both ends of the band are nearly empty. Section 4.9 places each store
+  staging below its slice, and no region holds it there.
 * On the scan outputs, the slower of slice 3's outputs (scan_out[15]) missed setup by
   6.8 ps after the tree with the held repeaters (R31) and was met after the global
   route's repair.

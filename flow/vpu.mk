@@ -21,7 +21,7 @@ SLICE_DATABASE := $(firstword $(wildcard $(SLICE)/6_final.odb $(SLICE)/5_groute.
                                          $(SLICE)/4_cts.odb $(SLICE)/3_place.odb))
 SLICE_NEWER    := $(shell test -n "$(SLICE_DATABASE)" && test $(SLICE_DATABASE) -nt $(TOP)/slice_views/vpu_slice_ss.lib && echo vpu-slice-newer)
 
-.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-repair vpu-clock vpu-eco vpu-image vpu-bands \
+.PHONY: vpu-views vpu-floorplan vpu-place vpu-cts vpu-groute vpu-route vpu-final vpu-repair vpu-clock vpu-eco vpu-image vpu-bands vpu-congestion \
         vpu-slice-newer vpu-cts-corners vpu-groute-corners
 
 vpu-views: $(VPU_VIEWS)/vpu_slice_ff.lib
@@ -38,6 +38,14 @@ vpu-eco: $(TOP)/6_eco.odb
 vpu-final: $(TOP)/6_final.gds $(TOP)/6_final.png
 vpu-image: $(TOP)/3_place.png
 vpu-bands: $(TOP)/3_place_bands.txt
+
+# Routing demand against capacity and cell density by bin on the global
+# route, and a picture of the south band
+vpu-congestion: $(TOP)/congestion/south_band.png
+
+$(TOP)/congestion/south_band.png: $(TOP)/5_groute.odb flow/vpu/congestion_map.tcl scripts/congestion_map.py
+	$(call stage,DATABASE=$< OUTPUT=$(TOP)/congestion $(VPU_OPENROAD) flow/vpu/congestion_map.tcl,$(TOP)/congestion.log)
+	python3 scripts/congestion_map.py --data $(TOP)/congestion --png $@ --table $(TOP)/congestion/south_band.txt
 
 # ----------------------------------------------------------- slice views ----
 

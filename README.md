@@ -19,12 +19,14 @@ The design is **not signed off**, and release 1.0 has not been made.
 - The top is **not signed off**. Its last full `signoff run` (R109, `make signoff` from an empty build at commit
   79c3b6a) gives SIGNOFF OPEN with 29 checks passing and only ir open, a `tool:` item: sign-off draws each slice's
   whole current at the slice's centre. The project's own check `make check-ir-top` stands in and passes.
-- The top has not been rebuilt on the slice of R117, so its figures, and those of the own checks across the
-  hierarchy, are R109's, made on the slice as it was routed before the trunk stage.
-- The rule report fails on both levels on its clock-trunk count (47 in the slice, 766 at the top).
+- The top's rebuild on the slice of R117 (R125, commits 92f517c and 69b3cb6) stopped at its clock ECO: clk's skew
+  over the hierarchy read 104.9 ps after two passes, over the limit of 100 ps. The top's figures, and those of the
+  own checks across the hierarchy, therefore stay R109's, made on the slice as it was routed before the trunk stage.
+- The rule report fails on both levels on its clock-trunk count (47 in the slice, 766 at the top on R109, 398 on
+  R125's clock ECO).
 
-The figures below come from R109 (commit 79c3b6a) for the top and the checks across the hierarchy, and from R117 and
-R118 for the slice. `runs/index.rst` gives every run's commit, and the records in `runs/` give the history.
+The figures below come from R109 (commit 79c3b6a) for the top and the checks across the hierarchy, from R117 and
+R118 for the slice, and from R125 where a row names it. `runs/index.rst` gives every run's commit, and the records in `runs/` give the history.
 
 ## Targets and results
 
@@ -57,6 +59,8 @@ Each row gives one figure and the run that made it.
 | Scan shift through every chain, slice / top | 4 / 20 | 4 / 20 | R109 |
 | Rule report, slice (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 47 | R117 |
 | Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 766 | R109 |
+| Rule report, top rebuilt with the trunk stage, after its clock ECO | 0 / 0 / 0 | 0 / 0 / 398 | R125 |
+| clk skew over the hierarchy, SS, top rebuilt with the trunk stage | <= 100 ps | 104.9 ps | R125 |
 | SLVT share, overall | <= 25% | 10.2% | R109 |
 | No unknown control output after reset | 0 | 0 of 2,572 samples | R109 |
 | Top power at the workload | none set | 188.2 mW | R109 |
@@ -77,8 +81,12 @@ Open, each listed in `signoff/pending`:
 
 - the top's sign-off, whose only open item is ir, a `tool:` item (R109, R120); the own check stands in and passes;
 - the clock trunks, which leave their trunk layers in 47 places in the slice (R117) and 766 at the top (R109). The
-  trunk is now routed as a stage of its own under pin-window obstructions; what is left lies in windows that
-  neighbouring trunk pins leave open. On R109's global route the stage alone left 201 at the top (R116);
+  trunk is routed as a stage of its own under pin-window obstructions; what it leaves lies in windows that
+  neighbouring trunk pins leave open, and the signal route and later incremental routes add more where they route
+  trunk nets again (at the top 145 after the stage, 398 after the clock ECO, R125). Holding the trunk during those
+  routes and rerouting the offending nets alone were tried in scratch (R127) and are not in the flow;
+- clk's skew on the top rebuilt with the trunk stage (104.9 ps, R125), whose latest register lies in g_store[3];
+  global placement pulls the outer store buffers toward the middle of the crowded south band (R126);
 - the top's rebuild on the slice of R117, and with it `make signoff` from an empty build on the current flow and
   release 1.0.
 
@@ -106,6 +114,7 @@ The main targets are listed below with their wall times.
 | `make vpu-final` | the top from the sources to GDS on the slice's views | 2 h 18 min (R109) |
 | `make signoff` | both levels to GDS, the full `signoff run` on each level, then `make checks` and `make checks-bad` | 17,951 s (R109) |
 | `make checks`, `make checks-bad` | the project's own checks and each one's bad-input case | about 60 min (R109) |
+| `make vpu-congestion` | demand against capacity and cell density of the top's bands on its global route, with a picture of the south band | 41 s (R126) |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF, SDC, rule report and pin orders of both levels under `build/handoff/` | 527 s (R122) |
 
 Thread counts are fixed in the Makefile and `flow/vpu.mk`, so that a stage repeats exactly. `build/` may be a link to
