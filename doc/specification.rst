@@ -1063,9 +1063,10 @@ The weaknesses known in the design as built are listed below.
   from its own pins. The rest comes from the signal route and the later incremental
   routes, which rip trunk wires up around their markers and route them again without
   windows. The router has no layer range per net. Holding routed trunk nets as
-  obstructions keeps their shapes through a route, and rerouting the offending nets
-  alone took the slice's 29 to 4 in one probe, but as a stage the clustered clock gates
-  left 17 nets after the second round (R127), so neither is in the flow.
+  obstructions keeps their shapes through a route (a slice signal route so held added
+  no segment, R129), and rerouting the offending nets alone took the slice's 29 to 4 in
+  one probe, but as a stage the clustered clock gates left 17 nets after the second
+  round (R127), so neither is in the flow.
 * A stage's result depends on its thread count. The counts are fixed in the Makefile
   and flow/vpu.mk, and a rebuild with the same inputs repeats (R117's slice global route
   is R109's byte for byte). Runs made by hand at other counts, as R88's global-route

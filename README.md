@@ -84,7 +84,8 @@ Open, each listed in `signoff/pending`:
   trunk is routed as a stage of its own under pin-window obstructions; what it leaves lies in windows that
   neighbouring trunk pins leave open, and the signal route and later incremental routes add more where they route
   trunk nets again (at the top 145 after the stage, 398 after the clock ECO, R125). Holding the trunk during those
-  routes and rerouting the offending nets alone were tried in scratch (R127) and are not in the flow;
+  routes (a slice signal route so held added no segment, R129) and rerouting the offending nets alone (R127) were
+  tried in scratch and are not in the flow;
 - clk's skew on the top rebuilt with the trunk stage (104.9 ps, R125), whose latest register lies in g_store[3];
   global placement pulls the outer store buffers toward the middle of the crowded south band (R126);
 - the top's rebuild on the slice of R117, and with it `make signoff` from an empty build on the current flow and
