@@ -152,13 +152,15 @@ Both resets are active low and synchronous to their own clock. No flop in the bl
 has an asynchronous reset, so a reset acts only while its clock runs. The two resets
 are listed below.
 
-==========  ========  ========================  ===============================================
-Reset       Clock     Minimum width             Effect
-==========  ========  ========================  ===============================================
-rst_n       clk       8 clk cycles              clears the clk domain, ENABLE keeps its value
-apb_rst_n   apb_clk   2 apb_clk cycles          sets ENABLE to 0x000000FF and resets the APB
-                                                side of the counter handshake
-==========  ========  ========================  ===============================================
+==========  ========  ==========================  ===============================================
+Reset       Clock     Minimum width               Effect
+==========  ========  ==========================  ===============================================
+rst_n       clk       8 clk cycles and 2 apb_clk  clears the clk domain, ENABLE keeps its value
+                      cycles (16 clk cycles at
+                      the nominal clocks)
+apb_rst_n   apb_clk   2 apb_clk cycles            sets ENABLE to 0x000000FF and resets the APB
+                                                  side of the counter handshake
+==========  ========  ==========================  ===============================================
 
 The resets may be asserted and released independently and in either order. rst_n
 acts in three steps. disp_ready, load_ready, store_valid and result_valid are low

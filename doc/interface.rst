@@ -34,7 +34,8 @@ load_ready and all outputs come directly from flops.
 ---------------------
 
 The clock and reset ports are listed below. Both resets are active low and
-synchronous to their own clock.
+synchronous to their own clock. Either clock may run below its nominal frequency as
+long as clk is not slower than apb_clk.
 
 ==========  ===  =====  =====  ==========================================
 Port        Dir  Width  Edge   Description
@@ -214,12 +215,13 @@ the crossbar must take it in that cycle.
 The pool takes at most one dispatch word per cycle. The words of one core must arrive
 in that core's program order. Each core has 16 queue entries and a head register.
 
-disp_ready follows one rule. While it is high, it stays high only if every core will
-still have a free entry once the word in the dispatch register is placed. While it is
-low, it rises when the dispatch register is empty or its word fits. A word whose
-core's queue is full therefore waits in the dispatch register and holds disp_ready low
-until an entry frees up, and while any core's queue is full the port takes at most
-one word every other cycle. disp_ready is also low during reset.
+disp_ready follows one rule. While it is high, it stays high exactly when every core
+will still have a free entry once the word in the dispatch register is placed, not
+counting an entry that frees in the same cycle. While it is low, it rises when the
+dispatch register is empty or its word fits. A word whose core's queue is full
+therefore waits in the dispatch register and holds disp_ready low until an entry
+frees up, and while any core's queue is full the port takes at most one word every
+other cycle. disp_ready is also low during reset.
 
 5.3 Load beats
 --------------
@@ -318,6 +320,8 @@ apb_paddr and the whole of apb_pprot are ignored.
 
 ================================================  ===========  =================================
 Access                                            Wait states  Result
+                                                  at nominal
+                                                  clocks
 ================================================  ===========  =================================
 read of ENABLE                                    1            ENABLE value
 write of ENABLE, apb_pstrb[0] = 1                 1            bits 7:0 written
@@ -336,11 +340,14 @@ synchronizer into clk, where the acknowledge register answers, 3 to 4 clk cycles
 all. The acknowledge then crosses a two-flop synchronizer into apb_clk, and one more
 cycle loads apb_prdata. The read therefore takes 4 wait states when the clk side has
 answered before the next apb_clk edge, as it always does with clk at 800 MHz and
-apb_clk at 100 MHz, and 5 otherwise. A bus master must accept any number.
+apb_clk at 100 MHz, and 5 otherwise. A bus master must accept any number. With
+either clock below its nominal frequency (section 2.1) such a read takes 4 or more
+wait states.
 
-A synchronized copy of rst_n is kept on the APB side. While it is low, reads of RO
-(clk) registers are answered with zero data and an error after the one wait state,
-and no request is sent.
+A synchronized copy of rst_n is kept on the APB side. The copy follows rst_n, as
+sampled by clk, at the second or third apb_clk edge after the clk edge that samples
+the change. While it is low, reads of RO (clk) registers are answered with zero data
+and an error after the one wait state, and no request is sent.
 
 6.3 Enables
 -----------
@@ -354,10 +361,11 @@ core that holds the store or load reservation releases the reservation. Issue is
 only thing an enable controls. A disabled core's dispatch words and load beats keep
 being accepted, and whatever it has already issued runs to completion.
 
-Software clears an enable only while the core's IDLE bit is set and sends no further
-work for that core until the enable is set again. A disabled core that keeps sending
-work fills its 16 queue entries and 8 staging beats, and then holds the dispatch or
-load port for every core.
+An enable may be cleared at any time, with the outcome above. A disabled core that
+keeps sending work fills its 16 queue entries and 8 staging beats, and then holds the
+dispatch or load port for every core. Software that clears an enable only while the
+core's IDLE bit is set, and sends that core no work until it is set again, never holds
+the ports for the other cores.
 
 7. Reset behaviour
 ==================
@@ -384,10 +392,10 @@ ENABLE               keeps its value                        0x000000FF
 
 The ready outputs and the valid outputs are low from the first clk edge at which rst_n
 is sampled low. A word or beat transferred at that edge is discarded with the rest of
-the clk-domain state. rst_n must stay low for at least 8 clk cycles, and apb_rst_n for
-at least 2 apb_clk cycles. The clk-domain logic itself resets at a single edge, and
-the 8 cycles, one apb_clk period, let the APB side's synchronized copy of rst_n see
-the reset.
+the clk-domain state. rst_n must stay low for at least 8 clk cycles and at least two
+apb_clk cycles (16 clk cycles at the nominal clocks), so that the APB side's
+synchronized copy of rst_n sees the reset. apb_rst_n must stay low for at least 2
+apb_clk cycles.
 
 7.2 Reset of clk alone
 ----------------------
@@ -424,9 +432,10 @@ read returns the counter, which starts from zero.
 
 After apb_rst_n rises, the first APB access is served normally and ENABLE reads
 0x000000FF. Until the state of rst_n has crossed again, the APB side treats the clk
-domain as running. A read of an RO (clk) register that starts right after apb_rst_n
-rises is therefore sent through the handshake even while rst_n is low, and it returns
-the register's reset value without an error.
+domain as running. A read of an RO (clk) register whose setup phase is sampled at
+the first apb_clk edge at which apb_rst_n is high is therefore sent through the
+handshake even while rst_n is low, and it returns the register's reset value without
+an error. A read that starts later during a clk reset gets the error.
 
 8. Issue rules
 ==============
@@ -579,7 +588,9 @@ Credit   Count   Taken at issue                               Returned
 =======  ======  ===========================================  ======================================
 issue    4       one per instruction                          issue_credit
 load     8       ceil(vl / 8) per load                        load_credit
-store    8       ceil(vl / 8) per store                       when the beat is taken on store_data
+store    8       ceil(vl / 8) per store                       inside the top, after the beat is
+                                                              taken on store_data (Paikauhale-VPU
+                                                              specification, section 4.3)
 =======  ======  ===========================================  ======================================
 
 Once a load has issued, each slice receives the load's ceil(vl / 8) beat words on

@@ -192,12 +192,13 @@ granted per cycle, and only the core granted in the previous cycle reads the mac
 One core can therefore issue every second cycle while its words go directly into its
 head, and every third cycle while its head is refilled from the queue.
 
-disp_ready follows one rule. While it is high, it stays high only if every core will
-still have a free queue entry once the word in the dispatch register is placed, since
-the next word may belong to any core. While it is low, it rises when the dispatch
-register is empty or its word fits. A word whose core's queue is full therefore waits
-in the dispatch register and holds disp_ready low until an entry frees up. While any
-core's queue is full, the port takes at most one word every other cycle.
+disp_ready follows one rule. While it is high, it stays high exactly when every core
+will still have a free queue entry once the word in the dispatch register is placed,
+not counting an entry that frees in the same cycle, since the next word may belong to
+any core. While it is low, it rises when the dispatch register is empty or its word
+fits. A word whose core's queue is full therefore waits in the dispatch register and
+holds disp_ready low until an entry frees up. While any core's queue is full, the
+port takes at most one word every other cycle.
 
 4.2 Scoreboard
 --------------
@@ -260,8 +261,11 @@ Credit          Count                       Taken                               
 issue           SLICE_QUEUE = 4             one per issued instruction          issue_credit, as the instruction
                                                                                 leaves the slice input queue
 load            LOAD_WORDS = 8              ceil(vl / 8) per load               load_credit, per load word used
-store           STORE_BEATS = 8             ceil(vl / 8) per store              two clk edges after the beat
-                                                                                leaves store_data
+store           STORE_BEATS = 8             ceil(vl / 8) per store              at the clk edge after the one
+                                                                                at which the beat is taken on
+                                                                                store_data: the store control
+                                                                                registers the transfer, and the
+                                                                                counter adds it at the next edge
 ==============  ==========================  ==================================  =================================
 
 Store credits stand for the staging space under the slices. A store cannot issue
@@ -466,9 +470,9 @@ the centre of the south band, so all cores share one staging order.
 A word that meets an empty staging and a free output register goes straight into the
 store output register. store_ready drives the clock-gate enables of the output
 registers directly, so that a beat can leave in every cycle while store_valid still
-comes from a register. A store credit returns two clk edges after its beat leaves.
-Beats leave in the order in which the slices produced them, which is the order in
-which the stores issued, and the beats of one store follow one another.
+comes from a register. A store credit returns as section 4.3 gives. Beats leave in
+the order in which the slices produced them, which is the order in which the stores
+issued, and the beats of one store follow one another.
 
 4.10 Store latency
 ------------------
@@ -511,9 +515,10 @@ at LANES = 2. A vfmacc.vv with vl = 32 keeps each slice busy for 4 cycles at the
 so the issue stage needs only one instruction in 4 cycles.
 
 The sustained figure is taken from the workload run, in which four cores send
-independent 32-element vfmacc.vv. It must reach at least 6 FMAs per cycle, which
-means the banks must be busy at least 75% of the time in spite of conflicts between
-groups. The measured figures are listed below.
+independent 32-element vfmacc.vv. The registers are free, and the figure must hold
+for any such stream in which no vfmacc.vv depends on another still in flight. It must
+reach at least 6 FMAs per cycle, which means the banks must be busy at least 75% of
+the time in spite of conflicts between groups. The measured figures are listed below.
 
 ================  =====================================  ===============
 Run               Stream                                 FMAs per cycle
@@ -544,7 +549,7 @@ bank of group g           (r + g) mod 4                (r + g) mod 8
 beat k in a slice         group k                      groups 2k and 2k + 1
 accumulator k takes       group k                      groups k and k + 4
 peak FMAs per cycle       8                            4
-sustained FMAs per cycle  6 or more, measured 7.96     measured 4.00
+sustained FMAs per cycle  6 or more, measured 7.96     3 or more, measured 4.00
 store latency, measured   11 cycles                    12 cycles
 slice cells, synthesised  40,867                       30,208
 macros in the block       21                           37
@@ -555,9 +560,10 @@ The slice ports are the same for both values, since a slice still takes and give
 LANES = 1 come from the same bench runs.
 
 The value is chosen from the first synthesis. LANES = 1 comes nearer the slice's size
-estimate of 26,000 cells, but its sustained 4.00 FMAs per cycle misses the target of 6.
-LANES = 2 misses the estimate by 57% and stays well inside the slice's ceiling of
-52,000 cells, so the design is built and signed off at LANES = 2.
+estimate of 26,000 cells and sustains 4.00 FMAs per cycle against its halved target
+of 3, but it halves the peak and sustained throughput. LANES = 2 misses the estimate
+by 57% and stays well inside the slice's ceiling of 52,000 cells, so the design is
+built and signed off at LANES = 2.
 
 6. Memories
 ===========
@@ -816,11 +822,10 @@ Clock trunks, from the root down to the last buffer stage, use M5 and M6 inside 
 slice and M6 and M7 at the top. One M6 track in four over the slices, and one M7
 track in four over the block, belongs to the cluster mesh (section 11).
 
-The slice origins lie on a common multiple of the reserved-track period
-(4 x 0.064 = 0.256 um), so the reserved tracks of the slices and of the top form one
-grid. The slice pitch and the south band height are whole numbers of periods, and
-the top floorplan fixes them with the origins. Inside the slice each of its 673
-reserved M6 tracks is covered by an obstruction in the slice's abstract.
+In block coordinates the slices' reserved M6 tracks lie at y = 17.488 + 0.256 n um
+and the top's reserved M7 tracks at x = 0.208 + 0.256 n um (Paikauhale-VPU
+integration notes, section 9). Inside the slice each of its 673 reserved M6 tracks
+is covered by an obstruction in the slice's abstract.
 
 9. Clock plan and budgets
 =========================
@@ -1039,12 +1044,13 @@ The weaknesses known in the design as built are listed below.
   address register follows a tag that the top holds between reductions.
 * A lost reset of the load port's valid register (mutant 95 of the top level's
   control draw) changes nothing at the ports for a reset of two cycles or more, and
-  section 7.1 of the interface asks for eight. While rst_n is low, load_ready is low,
-  and a beat held in the port register drains into a staging slot whose counters are
-  still in reset, so it is overwritten before any read. Only a one-cycle reset with a
-  beat that its core's full staging cannot take shows the fault. No run applies such a
-  reset, so the mutant survives. A copy of the RTL with the reset branch left empty
-  fails the clkreset run, since that freezes the register instead.
+  section 7.1 of the interface asks for at least 16 at the nominal clocks. While
+  rst_n is low, load_ready is low, and a beat held in the port register drains into a
+  staging slot whose counters are still in reset, so it is overwritten before any
+  read. Only a one-cycle reset with a beat that its core's full staging cannot take
+  shows the fault. No run applies such a reset, so the mutant survives. A copy of the
+  RTL with the reset branch left empty fails the clkreset run, since that freezes the
+  register instead.
 * The slice's scan outputs are timed against the slice's own budget, which leaves
   little of the 625 ps top port budget for up to 400 um of wire to the west edge. The
   top meets it only with repeaters every 70 um along the south band (+29.6 ps at global
