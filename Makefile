@@ -268,7 +268,7 @@ ci-early-vpu: $(TOP)/1_synth.v
 # Own checks that need no layout beyond placement: four-state simulation and
 # the Vt mix, each with its bad-input case
 ci-checks: ci-place ci-early-vpu
-	$(MAKE) --no-print-directory check-fourstate check-fourstate-bad check-vt check-vt-bad
+	$(MAKE) --no-print-directory check-fourstate check-fourstate-bad check-vt-early check-vt-early-bad
 
 ci: cases-check fp-test ci-function-vpu ci-function-slice ci-place ci-early-slice ci-early-vpu ci-checks
 

@@ -967,10 +967,13 @@ clk skew over the hierarchy           100 ps                               proje
 store latency                         13 cycles or fewer                   FIGURE store_latency_cycles
 sustained throughput                  6 FMAs per cycle or more             FIGURE fma_per_cycle
                                                                            (workload run)
-Vt mix                                SLVT at most 25% of cells            project script
+Vt mix                                SLVT at most 25% of cells            project script, on each
+                                                                           level's final routed
+                                                                           database
 static IR drop                        3% per rail (1.5% slice, 1.5% top)   sign-off IR analysis
 cell count                            32,000 top, 52,000 slice             sign-off
-slice utilisation                     52%                                  project script
+slice utilisation                     52% at the start                     project script, on the
+                                                                           slice's floorplan
 aspect ratio                          slice about 1:1.6, block 1.9:1       project script
 channel width                         10 um at most                        project script
 rule report                           zero in every count                  rule report

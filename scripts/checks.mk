@@ -10,9 +10,12 @@ CHECK_MAKE      := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 FOURSTATE_RTL   ?= rtl/vpu_pkg.sv $(wildcard rtl/lib/*.sv) $(wildcard rtl/fp/*.sv) $(wildcard rtl/slice/*.sv) \
                    $(wildcard rtl/top/*.sv) $(wildcard rtl/lib/macros/*.v) tests/slice/ICGx1_ASAP7_75t_R.v
 FOURSTATE_BUILD ?= $(CHECKS)/fourstate
-VT_SLICE        ?= build/vpu_slice/1_synth.v
-VT_TOP          ?= build/vpu/1_synth.v
+VT_SLICE        ?= build/vpu_slice/6_final.odb
+VT_TOP          ?= build/vpu/6_final.odb
 VT_BUILD        ?= $(CHECKS)/vt
+VT_EARLY_SLICE  ?= build/vpu_slice/1_synth.v
+VT_EARLY_TOP    ?= build/vpu/1_synth.v
+VT_EARLY_BUILD  ?= $(CHECKS)/vt_early
 SCAN_LEVEL      ?= vpu_slice
 SCAN_DB         ?= build/$(SCAN_LEVEL)/6_final.odb
 SCAN_CHAINS     ?= build/$(SCAN_LEVEL)/scan_chains.txt
@@ -44,7 +47,8 @@ SOURCES_TXT     ?= build/vpu/power_sources.txt
 SOURCES_TOML    ?= signoff/vpu_power_sources.toml
 
 .PHONY: checks checks-bad \
-        check-fourstate check-fourstate-bad check-vt check-vt-bad check-scan check-scan-bad \
+        check-fourstate check-fourstate-bad check-vt check-vt-bad check-vt-early check-vt-early-bad \
+        check-scan check-scan-bad \
         check-rules check-rules-bad check-util check-util-bad check-ir check-ir-bad \
         check-flat-timing check-flat-timing-bad check-skew check-skew-bad check-scan-levels check-rules-levels \
         check-power-sources check-power-sources-bad
@@ -109,15 +113,35 @@ check-fourstate-bad:
 
 # ----------------------------------------------------------------- Vt mix ----
 
+# The cells that are delivered: each level's final routed database, the
+# slice counted four times
 check-vt:
-	@python3 scripts/vt_mix.py --slice $(VT_SLICE) --top $(VT_TOP) --build $(VT_BUILD)
+	@python3 scripts/vt_mix.py --slice $(VT_SLICE) --top $(VT_TOP) --build $(VT_BUILD) \
+	  --stage "final routed databases"
 
-# The slice netlist is rewritten to SLVT throughout
+# A copy of the slice's final database with every cell turned to SLVT
 check-vt-bad:
 	@mkdir -p $(CHECKS)/bad
-	@sed -E 's/_ASAP7_75t_(L|R)\b/_ASAP7_75t_SL/g' build/vpu_slice/1_synth.v > $(CHECKS)/bad/vt_slice.v
+	@test -f $(VT_SLICE) || { echo "check-vt-bad: FAIL, $(VT_SLICE) is missing"; exit 1; }
+	@DATABASE=$(VT_SLICE) BAD=$(CHECKS)/bad/vt_slice.odb $(CHECK_ROAD) scripts/vt_all_slvt.tcl \
+	  > $(CHECKS)/bad/vt_all_slvt.log 2>&1 || \
+	  { cat $(CHECKS)/bad/vt_all_slvt.log; echo "check-vt-bad: FAIL, no bad database"; exit 1; }
+	@grep 'vt all slvt' $(CHECKS)/bad/vt_all_slvt.log
 	$(call expect_failure,check-vt-bad,$(CHECKS)/bad/vt.log,vt_mix: FAIL vpu_slice, \
-	  VT_SLICE=$(CHECKS)/bad/vt_slice.v VT_BUILD=$(CHECKS)/bad/vt)
+	  VT_SLICE=$(CHECKS)/bad/vt_slice.odb VT_BUILD=$(CHECKS)/bad/vt)
+
+# An early figure for CI, on the synthesised netlists, which the layout
+# stages change; it is not the target's figure
+check-vt-early:
+	@python3 scripts/vt_mix.py --slice $(VT_EARLY_SLICE) --top $(VT_EARLY_TOP) --build $(VT_EARLY_BUILD) \
+	  --stage "synthesised netlists, early figure"
+
+# The slice netlist is rewritten to SLVT throughout
+check-vt-early-bad:
+	@mkdir -p $(CHECKS)/bad
+	@sed -E 's/_ASAP7_75t_(L|R)\b/_ASAP7_75t_SL/g' $(VT_EARLY_SLICE) > $(CHECKS)/bad/vt_early_slice.v
+	$(call expect_failure,check-vt-early-bad,$(CHECKS)/bad/vt_early.log,vt_mix: FAIL vpu_slice, \
+	  VT_EARLY_SLICE=$(CHECKS)/bad/vt_early_slice.v VT_EARLY_BUILD=$(CHECKS)/bad/vt_early)
 
 # ------------------------------------------------------------- scan shift ----
 

@@ -14,6 +14,7 @@ parser.add_argument("--slice", required=True, help="slice netlist or database")
 parser.add_argument("--top", required=True, help="top netlist or database")
 parser.add_argument("--build", required=True)
 parser.add_argument("--limit", type=float, default=25.0, help="SLVT share, percent")
+parser.add_argument("--stage", required=True, help="what the inputs are, printed with the verdict")
 arguments = parser.parse_args()
 
 SLICES = 4
@@ -82,5 +83,5 @@ for name, mix in (("vpu_slice", slice_mix), ("vpu", top_mix), ("overall", overal
           f"of {total} cells (SLVT limit {arguments.limit:g}%)")
 
 if failed:
-    fail(f"SLVT above {arguments.limit:g}% at {failed} of 3 levels")
-print(f"vt_mix: PASS slice {arguments.slice}, top {arguments.top}")
+    fail(f"{arguments.stage}: SLVT above {arguments.limit:g}% at {failed} of 3 levels")
+print(f"vt_mix: PASS {arguments.stage}: slice {arguments.slice}, top {arguments.top}")
