@@ -13,6 +13,7 @@ FOURSTATE_BUILD ?= $(CHECKS)/fourstate
 VT_SLICE        ?= build/vpu_slice/6_final.odb
 VT_TOP          ?= build/vpu/6_final.odb
 VT_BUILD        ?= $(CHECKS)/vt
+VT_STAGE        ?= final routed databases
 VT_EARLY_SLICE  ?= build/vpu_slice/1_synth.v
 VT_EARLY_TOP    ?= build/vpu/1_synth.v
 VT_EARLY_BUILD  ?= $(CHECKS)/vt_early
@@ -117,7 +118,7 @@ check-fourstate-bad:
 # slice counted four times
 check-vt:
 	@python3 scripts/vt_mix.py --slice $(VT_SLICE) --top $(VT_TOP) --build $(VT_BUILD) \
-	  --stage "final routed databases"
+	  --stage "$(VT_STAGE)"
 
 # A copy of the slice's final database with every cell turned to SLVT
 check-vt-bad:
