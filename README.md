@@ -24,9 +24,14 @@ The design is **not signed off**, and release 1.0 has not been made.
   own checks across the hierarchy, therefore stay R109's, made on the slice as it was routed before the trunk stage.
 - The rule report fails on both levels on its clock-trunk count (47 in the slice, 766 at the top on R109, 398 on
   R125's clock ECO).
+- The Vt mix is counted on each level's final routed database. The slice's reads 6.1% SLVT (R134); the top's
+  final database is not built on the current flow, so the overall figure is open. At the top's global route the
+  top reads 7.3%, and 6.3% overall (R134).
 
 The figures below come from R109 (commit 79c3b6a) for the top and the checks across the hierarchy, from R117 and
-R118 for the slice, and from R125 where a row names it. `runs/index.rst` gives every run's commit, and the records in `runs/` give the history.
+R118 for the slice, and from R125 and R134 (commit fb84d5a) where a row names it. The slice rebuilt from an empty
+build on this machine (R130) repeats R117's figures, and its full `signoff run` is SIGNOFF PASS again (R133, commit
+f57b754). `runs/index.rst` gives every run's commit, and the records in `runs/` give the history.
 
 ## Targets and results
 
@@ -61,7 +66,9 @@ Each row gives one figure and the run that made it.
 | Rule report, top (padding, reserved tracks, clock trunks) | 0 / 0 / 0 | 0 / 0 / 766 | R109 |
 | Rule report, top rebuilt with the trunk stage, after its clock ECO | 0 / 0 / 0 | 0 / 0 / 398 | R125 |
 | clk skew over the hierarchy, SS, top rebuilt with the trunk stage | <= 100 ps | 104.9 ps | R125 |
-| SLVT share, overall | <= 25% | 10.2% | R109 |
+| SLVT share, slice, final routed database | <= 25% | 6.1% of 50,187 cells | R134 |
+| SLVT share, overall, final routed databases | <= 25% | not measured: the top's final database is not built on the current flow | open |
+| SLVT share, top at its global route (not its final database) | <= 25% | 7.3% of 40,135 cells; 6.3% overall with the slice's final | R134 |
 | No unknown control output after reset | 0 | 0 of 2,572 samples | R109 |
 | Top power at the workload | none set | 188.2 mW | R109 |
 | Slice power at the workload | none set | 37.67 mW | R118 |
@@ -89,7 +96,8 @@ Open, each listed in `signoff/pending`:
 - clk's skew on the top rebuilt with the trunk stage (104.9 ps, R125), whose latest register lies in g_store[3];
   global placement pulls the outer store buffers toward the middle of the crowded south band (R126);
 - the top's rebuild on the slice of R117, and with it `make signoff` from an empty build on the current flow and
-  release 1.0.
+  release 1.0;
+- the Vt mix over the delivered cells, which needs the top's final database (`vt_mix` in `signoff/pending`).
 
 The specification's section on known weaknesses lists the surviving mutants and the other weaknesses found so far.
 
