@@ -117,7 +117,7 @@ The main targets are listed below with their wall times.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | vector cases, FP32 unit bench, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice to placement with its floorplan check, `signoff run --early` on the placed slice and on the top's netlist, four-state check, Vt mix of the synthesised netlists (an early figure) | 1,303 s (R124) |
+| `make ci` | vector cases, FP32 unit bench, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice to placement with its floorplan check, `signoff run --early` on the placed slice and on the top's netlist, four-state check, Vt mix of the synthesised netlists (an early figure) | 1,272 s (R135) |
 | `make test` | vector cases, FP32 unit bench, top-level bench | minutes |
 | `make slice` | the slice from the sources to GDS and views | 94 min from the floorplan (R117) |
 | `make vpu-final` | the top from the sources to GDS on the slice's views | 2 h 18 min (R109) |
