@@ -25,8 +25,8 @@ The design is **not signed off**, and release 1.0 has not been made.
 - The rule report fails on both levels on its clock-trunk count (47 in the slice, 766 at the top on R109, 398 on
   R125's clock ECO).
 - The Vt mix is counted on each level's final routed database. The slice's reads 6.1% SLVT (R134); the top's
-  final database is not built on the current flow, so the overall figure is open. At the top's global route the
-  top reads 7.3%, and 6.3% overall (R134).
+  final database is not built on the current flow, so the overall figure is open. On its repaired route, before its
+  clock and timing ECOs, the top reads 7.3%, and 6.3% overall (R134).
 
 The figures below come from R109 (commit 79c3b6a) for the top and the checks across the hierarchy, from R117 and
 R118 for the slice, and from R125 and R134 (commit fb84d5a) where a row names it. The slice rebuilt from an empty
@@ -68,7 +68,7 @@ Each row gives one figure and the run that made it.
 | clk skew over the hierarchy, SS, top rebuilt with the trunk stage | <= 100 ps | 104.9 ps | R125 |
 | SLVT share, slice, final routed database | <= 25% | 6.1% of 50,187 cells | R134 |
 | SLVT share, overall, final routed databases | <= 25% | not measured: the top's final database is not built on the current flow | open |
-| SLVT share, top at its global route (not its final database) | <= 25% | 7.3% of 40,135 cells; 6.3% overall with the slice's final | R134 |
+| SLVT share, top on its repaired route (6_repair.odb, before its clock and timing ECOs; not its final database) | <= 25% | 7.3% of 40,151 cells; 6.3% overall with the slice's final | R134 |
 | No unknown control output after reset | 0 | 0 of 2,572 samples | R109 |
 | Top power at the workload | none set | 188.2 mW | R109 |
 | Slice power at the workload | none set | 37.67 mW | R118 |
