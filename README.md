@@ -22,8 +22,9 @@ The design is **not signed off**, and release 1.0 has not been made.
 - The top's rebuild on the slice of R117 (R125, commits 92f517c and 69b3cb6) stopped at its clock ECO: clk's skew
   over the hierarchy read 104.9 ps after two passes, over the limit of 100 ps. The top's figures, and those of the
   own checks across the hierarchy, therefore stay R109's, made on the slice as it was routed before the trunk stage.
-  Rebuilt again from an empty build (R132), the top's signal route did not repeat R125's, and its clock ECO's first
-  pass read 90.8 ps; that run had not reached its final database when this README was written.
+  Rebuilt again from an empty build (R132), the top's signal route did not repeat R125's, and its clock ECO passed at
+  89.0 ps after two passes; that run was in its timing ECO, short of its final database, when this README was
+  written.
 - The rule report fails on both levels on its clock-trunk count (47 in the slice, 766 at the top on R109, 398 on
   R125's clock ECO).
 - The Vt mix is counted on each level's final routed database. The slice's reads 6.1% SLVT (R134); the top's
