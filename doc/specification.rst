@@ -1065,9 +1065,9 @@ The weaknesses known in the design as built are listed below.
 * The clock trunks of both levels leave their trunk layers. The trunk is routed alone
   ahead of the signal nets, with M2 up to the trunk blocked outside 0.3 um windows at
   the trunk's pins, and the rule report then counts 47 segments below M5 on 191 trunk
-  nets in the slice (R117, 135 before). At the top the stage left 145 below M6, the
-  signal route 275 and the clock ECO 398 on 406 trunk nets (R125, against 766 on R109's
-  final route). What the stage leaves lies in windows that neighbouring trunk pins leave
+  nets in the slice (R117, R130, 135 before). At the top the stage left 145 below M6,
+  the signal route 207, and the final route 280 on 391 trunk nets (R132, against 766 on
+  R109's final route, before the stage existed). What the stage leaves lies in windows that neighbouring trunk pins leave
   open (clock gates and delay cells side by side), which a net of the trunk may use away
   from its own pins. The rest comes from the signal route and the later incremental
   routes, which rip trunk wires up around their markers and route them again without
@@ -1078,9 +1078,14 @@ The weaknesses known in the design as built are listed below.
   round (R127), so neither is in the flow.
 * A stage's result depends on its thread count. The counts are fixed in the Makefile
   and flow/vpu.mk, and a rebuild with the same inputs repeats (R117's slice global route
-  is R109's byte for byte). Runs made by hand at other counts, as R88's global-route
-  clock ECO was, do not repeat the flow's results (R91 against R109: 158 against 31
-  markers after pass 6 of the top's route).
+  is R109's byte for byte, and R130's slice repeats R117's figures). Runs made by hand
+  at other counts, as R88's global-route clock ECO was, do not repeat the flow's results
+  (R91 against R109: 158 against 31 markers after pass 6 of the top's route). The top's
+  signal route did not repeat between R125 and R132 either, although both ran the same
+  flow at 12 threads on slices with the same figures: its first pass left 20,006
+  markers in R125 and 19,777 in R132, while the trunk stage before it left 145
+  segments below M6 in both. The cause was not found. R125 ran beside scratch probes on
+  an earlier machine, and its slice's database no longer exists to compare.
 * The routed top's clock ECO stops on clk's skew over the hierarchy at SS (90 ps or
   less), on a pass that gains under 1 ps or changes no net, or after four passes, and
   fails over 100 ps. It aims its own window at 96 ps, so on a build like R109 it ends at
@@ -1088,8 +1093,11 @@ The weaknesses known in the design as built are listed below.
   slice with the trunk stage it found 105.3 ps, estimated 94.4 ps after its first pass
   and read 104.9 ps once the changed clock nets were routed, and failed (R125). The
   latest register lies in g_store[3], which global placement pulls west of its pins
-  into the crowded part of the south band (R126). FF is not measured there, only by
-  check-skew.
+  into the crowded part of the south band (R126). Rebuilt from an empty build on the
+  same flow (R132), the top read 90.8 ps after the first pass and 89.0 ps after the
+  second, and the stage passed, so the margin to the limit depends on how the signal
+  route comes out. FF is not measured there, only by check-skew (78.2 ps on R132,
+  R137).
 * The scoreboard's comparators are placed as one dense cluster in the north band
   (98% of a 10 um bin after global placement), where the top's first router pass left
   a quarter of its markers (R26). Spreading it with placement padding cost setup and
