@@ -8,17 +8,18 @@ Paikauhale-VPU integration notes
 Paikauhale-VPU is delivered to the chip as one hard macro, vpu, for ASAP7. It holds
 the top-level logic, five register file macros and four instances of one hardened
 slice, vpu_slice, each with four SRAM banks. The slice is signed off (SIGNOFF PASS,
-R109). The block's sign-off is open on a single item, its static IR drop, where the
-sign-off tool's model of a hardened slice does not fit this grid (SIGNOFF OPEN, R109,
+R133). The block's sign-off is open on a single item, its static IR drop, where the
+sign-off tool's model of a hardened slice does not fit this grid (SIGNOFF OPEN, R136,
 section 7.3).
 
-Every figure below names the run that made it. R109 is the last full build, made
-from an empty build folder, and its figures come from the sign-off reports of both
-levels and the project's own checks on its databases. The slice has since been routed
-again with its clock trunk routed first and signs off on that route (R118), but the
-block has not been rebuilt on it, so the figures here are those of R109 unless a row
-says otherwise. The run table of Runs, section 1, lists them. The transfer rules that the crossbar and software must keep
-are specified in Paikauhale-VPU interface, sections 5, 6.3 and 7.
+Every figure below names the run that made it. The block was rebuilt from an empty
+build on the current flow. The slice was built with its clock trunk routed first
+(R130), and the top was built on that slice with its own trunk stage (R132). The
+figures come from the sign-off reports of both levels on these databases, R133 for the
+slice and R136 for the top, from the project's own checks on them (R137) and from the
+hand-off (R138). The run table of Runs, section 1, lists them. The transfer rules that
+the crossbar and software must keep are specified in Paikauhale-VPU interface,
+sections 5, 6.3 and 7.
 
 2. Outline and pins
 ===================
@@ -47,7 +48,7 @@ supply layers above signals    M8 and M9, power only
 -------------
 
 The block has 790 pins. Every signal pin stands on the north, south or west edge,
-and the east edge has none. The pins of each edge on R109's database are listed
+and the east edge has none. The pins of each edge on R132's database are listed
 below, with their span along the edge measured from the die's south-west corner.
 
 =====  =====  =====  ==================================================================
@@ -78,39 +79,39 @@ pin. No pin lies on a reserved track.
 The port budgets of Paikauhale-VPU specification, section 12, are the share of the
 cycle left to the chip. They are counted from the block's mean clock arrival
 (section 4), with BUFx4_ASAP7_75t_R driving each input and 10 fF on each output.
-The budgets in func and the margins that sign-off left inside the block on R109 are
-listed below by interface. Each margin is the least slack of a path between a port
-and the block's first or last register, setup at SS (0.63 V, 100 C) and hold at FF
-(0.77 V, 0 C), the worse of the three corners in each case.
+The budgets in func and the margins that sign-off left inside the block on R132's
+database (R136) are listed below by interface. Each margin is the least slack of a
+path between a port and the block's first or last register, setup at SS (0.63 V,
+100 C) and hold at FF (0.77 V, 0 C), the worse of the three corners in each case.
 
 =========  ==================================  ========  ============  ===========
 Interface  Ports                               Budget    Setup margin  Hold margin
 =========  ==================================  ========  ============  ===========
-dispatch   disp_valid, disp_data (in)          560 ps    +295.4 ps     +27.0 ps
-dispatch   disp_ready (out)                    560 ps    +407.5 ps     +113.9 ps
-load       load_valid, load_data, load_tag     500 ps    +218.0 ps     +25.6 ps
+dispatch   disp_valid, disp_data (in)          560 ps    +294.4 ps     +29.3 ps
+dispatch   disp_ready (out)                    560 ps    +410.9 ps     +108.8 ps
+load       load_valid, load_data, load_tag     500 ps    +217.2 ps     +28.9 ps
            (in)
-load       load_ready (out)                    500 ps    +491.0 ps     +90.0 ps
-store      store_valid, store_data,            625 ps    +288.7 ps     +54.0 ps
+load       load_ready (out)                    500 ps    +489.1 ps     +88.0 ps
+store      store_valid, store_data,            625 ps    +287.0 ps     +52.4 ps
            store_tag (out)
-store      store_ready (in)                    625 ps    +53.0 ps      +26.4 ps
-result     result_valid, result_data,          560 ps    +236.5 ps     +65.4 ps
+store      store_ready (in)                    625 ps    +53.7 ps      +27.0 ps
+result     result_valid, result_data,          560 ps    +234.6 ps     +64.4 ps
            result_tag (out)
-APB        apb_p* inputs                       4.0 ns    +5,732.7 ps   +45.4 ps
-APB        apb_p* outputs                      4.0 ns    +5,676.9 ps   +52.7 ps
-reset      rst_n                               625 ps    +60.4 ps      +55.6 ps
-reset      apb_rst_n                           5.0 ns    +4,489.9 ps   +21.4 ps
-scan       scan_in[18:0]                       625 ps    +43.8 ps      +12.1 ps
-scan       scan_out[18:0]                      625 ps    +51.4 ps      +128.4 ps
-scan       scan_in[19], scan_out[19]           5.0 ns    +4,747.0 ps   +52.6 ps
+APB        apb_p* inputs                       4.0 ns    +5,732.1 ps   +44.4 ps
+APB        apb_p* outputs                      4.0 ns    +5,677.0 ps   +52.6 ps
+reset      rst_n                               625 ps    +63.8 ps      +56.7 ps
+reset      apb_rst_n                           5.0 ns    +4,488.1 ps   +21.4 ps
+scan       scan_in[18:0]                       625 ps    +47.0 ps      +16.5 ps
+scan       scan_out[18:0]                      625 ps    +50.7 ps      +125.6 ps
+scan       scan_in[19], scan_out[19]           5.0 ns    +4,747.3 ps   +52.1 ps
 =========  ==================================  ========  ============  ===========
 
 store_ready also enables the clock gates of the store output registers, so its
 setup margin is that of a gating check. In shift every port has 4.0 ns at 100 MHz,
-and the least margins are +5,418.8 ps for setup (scan_in[17]) and +12.1 ps for hold
-(scan_in[0]) on R109. Inside the block sign-off read +12.0 ps of setup at SS and
-+10.4 ps of hold at FF (R109), and the project's flat timing across both levels
-passed in all six corner and mode sessions with the same worst figures (R109).
+and the least margins are +5,422.0 ps for setup (scan_in[17]) and +16.5 ps for hold
+(scan_in[0]) in R136. Inside the block sign-off read +18.8 ps of setup at SS and
++10.2 ps of hold at FF (R136), and the project's flat timing across both levels
+passed in all six corner and mode sessions with the same worst figures (R137).
 
 4. Clocks at the boundary
 =========================
@@ -118,31 +119,31 @@ passed in all six corner and mode sessions with the same worst figures (R109).
 clk enters at the middle of the north edge and apb_clk at the north end of the west
 edge. The two clocks are asynchronous. In shift both run at 100 MHz. The insertion
 delay from each clock pin to the mean arrival at the top's registers, as sign-off
-measured it on R109, is listed below with the spread of the port registers around
-that mean.
+measured it on R132's database (R136), is listed below with the spread of the port
+registers around that mean.
 
 =======  =============  ==========  ==========  ==========  ==============================
 Clock    Period (func)  SS          TT          FF          Port registers at SS
 =======  =============  ==========  ==========  ==========  ==============================
-clk      1.25 ns        425.4 ps    320.1 ps    259.8 ps    within 29.6 ps of the mean
+clk      1.25 ns        427.8 ps    322.3 ps    261.9 ps    within 30.7 ps of the mean
                                                             (limit 62.5 ps)
-apb_clk  10 ns          86.1 ps     63.2 ps     50.7 ps     within 7.2 ps of the mean
+apb_clk  10 ns          86.3 ps     63.3 ps     50.9 ps     within 7.1 ps of the mean
 =======  =============  ==========  ==========  ==========  ==============================
 
-Over both levels, clk reaches its registers and macros between 426.8 and 517.1 ps
-at SS (90.3 ps of skew against the 100 ps target) and between 250.3 and 328.9 ps at
-FF (R109). Inside a slice the mean arrival from the slice's clock pin is 269.5 ps at
-SS (R109).
+Over both levels, clk reaches its registers and macros between 428.0 and 517.0 ps
+at SS (89.0 ps of skew against the 100 ps target) and between 251.5 and 329.7 ps at
+FF (R137). Inside a slice the mean arrival from the slice's clock pin is 269.5 ps at
+SS (R133).
 
 The budgets hold when the chip's registers at each interface are clocked at the
 block's mean arrival. The clock uncertainty in the constraints of both levels, 35 ps
 for setup and 8 ps for hold, is the only allowance for skew between the chip and the
 block. A chip whose clock at those registers is offset from the mean takes the offset
 out of the margins of section 3. Across every clk port the margins allow the chip's
-clock to be 43.8 ps late or 12.1 ps early, both limits set by the scan inputs. On
-the dispatch, load, store and result interfaces alone the window is 53.0 ps late
-(store_ready) and 25.6 ps early (load_data). For apb_clk the window is 52.7 ps late
-and 21.4 ps early. These windows are R109's margins and assume that the chip uses
+clock to be 47.0 ps late or 16.5 ps early, both limits set by the scan inputs. On
+the dispatch, load, store and result interfaces alone the window is 52.4 ps late
+(store_data) and 27.0 ps early (store_ready). For apb_clk the window is 52.6 ps late
+and 21.4 ps early. These windows are R136's margins and assume that the chip uses
 its whole budget.
 
 5. Resets
@@ -196,7 +197,7 @@ Chains    Registers   Clock     Flops                 Ports
 The kit's scan flops have only an inverted output, so every stage of a chain
 inverts the data. The flow writes the order and polarity of the flops of each chain
 with the placed design. The shift through all 20 chains, 32,153 flops in all, passed
-in simulation of the routed netlists of both levels (R109).
+in simulation of the routed netlists of both levels (R137).
 
 7. Supply
 =========
@@ -247,7 +248,7 @@ path to the supply pins            M7 to the M8 straps by V7 cuts, M8 to M9 by V
                                    cuts at 0.114 um cut pitch
 =================================  ===================================================
 
-The flow's power grid stage landed 3,432 V6 cuts per net on the four slices (R109).
+The flow's power grid stage landed 3,432 V6 cuts per net on the four slices (R132).
 A slice's current therefore enters the top's grid spread over its whole area, and an
 analysis must spread it in the same way. The register files have M7 grids of their
 own over them, and the bands' rails reach M7 through via stacks at every sixth rail
@@ -257,8 +258,9 @@ with M3 straps under each M7 wire.
 ------------------------------------------------
 
 Static IR drop may reach 3% of the supply on each rail, 1.5% in the slice and 1.5% in
-the top's grid above it (Paikauhale-VPU specification, section 10.2). The figures on
-R109 are listed below, in percent of 0.70 V.
+the top's grid above it (Paikauhale-VPU specification, section 10.2). The figures of
+both levels' sign-off (R133, R136) and of the own checks (R137) are listed below, in
+percent of 0.70 V.
 
 ===========  ======  ======================================  ============  ============
 Level        Share   Analysis                                VDD           VSS
@@ -268,7 +270,7 @@ top          1.5%    sign-off, each slice drawn at its       5.31%         5.27%
                      centre
 top          1.5%    own check, standing in                  1.04%         1.37%
 both         3%      slice and stand-in                      1.46%         1.79%
-both         3%      slice and sign-off's top figure         5.73%         5.69%
+both         3%      slice and sign-off's top figure         5.72%         5.68%
 ===========  ======  ======================================  ============  ============
 
 Sign-off's ir check draws each hardened slice's whole current at the slice's centre,
@@ -278,9 +280,9 @@ pin. Its top figure is therefore kept open as a tool item, and the project's own
 check stands in for it. The own check runs PSM on the top's routed grid with
 sign-off's feed points and sign-off's power, with each slice's and register file's
 power spread along its supply pins by taps every 0.512 um. The IR total is judged
-with the stand-in's figure while the tool item is open, and it passes on R109 (1.46%
-VDD, 1.79% VSS). With sign-off's own top figure it fails. Sign-off 1.6d's ir item,
-run again on R109's databases, read the same 5.31% VDD and 5.27% VSS.
+with the stand-in's figure while the tool item is open, and it passes in R137 (1.46%
+VDD, 1.79% VSS). With sign-off's own top figure it fails. Sign-off 1.6d's ir item
+read the same 5.31% VDD and 5.27% VSS on R132's databases (R136) as on R109's.
 
 8. Power at the workload
 ========================
@@ -288,17 +290,17 @@ run again on R109's databases, read the same 5.31% VDD and 5.27% VSS.
 Power is taken in func at TT (0.70 V, 25 C) with clk at 800 MHz, on the workload run
 in which four cores send independent 32-element vfmacc.vv (7.96 FMAs per cycle). The
 activity comes from a simulation without cell delays, so glitches are left out. The
-power on R109, and its split as read from sign-off's power of each instance, is
-listed below.
+power on R132's database (R136), and its split as read from sign-off's power of each
+instance, is listed below.
 
 ===================  ======  ==========  ================================================
 Part                 Count   Power       Basis
 ===================  ======  ==========  ================================================
-slices               4       150.74 mW   37.68 mW each from the slice's own run, of
-                                         which 21.22 mW are its banks
+slices               4       150.68 mW   37.67 mW each from the slice's own run
+                                         (R133), of which 21.22 mW are its banks
 register files       5       32.19 mW    their Liberty, and 2 mW added to each
-top standard cells   40,214  5.27 mW     the block's extracted parasitics
-block                        188.20 mW   268.9 mA per net at 0.70 V
+top standard cells   40,194  5.28 mW     the block's extracted parasitics
+block                        188.15 mW   268.8 mA per net at 0.70 V
 ===================  ======  ==========  ================================================
 
 The macros' power is what their views and the added 2 mW state, so the power and the
@@ -327,21 +329,24 @@ pin access (Paikauhale-VPU specification, section 11). Under each count that is 
 zero it lists the first five findings, a trunk segment by its net, layer and box in
 database units, and it states the 1.0 um that it allows for pin access. All three
 counts must be zero. The report fails on both levels on the trunk count, as listed
-below for the slice routed with the trunk stage (R117) and the top of R109.
+below for the slice of R130 and the top of R132, both routed with the trunk stage
+(R137).
 
 ========  ===================  ===================  =====================================
 Level     Unpadded cells       Shapes on reserved   Trunk segments below the trunk layers
                                tracks
 ========  ===================  ===================  =====================================
 slice     0 of 16,092          0 on 673 tracks      47 below M5, on 191 trunk nets
-top       0 of 8,959           0 on 1,774 tracks    766 below M6, on 411 trunk nets
+top       0 of 8,959           0 on 1,774 tracks    280 below M6, on 391 trunk nets
 ========  ===================  ===================  =====================================
 
 At the top most of these segments are the detailed router's steps of under 0.5 um
 between M6 tracks through M5 (R106, on R98's route). A rebuild of the top with the trunk
 stage (R125) counted 145 after the stage and 398 on 406 trunk nets after its clock ECO,
-which failed on clk's skew (104.9 ps), so the figures above and the views stay R109's.
-None of the segments lies on a reserved track. The specification's known weaknesses (section 14) describe the
+which failed on clk's skew (104.9 ps). The rebuild of R132, whose clock ECO passed at
+89.0 ps, counted 145 after the trunk stage, 207 after the signal route and 280 on its
+final database. The hand-off's rule reports give the same counts (R138). None of the
+segments lies on a reserved track. The specification's known weaknesses (section 14) describe the
 cause.
 
 10. Hand-off views
@@ -374,20 +379,20 @@ pin orders        the pins of the north, south and west edges in order,       no
 
 The corners are SS (0.63 V, 100 C, with 5% OCV), TT (0.70 V, 25 C) and FF (0.77 V,
 0 C). The kit has one set of extraction rules, so the three SPEF files carry the
-same parasitics (63.02 pF of wire capacitance at SS and at FF, R109).
+same parasitics (62.68 pF of wire capacitance at SS and at FF, R136).
 
 The SRAM and register file macros have typical-corner views only, and their arcs
 carry a 10% derate at SS and FF. Every timing figure of a path through a macro, and
 the Liberty arcs that include one, are therefore estimates, and so are power and IR
 drop (section 8). The kit has no layout for the macros, so sign-off's DRC and LVS
-took them as their LEF pins. The DRC deck ran on 212 of the block's 1,058 windows and
-on 40 of the slice's 198 (R109), and LVS traced metal and vias to the cells' pins
-without device extraction, since the kit has no LVS deck.
+took them as their LEF pins. The DRC deck ran on 212 of the block's 1,058 windows
+(R136) and on 40 of the slice's 198 (R133), and LVS traced metal and vias to the
+cells' pins without device extraction, since the kit has no LVS deck.
 
 Each SS and FF Liberty file says in its header that it is an estimate for that reason.
 The SDC files are written out resolved, so they need no script of the sign-off
 installation. The target reads each one back into a fresh timer with the logical
 netlist, the cell views and the SPEF, and compares its clocks, its count of each
 constraint and its worst slack with those of the writing session. It fails on any
-missing or empty view or failed step. On R109's databases it took 527 s and every
-read-back matched (R122).
+missing or empty view or failed step. On the final databases of R130 and R132 it took
+520 s and every read-back matched (R138).

@@ -57,7 +57,7 @@ Each row gives one figure and the run that made it.
 | Top static IR drop, sign-off (`tool:` item) | <= 1.5% | 5.31% VDD, 5.27% VSS | R136 |
 | Top static IR drop, own check standing in | <= 1.5% | 1.04% VDD, 1.37% VSS | R137 |
 | IR drop, slice and top added, with the stand-in's top figure | <= 3% | 1.46% VDD, 1.79% VSS | R137 |
-| IR drop, slice and top added, with sign-off's top figure | <= 3% | 5.73% VDD, 5.68% VSS | R139 |
+| IR drop, slice and top added, with sign-off's top figure | <= 3% | 5.72% VDD, 5.68% VSS | R139 |
 | clk skew over the hierarchy, SS | <= 100 ps | 89.0 ps | R137 |
 | Flat timing across the hierarchy, six sessions | no violation | pass; SS setup +18.8 ps, FF hold +10.2 ps | R137 |
 | Scan shift through every chain, slice / top | 4 / 20 | 4 / 20 | R137 |
