@@ -1084,8 +1084,10 @@ The weaknesses known in the design as built are listed below.
   signal route did not repeat between R125 and R132 either, although both ran the same
   flow at 12 threads on slices with the same figures: its first pass left 20,006
   markers in R125 and 19,777 in R132, while the trunk stage before it left 145
-  segments below M6 in both. The cause was not found. R125 ran beside scratch probes on
-  an earlier machine, and its slice's database no longer exists to compare.
+  segments below M6 in both. From R132's own inputs the stages from the slice views to
+  the signal route wrote identical databases again (R141 to R143), so the difference
+  lies in R125's inputs, made on an earlier machine from R117's slice, which is not
+  kept. Whether that slice or that machine caused it was not found.
 * The routed top's clock ECO stops on clk's skew over the hierarchy at SS (90 ps or
   less), on a pass that gains under 1 ps or changes no net, or after four passes, and
   fails over 100 ps. It aims its own window at 96 ps, so on a build like R109 it ends at
