@@ -111,7 +111,7 @@ The main targets are listed below with their wall times.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | vector cases, FP32 unit bench, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice to placement with its floorplan check, `signoff run --early` on the placed slice and on the top's netlist, four-state check, Vt mix of the synthesised netlists (an early figure) | 1,263 s (R140) |
+| `make ci` | vector cases, FP32 unit bench, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice to placement with its floorplan check, `signoff run --early` on the placed slice and on the top's netlist, four-state check, Vt mix of the synthesised netlists (an early figure) | 1,098 s (R144) |
 | `make test` | vector cases, FP32 unit bench, top-level bench | minutes |
 | `make slice` | the slice from the sources to GDS and views | 6,384 s of stages, 106 min, from an empty build (R130) |
 | `make vpu-final` | the top from the sources to GDS on the slice's views | 15,474 s of stages, 4 h 18 min (R132) |
