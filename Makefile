@@ -226,7 +226,7 @@ clean-flow:
 
 override SIGNOFF_CORES := 4
 
-.PHONY: test bench bench-lanes1 fp-test cases-check ci ci-function-vpu ci-function-slice \
+.PHONY: test bench bench-lanes1 bench-faults bench-faults-bad function-lanes1 fp-test cases-check ci ci-function-vpu ci-function-slice \
         ci-early-slice ci-early-vpu ci-checks
 
 # Vector cases equal what their generator writes
@@ -245,7 +245,35 @@ bench:
 bench-lanes1:
 	BENCH_LANES=1 BENCH_BUILD=build/bench_lanes1 bash tests/tb/run_bench.sh
 
-test: cases-check fp-test bench
+# The bench on copies of the RTL with the one-line faults of tests/tb/faults.txt:
+# passes only when every fault makes a run fail
+bench-faults:
+	FAULTS_BUILD=build/bench_faults bash tests/tb/run_faults.sh
+
+# Its bad input: a fault that no run can see must leave bench-faults failing
+bench-faults-bad:
+	@mkdir -p build/bench_faults_bad
+	@if FAULTS_BUILD=build/bench_faults_bad/run FAULTS_LIST=tests/tb/faults_bad.txt \
+	    bash tests/tb/run_faults.sh > build/bench_faults_bad/log 2>&1; then \
+	  cat build/bench_faults_bad/log; echo "bench-faults-bad: FAIL, an unseen fault was counted as caught"; exit 1; fi
+	@if ! grep -q 'not caught at LANES' build/bench_faults_bad/log; then \
+	  cat build/bench_faults_bad/log; echo "bench-faults-bad: FAIL, the run failed for another reason"; exit 1; fi
+	@grep 'not caught\|faults caught' build/bench_faults_bad/log
+	@echo "bench-faults-bad: PASS, the bad input was rejected"
+
+test: cases-check fp-test bench bench-lanes1 bench-faults bench-faults-bad
+
+# The sign-off command's function checks (design, bench, coverage, mutants) on
+# both levels at LANES = 1, on configurations generated from the committed
+# ones; outside CI. Both levels run; the target fails if either failed.
+function-lanes1:
+	python3 tests/tb/lanes1_configs.py build/lanes1
+	status=0; \
+	signoff run build/lanes1/vpu_lanes1.toml --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/lanes1_vpu || status=1; \
+	signoff run build/lanes1/vpu_slice_lanes1.toml --only design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/signoff/lanes1_vpu_slice || status=1; \
+	exit $$status
 
 # Sign-off groups that need only the sources
 ci-function-vpu:
@@ -270,7 +298,7 @@ ci-early-vpu: $(TOP)/1_synth.v
 ci-checks: ci-place ci-early-vpu
 	$(MAKE) --no-print-directory check-fourstate check-fourstate-bad check-vt-early check-vt-early-bad
 
-ci: cases-check fp-test ci-function-vpu ci-function-slice ci-place ci-early-slice ci-early-vpu ci-checks
+ci: cases-check fp-test bench-lanes1 bench-faults bench-faults-bad ci-function-vpu ci-function-slice ci-place ci-early-slice ci-early-vpu ci-checks
 
 # -----------------------------------------------------------------------------
 # Full sign-off

@@ -559,6 +559,15 @@ The slice ports are the same for both values, since a slice still takes and give
 64-bit beat words (Paikauhale-VPU interface, section 4). The measured figures at
 LANES = 1 come from the same bench runs.
 
+The bench does not read LANES from the design and is told it with +lanes=1. make
+bench-lanes1 builds the design and the bench at LANES = 1 and runs the twelve runs,
+with the workload's sustained floor halved to 3. make bench-faults builds the bench
+on copies of the RTL with the one-line faults listed in tests/tb/faults.txt, among
+them one on the store port's word placement at LANES = 1, and requires each fault to
+fail a run. Both run in make ci. The sign-off command's coverage and mutation checks
+run in make ci at LANES = 2 only; make function-lanes1 runs them at LANES = 1, on
+configurations generated from the committed ones, outside CI.
+
 The value is chosen from the first synthesis. LANES = 1 comes nearer the slice's size
 estimate of 26,000 cells and sustains 4.00 FMAs per cycle against its halved target
 of 3, but it halves the peak and sustained throughput. LANES = 2 misses the estimate
@@ -1045,6 +1054,21 @@ The weaknesses known in the design as built are listed below.
   turned into the canonical NaN by the top's adder. The accumulator's fresh flag is
   constant at two lanes, where the group number never reaches four. The write-back
   address register follows a tag that the top holds between reductions.
+* At LANES = 1 the coverage and mutation checks run only in make function-lanes1,
+  outside CI (R147: both levels 100% of lines and branches; top 30 of 30 and 18 of
+  20 control mutants, slice 28 of 30 and 18 of 20). CI runs the twelve bench runs at
+  LANES = 1 and the listed faults, so a fault in code that only LANES = 1 builds is
+  caught in CI only if one of those runs shows it. Of the slice's four survivors at
+  LANES = 1, three are those listed here for LANES = 2 (the pair-step reset, the NaN
+  payload, the write-back address register). The fourth, control mutant 95, holds
+  row 4 of the collector's age matrix at zero (rtl/slice/vpu_collector.sv, line
+  269), so that entry 4 never counts as older than another entry. Where entry 4 is
+  the oldest of two entries that request one bank in the same cycle, both would be
+  granted and the bank read at the OR of their addresses. No run at LANES = 1 makes
+  that conflict: with the mutant in, the workload and mixed runs end on the same
+  cycle as without it (12,635 and 15,323 cycles). No run was written for it. At
+  LANES = 2 the same change is mutant 94 of the slice's control draw, and the enables
+  run catches it (R149).
 * A lost reset of the load port's valid register (mutant 95 of the top level's
   control draw) changes nothing at the ports for a reset of two cycles or more, and
   section 7.1 of the interface asks for at least 16 at the nominal clocks. While

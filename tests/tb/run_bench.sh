@@ -36,6 +36,16 @@ index=0
 while read -r plusargs; do
   [ -z "$plusargs" ] && continue
   index=$((index + 1))
+  # The sustained floor in runs.txt is the LANES = 2 target; at LANES = 1 the
+  # target is half of it (specification, section 5: 3 or more against 6)
+  if [ "$lanes" -eq 1 ]; then
+    plusargs=$(echo "$plusargs" | awk '{
+      for (i = 1; i <= NF; i++)
+        if ($i ~ /^\+min_fma_per_cycle=/) {
+          split($i, part, "="); $i = sprintf("+min_fma_per_cycle=%.1f", part[2] / 2)
+        }
+      print }')
+  fi
   name=$(echo "$plusargs" | sed -n 's/.*+test=\([a-z]*\).*/\1/p')
   log="$build/run_${index}_${name}.log"
   start=$(date +%s.%N)

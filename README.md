@@ -29,8 +29,9 @@ The design is **not signed off**, and release 1.0 has not been made.
   trunk stage); the slice and the top were each rebuilt from an empty build by `make slice` and `make vpu-final`.
 
 The figures below come from R130 to R139 (the layouts made at commit f57b754, whose flow and design files are those of
-the later commits), except where a row names an earlier run. `runs/index.rst` gives every run's commit, and the
-records in `runs/` give the history.
+the later commits), except where a row names an earlier run. The rows at LANES = 1 and on the listed faults come from
+R145 to R149, run on d5b62b4's sources with the bench scripts of the commit that added those rows; no RTL changed.
+`runs/index.rst` gives every run's commit, and the records in `runs/` give the history.
 
 ## Targets and results
 
@@ -44,6 +45,10 @@ Each row gives one figure and the run that made it.
 | Line / branch coverage, top level | >= 90% / 90% | 100% / 99.7% | R13 |
 | Mutants caught, all / control, top level | >= 85% / 70% | 100% / 90% | R13 |
 | Mutants caught, all / control, slice | >= 85% / 70% | 93.3% / 90% | R53 |
+| Bench runs passing on the RTL at LANES = 1 (sustained floor halved to 3) | 12 of 12 | 12 of 12; `fma_per_cycle` 4.00, store latency 12 | R145 |
+| Listed one-line faults that the bench catches (`tests/tb/faults.txt`) | all | 1 of 1, at LANES = 1, 12 of 12 runs failing | R146 |
+| Line / branch coverage at LANES = 1, top / slice (outside CI) | >= 90% / 90% | 100% / 100%, both levels | R147 |
+| Mutants caught at LANES = 1, all / control, top / slice (outside CI) | >= 85% / 70% | top 100% / 90%, slice 93.3% / 90% | R147 |
 | Slice cells after synthesis | <= 78,000 | 40,863 | R133 |
 | Top cells after synthesis, slice as a black box | <= 48,000 | 26,109 | R136 |
 | Slice die area | <= 18,670 um2 | 18,669 um2 | R133 |
@@ -79,7 +84,12 @@ Closed: the specification, interface and integration notes (`doc/`), the referen
 its freeze, the top-level bench, coverage and mutation bars, the constraints by mode, the slice's layout to GDS and
 views with its full sign-off passing (R118, R133), the top's layout to GDS on the current flow with every sign-off
 check but the `tool:` item passing (R132, R136), the Vt mix on the delivered cells (R137), the hand-off views of both
-levels (`make handoff`, R138) and the project's own checks, each seen to fail on a bad input (R139).
+levels (`make handoff`, R138) and the project's own checks, each seen to fail on a bad input (R139). The bench runs
+at LANES = 1 in CI, with the listed one-line faults, each of which fails a run (R145, R146).
+
+Open outside `signoff/pending`: at LANES = 1 the coverage and mutation checks run only in `make function-lanes1`,
+outside CI, and the slice's control mutant 95 there (entry 4 of the collector's age matrix) survives with no run
+written for it (R147; the specification's known weaknesses).
 
 Open, each listed in `signoff/pending`:
 
@@ -111,8 +121,9 @@ The main targets are listed below with their wall times.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | vector cases, FP32 unit bench, `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice to placement with its floorplan check, `signoff run --early` on the placed slice and on the top's netlist, four-state check, Vt mix of the synthesised netlists (an early figure) | 1,098 s (R144) |
-| `make test` | vector cases, FP32 unit bench, top-level bench | minutes |
+| `make ci` | vector cases, FP32 unit bench, the top-level bench at LANES = 1 (`make bench-lanes1`), the bench on the listed one-line faults and its bad input (`make bench-faults`, `make bench-faults-bad`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice to placement with its floorplan check, `signoff run --early` on the placed slice and on the top's netlist, four-state check, Vt mix of the synthesised netlists (an early figure) | 1,098 s (R144) |
+| `make test` | vector cases, FP32 unit bench, top-level bench at LANES = 2 and 1, the listed faults and their bad input | 258 s on an empty build (R148) |
+| `make function-lanes1` | `signoff run --only design,bench,coverage,mutants` on both levels at LANES = 1, on configurations that `tests/tb/lanes1_configs.py` writes under `build/lanes1/`; not in CI | 479 s (R147) |
 | `make slice` | the slice from the sources to GDS and views | 6,384 s of stages, 106 min, from an empty build (R130) |
 | `make vpu-final` | the top from the sources to GDS on the slice's views | 15,474 s of stages, 4 h 18 min (R132) |
 | `make signoff` | both levels to GDS, the full `signoff run` on each level, then `make checks` and `make checks-bad` | 17,951 s (R109, before the trunk stage) |
