@@ -121,7 +121,7 @@ The main targets are listed below with their wall times.
 
 | command | what it does | time |
 |---|---|---|
-| `make ci` | vector cases, FP32 unit bench, the top-level bench at LANES = 1 (`make bench-lanes1`), the bench on the listed one-line faults and its bad input (`make bench-faults`, `make bench-faults-bad`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice to placement with its floorplan check, `signoff run --early` on the placed slice and on the top's netlist, four-state check, Vt mix of the synthesised netlists (an early figure) | 1,098 s (R144) |
+| `make ci` | vector cases, FP32 unit bench, the top-level bench at LANES = 1 (`make bench-lanes1`), the bench on the listed one-line faults and its bad input (`make bench-faults`, `make bench-faults-bad`), `signoff run --only lock,design,bench,coverage,mutants` on both levels, the slice to placement with its floorplan check, `signoff run --early` on the placed slice and on the top's netlist, four-state check, Vt mix of the synthesised netlists (an early figure) | 1,330 s (R150) |
 | `make test` | vector cases, FP32 unit bench, top-level bench at LANES = 2 and 1, the listed faults and their bad input | 258 s on an empty build (R148) |
 | `make function-lanes1` | `signoff run --only design,bench,coverage,mutants` on both levels at LANES = 1, on configurations that `tests/tb/lanes1_configs.py` writes under `build/lanes1/`; not in CI | 479 s (R147) |
 | `make slice` | the slice from the sources to GDS and views | 6,384 s of stages, 106 min, from an empty build (R130) |
